@@ -95,7 +95,9 @@ set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
 
 # Both resets assert asynchronously and are released through synchronizers,
 # so their paths are bounded to one core_clk period and take no hold check.
-set_input_delay  {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay  {*}$reg_edge  0 [get_ports reg_rst_n]
+# Their input delays name no reference register. The bound ignores clock
+# latency, and a reference pin would still add its latency to the arrival.
+set_input_delay  -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay  -clock reg_clk  0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

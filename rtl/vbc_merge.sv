@@ -21,7 +21,7 @@ module vbc_merge (
   input  logic          l2_wr_credit
 );
 
-  localparam int ENC_CREDITS = 4;
+  localparam int ENC_CREDITS = 5;
 
   logic [7:0]   head_valid;
   logic [256:0] head [8];
@@ -41,6 +41,7 @@ module vbc_merge (
   logic         l2_credit_ok;
 
   logic [2:0]   credits_owed [8];
+  logic [7:0]   credit_set;
 
   // ---------------------------------------------------------------------------
   // Enc link FIFOs
@@ -51,14 +52,17 @@ module vbc_merge (
   // register. The arbiter then chooses among registered heads only. Credit
   // loop of one tile:
   //   cycle 0  enc_valid at the tile port, head register loaded at its end
-  //   cycle 1  head valid, beat granted into the L2 register, enc_credit set
-  //   cycle 2  enc_credit at the tile port, l2_wr_valid at the L2 port
-  //   cycle 3  tile spends the credit and sets enc_valid
-  //   cycle 4  next beat at the tile port
-  // Four credits therefore let one tile alone send a beat every cycle.
+  //   cycle 1  head valid, beat granted into the L2 register, credit set
+  //   cycle 2  credit in the return register on the way east
+  //   cycle 3  enc_credit at the tile port
+  //   cycle 4  tile spends the credit and sets enc_valid
+  //   cycle 5  next beat at the tile port
+  // Five credits and five entries therefore let one tile alone send a beat
+  // every cycle.
   for (genvar t = 0; t < 8; t++) begin : g_fifo
     vbc_merge_fifo #(
-      .WIDTH (257)
+      .WIDTH (257),
+      .DEPTH (ENC_CREDITS)
     ) u_fifo (
       .core_clk   (core_clk),
       .rst_n      (rst_n),
@@ -158,13 +162,17 @@ module vbc_merge (
 
   // The initial credits wait in credits_owed and yield to a drained entry in
   // the same cycle, so a drain that meets the start-up pulses loses nothing.
+  // A plain register per tile then carries the credit east, so that no
+  // counter logic sits behind the long wire.
   for (genvar t = 0; t < 8; t++) begin : g_credit
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         credits_owed[t] <= '0;
+        credit_set[t]   <= 1'b0;
         enc_credit[t]   <= 1'b0;
       end else begin
-        enc_credit[t] <= drain[t] | (credits_owed[t] != 3'd0);
+        credit_set[t] <= drain[t] | (credits_owed[t] != 3'd0);
+        enc_credit[t] <= credit_set[t];
         if (credit_start) begin
           credits_owed[t] <= 3'(ENC_CREDITS);
         end else if ((credits_owed[t] != 3'd0) && !drain[t]) begin

@@ -1,9 +1,10 @@
 // =============================================================================
-// vbc_merge_fifo.sv : four-entry enc link FIFO with registered head
+// vbc_merge_fifo.sv : enc link FIFO with registered head
 // =============================================================================
 
 module vbc_merge_fifo #(
-  parameter int WIDTH = 257
+  parameter int WIDTH = 257,
+  parameter int DEPTH = 5
 ) (
   input  logic             core_clk,
   input  logic             rst_n,
@@ -14,17 +15,18 @@ module vbc_merge_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  // The head register is one of the four entries, so the store holds three
-  localparam int STORE = 3;
+  // The head register is one of the entries
+  localparam int STORE   = DEPTH - 1;
+  localparam int COUNT_W = $clog2(STORE + 1);
 
-  logic [WIDTH-1:0] entry [STORE];
-  logic [STORE-1:0] write_select;
-  logic [STORE-1:0] read_select;
-  logic [1:0]       stored;
-  logic             stored_any;
-  logic             head_free;
-  logic             head_load;
-  logic [WIDTH-1:0] stored_head;
+  logic [WIDTH-1:0]   entry [STORE];
+  logic [STORE-1:0]   write_select;
+  logic [STORE-1:0]   read_select;
+  logic [COUNT_W-1:0] stored;
+  logic               stored_any;
+  logic               head_free;
+  logic               head_load;
+  logic [WIDTH-1:0]   stored_head;
 
   // ---------------------------------------------------------------------------
   // Head register
@@ -32,7 +34,7 @@ module vbc_merge_fifo #(
 
   // A free head always loads. With the store empty and no push it takes a
   // stale entry, which is harmless because head_valid then falls.
-  assign stored_any = (stored != 2'd0);
+  assign stored_any = (stored != '0);
   assign head_free  = !head_valid || pop;
   assign head_load  = head_free && (stored_any || push);
 
@@ -65,19 +67,19 @@ module vbc_merge_fifo #(
   // into the head also moves the read pointer, so the copy is never read.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      write_select <= 3'b001;
-      read_select  <= 3'b001;
+      write_select <= STORE'(1);
+      read_select  <= STORE'(1);
       stored       <= '0;
     end else begin
       if (push) begin
-        write_select <= {write_select[1:0], write_select[2]};
+        write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
       end
 
       if (head_load) begin
-        read_select <= {read_select[1:0], read_select[2]};
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
       end
 
-      stored <= stored + {1'b0, push} - {1'b0, head_load};
+      stored <= stored + COUNT_W'(push) - COUNT_W'(head_load);
     end
   end
 

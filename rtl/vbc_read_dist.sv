@@ -25,6 +25,11 @@ module vbc_read_dist
   output logic          link_error
 );
 
+  logic [1:0]              in_valid;
+  logic [511:0]            in_data;
+  logic [5:0]              in_tile;
+  logic [1:0]              in_last;
+
   logic [7:0]              name_first;
   logic [7:0]              name_second;
 
@@ -42,15 +47,36 @@ module vbc_read_dist
   logic [7:0]              forward;
 
   // ---------------------------------------------------------------------------
-  // L2 read register
+  // L2 read input register
+  // ---------------------------------------------------------------------------
+
+  // The link arrives late in the cycle, so it is registered as it comes,
+  // beside the port, and decoded one cycle later. The data registers load in
+  // every cycle because only in_valid qualifies them.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= l2_rd_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    in_data <= l2_rd_data;
+    in_tile <= l2_rd_tile;
+    in_last <= l2_rd_last;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat register
   // ---------------------------------------------------------------------------
 
   // The tile numbers are decoded ahead of the register, so each tile's
   // steering mux at the far end of the spine is selected by a flop of its own.
   // When both halves name one tile, half 0 is delivered and half 1 dropped.
   for (genvar t = 0; t < 8; t++) begin : g_name
-    assign name_first[t]  = l2_rd_valid[0] && (l2_rd_tile[2:0] == 3'(t));
-    assign name_second[t] = l2_rd_valid[1] && (l2_rd_tile[5:3] == 3'(t));
+    assign name_first[t]  = in_valid[0] && (in_tile[2:0] == 3'(t));
+    assign name_second[t] = in_valid[1] && (in_tile[5:3] == 3'(t));
   end
 
   always_ff @(posedge core_clk) begin
@@ -58,21 +84,25 @@ module vbc_read_dist
       hit_first  <= '0;
       hit_second <= '0;
       dropped    <= '0;
-      link_error <= 1'b0;
     end else begin
       hit_first  <= name_first;
       hit_second <= name_second & ~name_first;
       dropped    <= name_second & name_first;
-      link_error <= (name_second & name_first) != 8'd0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int h = 0; h < 2; h++) begin
-      if (l2_rd_valid[h]) begin
-        beat_data[h] <= l2_rd_data[256*h +: 256];
-        beat_last[h] <= l2_rd_last[h];
-      end
+    beat_data[0] <= in_data[255:0];
+    beat_data[1] <= in_data[511:256];
+    beat_last    <= in_last;
+  end
+
+  // Counted from the registered check, one cycle after the drop
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      link_error <= 1'b0;
+    end else begin
+      link_error <= (dropped != 8'd0);
     end
   end
 
@@ -109,10 +139,11 @@ module vbc_read_dist
   // Two plain stages carry dec_credit west, one beside the tile and one at the
   // credit counters, so no counter logic sits behind the long wire. Read
   // credit loop of one tile, from a beat at the L2 read port in cycle 0:
-  //   cycle 0      read register loaded
-  //   cycle 1      beat steered into the tile-end register
-  //   cycle 2      dec_valid at the tile port, skid FIFO loaded
-  //   cycle 3      beat copied from the skid FIFO into the store
+  //   cycle 0      input register loaded
+  //   cycle 1      beat register loaded
+  //   cycle 2      beat steered into the tile-end register
+  //   cycle 3      dec_valid at the tile port, skid FIFO loaded
+  //   cycle 4      beat copied from the skid FIFO into the store
   //   cycle n      dec_credit at the tile port for that entry
   //   cycle n + 1  tile-end credit register
   //   cycle n + 2  west credit register, l2_rd_credit set at its end

@@ -20,6 +20,7 @@ module vbc_reset (
 
   logic [4:0] release_count;
   logic       open_request;
+  logic [7:0] open_stage;
 
   // ---------------------------------------------------------------------------
   // Reset synchronizers
@@ -73,22 +74,31 @@ module vbc_reset (
   // Each is cleared straight from the core_rst_n pin so that the ports close
   // at the assertion. The release needs no synchronizer because open_request
   // is held low until well after core_rst_n rises. open_request is registered
-  // once more to feed the eight copies from a single flop.
+  // once more per tile, so that each copy is placed on the way to its tile,
+  // and the count is compared one cycle earlier for it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       open_request <= 1'b0;
     end else begin
-      open_request <= (release_count >= 5'(OPEN_CYCLE - 2));
+      open_request <= (release_count >= 5'(OPEN_CYCLE - 3));
     end
   end
 
   for (genvar t = 0; t < 8; t++) begin : g_port_open
+    (* keep *) always_ff @(posedge core_clk) begin
+      if (!core_rst_sync_n) begin
+        open_stage[t] <= 1'b0;
+      end else begin
+        open_stage[t] <= open_request;
+      end
+    end
+
     vbc_reset_sync #(
       .STAGES (1)
     ) u_port_open (
       .clk     (core_clk),
       .clear_n (core_rst_n),
-      .d       (open_request),
+      .d       (open_stage[t]),
       .q       (port_open[t])
     );
   end

@@ -23,25 +23,38 @@ module vbc_spine (
 );
 
   logic [7:0] rst_stage;
+  logic [7:0] enc_en_stage;
+  logic [7:0] plane_en_stage;
 
   // ---------------------------------------------------------------------------
   // Reset fan-out
   // ---------------------------------------------------------------------------
 
   // Two plain register stages toward the tiles. They carry no reset of their
-  // own and follow the synchronized reset in both directions.
-  always_ff @(posedge core_clk) begin
-    rst_stage  <= {8{rst_n}};
-    tile_rst_n <= rst_stage;
+  // own and follow the synchronized reset in both directions. Every tile has
+  // its own copy of both stages, kept apart in synthesis, so that the copies
+  // can be placed along the way to their tile and no flop drives the whole
+  // spine.
+  for (genvar t = 0; t < 8; t++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      rst_stage[t]  <= rst_n;
+      tile_rst_n[t] <= rst_stage[t];
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Configuration east
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge core_clk) begin
-    cfg_enc_en   <= tile_en;
-    cfg_plane_en <= {8{plane_en}};
+  // Two stages per tile as for the reset. The enables are sampled at a
+  // block's first row, so the added cycle only delays a change.
+  for (genvar t = 0; t < 8; t++) begin : g_config_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      enc_en_stage[t]   <= tile_en[t];
+      plane_en_stage[t] <= plane_en;
+      cfg_enc_en[t]     <= enc_en_stage[t];
+      cfg_plane_en[t]   <= plane_en_stage[t];
+    end
   end
 
   // ---------------------------------------------------------------------------

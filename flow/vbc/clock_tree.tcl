@@ -142,6 +142,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
     set column_x [lindex $columns $column]
     set column_net [tree_buffer clock_htree_column$column $tree_master $column_x $center_y \
       $branch_net $wide]
+    dict set column_feeds $column [list $column_x $column_net]
     foreach tile [list $column [expr {$column + 4}]] {
       lassign [lindex $tile_pins $tile] iterm pin_x pin_y
       set leaf_y [expr {$tile < 4 ? $pin_y + 0.6 : $pin_y - 0.9}]
@@ -157,22 +158,43 @@ foreach side {west east} pair {{0 1} {2 3}} {
 # -----------------------------------------------------------------------------
 
 # Clock gates and plain registers hang on separate taps, so that each group
-# can be delayed on its own once the tree is built.  The core_clk taps hang
-# on a feed buffer beside the trunk buffer nearest the registers' centroid,
-# because taps at the H-tree centre would reach the far merge FIFOs after
-# the target.  The feed also keeps the H-tree symmetric when the tree
-# builder copies a tap.  Each core_clk tap sits at the centroid of its own
-# sinks, on a wide net from the feed, so that no long wire is left between
-# a tap and the root of its tree.  The reg_clk taps sit at its port.
+# can be delayed on its own once the tree is built.  The core_clk sinks are
+# split by region as well.  Those in the head column hang on a feed buffer
+# beside the trunk buffer nearest their centroid, and those east of it on
+# the H-tree column buffer of the tile column they lie in.  One tap for the
+# whole die had spread its registers over 180 ps, the far ones past the
+# insertion limit.  Each core_clk tap sits at the centroid of its own sinks,
+# so that no long wire is left between a tap and the root of its tree.  The
+# reg_clk taps sit at its port.
+set head_east [ord::dbu_to_microns [$tile0_box xMin]]
+set column_edges [lmap column {1 2 3} {
+  expr {([lindex $columns [expr {$column - 1}]] + [lindex $columns $column]) / 2}
+}]
+
+proc sink_region {x head_east column_edges} {
+  if {$x < $head_east} {
+    return head
+  }
+  set region 0
+  foreach edge $column_edges {
+    if {$x >= $edge} {
+      incr region
+    }
+  }
+  return column$region
+}
+
 set sum_x 0.0
 set sum_y 0.0
 set count 0
 foreach iterm [$core_net getITerms] {
   if {[$iterm isInputSignal] && ![string match "clock_trunk_*" [[$iterm getInst] getName]]} {
     lassign [center_of [[$iterm getInst] getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    if {[sink_region $x $head_east $column_edges] eq "head"} {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
   }
 }
 set centroid_x [expr {$sum_x / max($count, 1)}]
@@ -184,19 +206,16 @@ lassign $nearest distance feed_x feed_y trunk_net
 
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set feed_net [tree_buffer clock_tap_feed $tree_master $feed_x $feed_y $trunk_net $wide]
+dict set region_feeds head $feed_net
+foreach column {0 1 2 3} {
+  dict set region_feeds column$column [lindex [dict get $column_feeds $column] 1]
+}
+
 set gated_nets {}
 set tap_nets {}
 foreach clock {core_clk reg_clk} {
   set port_net [[$block findBTerm $clock] getNet]
-  if {$clock eq "core_clk"} {
-    lassign [list $feed_x $feed_y $feed_net] tap_x tap_y source
-  } else {
-    lassign [center_of [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] tap_x tap_y
-    set tap_x [expr {$tap_x + 2.0}]
-    set source $port_net
-  }
-  set gates {}
-  set registers {}
+  set groups {}
   foreach iterm [$port_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -206,23 +225,35 @@ foreach clock {core_clk reg_clk} {
       continue
     }
     if {[string match "ICG*" [[$inst getMaster] getName]]} {
-      lappend gates $iterm
+      set kind gates
       lappend gated_nets [[$inst findITerm GCLK] getNet]
     } else {
-      lappend registers $iterm
+      set kind registers
     }
+    if {$clock eq "core_clk"} {
+      set x [lindex [center_of [$inst getBBox]] 0]
+      set region [sink_region $x $head_east $column_edges]
+    } else {
+      set region port
+    }
+    dict lappend groups [list $region $kind] $iterm
   }
-  foreach group {gates registers} {
-    set members [set $group]
-    if {![llength $members]} {
-      continue
-    }
+  foreach key [lsort [dict keys $groups]] {
+    lassign $key region kind
+    set members [dict get $groups $key]
     if {$clock eq "core_clk"} {
       set points [lmap iterm $members {center_of [[$iterm getInst] getBBox]}]
       set tap_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
       set tap_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set source [dict get $region_feeds $region]
+      set name ${clock}_${kind}_$region
+    } else {
+      lassign [center_of [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] tap_x tap_y
+      set tap_x [expr {$tap_x + 2.0}]
+      set source $port_net
+      set name ${clock}_$kind
     }
-    set tap_net [tree_buffer ${clock}_$group $tap_master $tap_x $tap_y $source]
+    set tap_net [tree_buffer $name $tap_master $tap_x $tap_y $source]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $tap_net
