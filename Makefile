@@ -147,6 +147,32 @@ check-floorplan-bad: vbc_tile-gplace
 	fi
 
 # ------------------------------------------------------------------------------
+# Tile ECO
+# ------------------------------------------------------------------------------
+# Slew and setup repair on the routed tile, in the flow variant eco, then the
+# flow's final report and GDS on the result. The tile is handed off from this
+# variant. It runs again when the routed tile, the script or the SDC change
+# in content.
+
+vbc_tile_ECO_RESULTS = $(vbc_tile_WORK)/results/asap7/vbc_tile/eco
+
+.PHONY: vbc_tile-eco
+vbc_tile-eco: vbc_tile-final
+	@inputs=$$( cat $(vbc_tile_WORK)/stamps/final flow/vbc_tile/eco.tcl constraints/vbc_tile_func.sdc \
+	  | sha256sum | cut -c1-64 ); \
+	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/eco 2>/dev/null)" ] && \
+	   [ -f $(vbc_tile_ECO_RESULTS)/6_final.gds ]; then \
+	  echo "vbc_tile eco: inputs unchanged"; \
+	else \
+	  rm -f $(vbc_tile_WORK)/stamps/eco $(vbc_tile_ECO_RESULTS)/6_1_fill.odb; \
+	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_tile_RESULTS)) \
+	    RUN_SCRIPT=$(PROJECT)/flow/vbc_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	  test -f $(vbc_tile_ECO_RESULTS)/6_1_fill.odb && \
+	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
+	  echo $$inputs > $(vbc_tile_WORK)/stamps/eco; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Tile abstract and timing views
 # ------------------------------------------------------------------------------
 # One session a corner, so that the fast view keeps its own clock-to-output.

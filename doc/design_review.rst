@@ -222,8 +222,10 @@ fix is in the design.
 4. Findings in Implementation
 =============================
 
-The cases below were found in the tile's clock tree and routing runs. Each
-fix keeps the design's behaviour cycle for cycle.
+The cases below were found in the clock tree and routing runs of both
+levels. The fixes of P1 to P3 keep the design's behaviour cycle for cycle.
+Those of P4 to P6 add register stages at the top, with the cycles given in
+each row.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +258,31 @@ fix keeps the design's behaviour cycle for cycle.
      - Carry chains are mapped to prefix trees in synthesis. The path stays
        open.
      - Open in the tile's sign-off slack
+   * - P4
+     - After the top's clock tree (top-cts-1) the worst endpoints were a
+       clock gate on the read beat registers, enabled by l2_rd_valid
+       550 ps into the cycle, and the same-tile check decoded from the
+       input ports.
+     - high
+     - The L2 read link is registered as it arrives and decoded a cycle
+       later. The beat registers load in every cycle. A read beat reaches
+       its tile one cycle later, and LINK_ERRORS counts one cycle after the
+       drop.
+     - All bench runs, +test=dec_errors and +test=workload at 32.00
+   * - P5
+     - Synthesis merged the eight equal reset, plane-enable and port-open
+       stages of the spine into one flop each, which then drove every tile
+       across the die and missed setup at the far tiles.
+     - medium
+     - Each tile keeps its own copy of every stage. The configuration gets
+       a second stage per tile, and the port-open release is compared one
+       cycle earlier for its added stage.
+     - All bench runs, +test=reset_core, +test=config
+   * - P6
+     - enc_credit left the merge from its counter flop and missed setup at
+       the far tiles' enc_credit pins (top-cts-1).
+     - medium
+     - A plain return register per tile carries the credit. The credit loop
+       grows to 5 cycles, so the top grants 5 enc credits and each merge
+       FIFO holds 5 entries. The tile's credit counter already holds 7.
+     - All bench runs, +test=workload at 32.00

@@ -254,25 +254,28 @@ credit reaches it.
 =====================================================  ============
 Step                                                   Cycle
 =====================================================  ============
-L2 read register loaded                                0
-Steering register at the tile end loaded               1
-dec_valid at the tile port, skid FIFO loaded           2
-Beat copied into the beat store                        3
-Beat in the walker window, earliest release            4
-dec_credit at the tile port                            5
-Credit registers at the tile end and at the west end   6 and 7
-l2_rd_credit at the L2 port, next beat sent            8
+L2 read input register loaded                          0
+Beat register loaded, tile number decoded              1
+Steering register at the tile end loaded               2
+dec_valid at the tile port, skid FIFO loaded           3
+Beat copied into the beat store                        4
+Beat in the walker window, earliest release            5
+dec_credit at the tile port                            6
+Credit registers at the tile end and at the west end   7 and 8
+l2_rd_credit at the L2 port, next beat sent            9
 =====================================================  ============
 
-A credit is therefore out for at least 8 cycles, and for longer while its
+A credit is therefore out for at least 9 cycles, and for longer while its
 beat waits in the window. The workload's mean block is below 256 bits, so a
 tile needs less than a quarter beat per cycle on average, which about 2
 credits sustain over the loop. Runs of raw or large blocks need up to one
 beat per cycle for several block times, and the beats of eight tiles queue
 on the two halves of the read link. The skid FIFO depth was chosen as the
 smallest that keeps the decoders at 32 samples per cycle in +test=workload.
-The measured rates over the run's window of 2,000 cycles are listed below.
-With 1 entry one row of the eight tiles is still lost in that window.
+The rates over the run's window of 2,000 cycles are listed below. They were
+measured with the 8-cycle loop that the top had before its input register.
+With 1 entry one row of the eight tiles is still lost in that window. With
+the input register and 2 entries the rate stays at 32.00.
 
 ================  ===============================
 Skid FIFO depth   Decoder samples per cycle
@@ -283,7 +286,7 @@ Skid FIFO depth   Decoder samples per cycle
 ================  ===============================
 
 The skid FIFO is therefore 2 entries deep. A single tile streaming one beat
-per cycle for long would need about 10 credits (the 8-cycle loop and two
+per cycle for long would need about 11 credits (the 9-cycle loop and two
 beats of look-ahead in the window), which the workload does not require.
 
 5.3 Block Boundaries
@@ -322,7 +325,7 @@ Unit                  Function
 Spine                 One 256-bit enc link per tile carried west in one cycle,
                       the 522-bit read bus carried east in one cycle, the
                       configuration fan-out and the status pulses.
-Merge                 One 4-entry FIFO per tile at the west end, an 8-way
+Merge                 One 5-entry FIFO per tile at the west end, an 8-way
                       round-robin arbiter granting up to two different tiles
                       per cycle, and the L2 output register.
 Read distribution     L2 read input register, steering of each half to its
@@ -334,7 +337,8 @@ Reset and clock       Reset synchronizers, the registered reset fan-out, the
 ====================  ========================================================
 
 Each merge FIFO is as deep as its tile's enc credit loop, which is at most
-4 cycles, so one tile alone streams one beat per cycle. A common westward bus
+5 cycles (a plain register carries each credit back east), so one tile
+alone streams one beat per cycle. A common westward bus
 was not used, because its grant round trip alone would exceed the latency
 target. The link protocols are given in the VBC Interface Specification.
 

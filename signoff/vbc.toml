@@ -48,3 +48,34 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_we", "u_reg_port.request_wdata", "u_reg_port.request_addr"]
+reason = "held stable from before the request rises until the acknowledge returns, and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+reason = "held from before the acknowledge rises until the request falls, and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+to     = ["u_reset.u_core_rst_sync.stage", "u_reset.u_reg_rst_sync.stage"]
+reason = "asserted asynchronously and released through two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_reset.g_port_open[*].u_port_open.q"]
+reason = "core_rst_n clears the port-open flops at once to close the bank ports; their data input stays low until eight cycles after the synchronized release, so the release of the clear meets no change"

@@ -109,6 +109,11 @@ export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(VBC_FLOW_DIR)/clock_layers.tcl
 
+# The flow's repair after global routing is replaced by a hook of the same
+# steps, which first bounds the flow-only scan paths into reg_clk.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(VBC_FLOW_DIR)/route_repair.tcl
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------

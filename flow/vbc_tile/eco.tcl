@@ -1,0 +1,169 @@
+# =============================================================================
+# eco.tcl : slew and setup repair on the routed tile
+# =============================================================================
+# Runs in the flow variant eco and reads the routed and filled database of
+# the base variant, with its extracted parasitics.  Only new, resized and
+# moved cells are placed again, and only nets whose pins changed are routed
+# again.  The result is the variant's 6_1_fill.odb, from which the flow's
+# final report and GDS steps continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# load_design reads below RESULTS_DIR, and the base variant is its sibling.
+set source_dir $::env(VBC_ECO_SOURCE)
+set source_rel [file join .. [file tail $source_dir]]
+load_design [file join $source_rel 6_1_fill.odb] [file join $source_rel 6_1_fill.sdc]
+
+# The port delays count from the built tree, so the project SDC is read
+# again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(VBC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+foreach corner [sta::scenes] {
+  read_spef -corner $corner [file join $source_dir 6_final.spef]
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators
+
+# -----------------------------------------------------------------------------
+# Snapshot of every net's pins
+# -----------------------------------------------------------------------------
+
+# A net whose pins were added, removed, resized or moved loses its wires
+# below and is routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [[$iterm getMTerm] getName]]
+  }
+  lsort $pins
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before [$net getName] [net_pins $net]
+}
+
+proc inst_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [inst_state $inst]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# The platform bars every *xp* cell, the hold buffers among them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+remove_fillers
+global_route -start_incremental
+
+# Slew is repaired with a margin, because routed slews read up to 45 ps over
+# the flow's global-route estimate.
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing of the changed nets
+# -----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or when it reaches a cell
+# beside a changed one.  Routed wires of untouched neighbours kept the
+# router from reaching pins of the new cells (DRT-1231) in the first run.
+proc clear_wire {net} {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+set rows [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  set name [$inst getName]
+  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [inst_state $inst]} {
+    lappend changed $inst
+  }
+}
+
+set reach [ord::microns_to_dbu 1.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+
+set rerouted [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    continue
+  }
+  dict set rerouted $name $net
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  clear_wire $net
+}
+utl::info FLW 951 "ECO: [llength $changed] cells changed, [dict size $rerouted] nets to route again."
+
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# -----------------------------------------------------------------------------
+# Fill and write
+# -----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
