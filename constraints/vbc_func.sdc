@@ -36,6 +36,14 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   set_multicycle_path 9  -hold  -from [get_ports scan_en]
 }
 
+# The scan inputs are held low by the tester in functional mode. A
+# scan-enable at 0 does not stop the timer at the scan flops' SI pins, and
+# scan_in[0] enters a reg_clk register first, where the crossing bound
+# would count its reference register's clock latency.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_in*]
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------
@@ -56,6 +64,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+
+# With scan_en free in the flow, scan_en and scan_in reach reg_clk registers
+# too. Their input delays count from a reference register's clock arrival,
+# which the bound above would add to a path that ignores latency, so the
+# flow gives them the tester period.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_max_delay 10000 -from [get_ports {scan_en scan_in*}] -to [get_clocks reg_clk]
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets, counted from the mean clock arrival

@@ -73,7 +73,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 
 export PLACE_DENSITY = 0.55
 
-export POST_GLOBAL_PLACE_TCL = $(VBC_FLOW_DIR)/scan_thread.tcl
+# Input registers are moved beside their ports, then the scan segments are
+# threaded through the tiles.
+export POST_GLOBAL_PLACE_TCL = $(VBC_FLOW_DIR)/place_post.tcl
+export VBC_IO_REGISTERS_TCL  = $(VBC_FLOW_DIR)/io_registers.tcl
+export VBC_SCAN_THREAD_TCL   = $(VBC_FLOW_DIR)/scan_thread.tcl
 
 # Repair buffers on the spine wires can land over a tile, further from the
 # nearest free row than the legalizer's default reach of about 27 um.
@@ -94,6 +98,13 @@ export TILE_CLOCK_INSERTION_PS ?= 235
 # only the register taps (CTS_ARGS is set by that script).  The taps are then
 # delayed to the tile insertion ahead of the shared post-CTS repair.
 export PRE_CTS_TCL  = $(VBC_FLOW_DIR)/clock_tree.tcl
+
+# Each clock gate is first copied once per group of at most 16 registers,
+# as in the tile.  A single gate tap had clocked the merge FIFOs 30 to 60 ps
+# after the target through deep gated trees (top-cts-2).
+export ICG_SPLIT_TCL  = $(PROJECT_DIR)/flow/common/icg_split.tcl
+export ICG_GROUP_SIZE = 16
+export ICG_SPLIT_CELL = ICGx4_ASAP7_75t_L
 export POST_CTS_TCL = $(VBC_FLOW_DIR)/clock_balance.tcl
 export VBC_CTS_REPAIR_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
@@ -108,11 +119,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 export PRE_GLOBAL_ROUTE_TCL  = $(VBC_FLOW_DIR)/clock_layers.tcl
-
-# The flow's repair after global routing is replaced by a hook of the same
-# steps, which first bounds the flow-only scan paths into reg_clk.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(VBC_FLOW_DIR)/route_repair.tcl
 
 # -----------------------------------------------------------------------------
 # Final report
