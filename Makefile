@@ -266,7 +266,7 @@ signoff: signoff-tile signoff-top
 signoff-checks: flat-timing vt-share ir-total power-ratio reset-four-state-tile reset-four-state-top \
                 scan-shift-tile scan-shift-top
 
-signoff-tile: vbc_tile-final
+signoff-tile: vbc_tile-eco
 	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)
 
 signoff-top: vbc_tile-abstract vbc-final vbc-bumps

@@ -42,15 +42,15 @@ four-stage restore. The RTL was changed as follows:
 3. Second Placement (tile-repair-2)
 ===================================
 
-=====================  ============  ============
-Figure                 First         Second
-=====================  ============  ============
-Synthesized cells      96,260        66,109
-Core (um)              183.6 x 131.2 159.3 x 113.9
-WNS after repair (ps)  -77.3         -4.2
-TNS after repair (ns)  -1.96         -0.044
-SLVT share             10.5%         11.2%
-=====================  ============  ============
+=====================  =============  =============
+Figure                 First          Second
+=====================  =============  =============
+Synthesized cells      96,260         66,109
+Core (um)              183.6 x 131.2  159.3 x 113.9
+WNS after repair (ps)  -77.3          -4.2
+TNS after repair (ns)  -1.96          -0.044
+SLVT share             10.5%          11.2%
+=====================  =============  =============
 
 The remaining worst path runs from the decoder chunk register into the
 restore's base split (-4.2 ps). The floorplan and scan check passed all 19

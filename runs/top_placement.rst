@@ -58,14 +58,6 @@ passes it to ORFS, whose variable dump enters the stamp hash, so the next
 plain call rebuilt the tile from synthesis. Calls with extra variables must
 use their own work folder until the dump is filtered.
 
-3. Open
-=======
-
-No top placement has reached positive slack yet. The spine now spans about
-650 um from an east tile to its merge FIFO, against about 500 um in the
-plan, and its one-cycle crossing is not yet shown. The top's chains do not
-yet thread the tiles' chains, and global routing has not been run.
-
 3. Views After the Tile's Tree (top-place-4, top-cts-1)
 =======================================================
 
@@ -114,3 +106,77 @@ resources used, 0.45% on M7), and its timing repair found 652 failing
 endpoints. It had reached WNS -265 ps at the read distribution's same-tile
 check (``u_read_dist.link_error``) when the run was stopped at the end of
 the session, so there is no routed top yet.
+
+4. Paths Behind top-cts-1, and the Regional Taps (top-cts-2)
+=============================================================
+
+A timing session on top-cts-1 with the signoff form of the functional SDC
+(scan_en and scan_in at 0) and the tap wires on M6 and M7 grouped its
+failing endpoints as below. The figures are estimates on placement
+parasitics and are used only to rank the causes.
+
+==========================================  =========  ===========
+Group                                       Endpoints  Worst (ps)
+==========================================  =========  ===========
+l2_rd_valid to a clock gate's enable        2          -205
+core_rst_n to the port-open clears          8          -192
+l2_rd_valid, l2_rd_tile to the read check   25         -135
+merge to l2_wr_data (output budget)         142        -89
+port-open flops to far bank_rd_valid        3          -74
+spine flops to far cfg and reset pins       9          -73
+merge enc_credit to a far tile              1          -63
+==========================================  =========  ===========
+
+Synthesis had merged the eight equal spine stages (reset, plane enable)
+into one flop each, so one flop drove all eight tiles. The reset input's
+delay named a reference register, whose 720 ps of latency the reset's
+1 ns bound (which ignores clock latency) then counted. Commit 7b1934c
+registers the L2 read link at its port, keeps one copy of every spine
+stage per tile, adds an enc credit return register (five credits, five
+FIFO entries) and gives the reset inputs no reference register. The
+design review records these as P4 to P6. All 12 bench runs pass with
+32.00 samples per cycle each way and a latency of 15 cycles.
+
+top-cts-2 (commit 8c4cbe9) also split the register taps by region, each
+fed from the trunk (head column) or from the H-tree column buffer of its
+tile column::
+
+    Clock target 545 ps: tile pins 310 ps plus the tile tree's 235 ps
+      core_clk_registers_head         1192 sinks  min  508.9  mean  528.9  max  544.8 ps
+      core_clk_registers_column0       725 sinks  min  516.8  mean  536.7  max  549.7 ps
+      core_clk_gates_column0         11051 sinks  min  561.7  mean  574.9  max  602.1 ps
+      core_clk, all                  15113 sinks  min  508.9  mean  564.4  max  602.1 ps
+    Clock insertion over the unit 508.9 to 602.1 ps, skew 93.2 ps
+    worst slack max -173.24
+    worst slack min 5.08
+
+The spread fell from 527 to 705 ps to 509 to 602 ps. The flow's worst
+endpoints were scan_en paths into reg_clk registers: in the flow the SDC
+leaves scan_en free, and those paths fell under the 1 ns crossing bound
+with a reference register's latency in their input delay. In the signoff
+form of the SDC the remaining groups were:
+
+==========================================  =========  ===========
+Group                                       Endpoints  Worst (ps)
+==========================================  =========  ===========
+scan_in[0] into a reg_clk register (SI)     1          -237
+merge FIFO heads to the L2 write register   223        -102
+l2_rd_data to the L2 read input registers   210        -62
+l2_wr_credit to its input register          1          -46
+bank_rd_data to the tile pins               48         -25
+==========================================  =========  ===========
+
+The merge path launches from FIFO heads behind the single gated tap of
+their column, which reached them 30 to 60 ps after the target, and lands
+on the L2 register in the head column's own tap, so about 146 ps of clock
+skew worked against it. The L2 read input registers had been drawn up to
+200 um east of their ports. The SI pin of scan_in[0]'s first register is
+timed although scan_en is 0. Commit 8b4ef9c moves every register fed
+straight from a west-edge input beside its port after global placement,
+copies the top's clock gates per 16 registers as in the tile, holds
+scan_in at 0 in the functional SDC and gives the flow's scan paths into
+reg_clk the tester period in the SDC itself.
+
+top-route-2 started global routing from top-cts-2 and was stopped during
+its pin access, after 25 minutes, once these causes were known. Its result
+was not used.

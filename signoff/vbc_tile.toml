@@ -7,8 +7,8 @@ design  = "designs/vbc_tile.json"
 
 [files]
 synth = "build/vbc_tile/results/asap7/vbc_tile/base/1_2_yosys.v"
-odb   = "build/vbc_tile/results/asap7/vbc_tile/base/6_final.odb"
-gds   = "build/vbc_tile/results/asap7/vbc_tile/base/6_final.gds"
+odb   = "build/vbc_tile/results/asap7/vbc_tile/eco/6_final.odb"
+gds   = "build/vbc_tile/results/asap7/vbc_tile/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
