@@ -577,8 +577,9 @@ Run                Checks
 +test=virus        Every encoder and decoder busy each cycle on random
                    residuals sized so that the L2 links just keep up.
 +test=latency      Isolated blocks on each tile, a raw block from an
-                   east-column tile, and continuous 81-bit blocks on one
-                   tile. Prints enc_latency_cycles, the largest seen.
+                   east-column tile, and continuous 81-bit blocks on every
+                   tile, each case held to 18 cycles. Prints
+                   enc_latency_cycles, the largest seen.
 Reset runs         Each reset alone and both together at the minimum length,
                    in mid-traffic, from a random state and at each cycle of a
                    register transfer. The L2 partner releases early and late,
@@ -586,7 +587,10 @@ Reset runs         Each reset alone and both together at the minimum length,
                    is made in the first cycle after each release.
 Further runs       Register accesses and counter clears, enable changes in
                    mid-traffic, both read halves naming one tile, decoder
-                   errors and padding, L2 back-pressure, alternating raw and
+                   errors and padding (a last beat of padding alone, format
+                   0 after a flushed beat and after a block ending at bit
+                   254), L2 back-pressure with exactly one beat marked last
+                   per continuous run of long blocks, alternating raw and
                    compressed blocks, and back-to-back 2:1 blocks.
 =================  ===========================================================
 

@@ -21,6 +21,7 @@ module vbc_tb;
   localparam int        CTRL_SETTLE        = 24;
   localparam int        COUNT_SLACK        = 16;
   localparam int        MAX_ERRORS         = 10;
+  localparam int        LATENCY_LIMIT      = 18;
 
   localparam bit [31:0] ID_VALUE           = 32'h5642_4301;
   localparam bit [31:0] CTRL_RESET         = 32'h0000_01FF;
@@ -212,6 +213,7 @@ module vbc_tb;
   longint    enc_done_row3 [TILES][$];
   longint    enc_done_l2 [TILES][$];
   longint    l2_beats_tile [TILES];
+  longint    l2_lasts_tile [TILES];
   longint    enc_bits_total        = 0;
   longint    enc_blocks_total      = 0;
   bit        latency_on            = 0;
@@ -273,6 +275,7 @@ module vbc_tb;
       plane_window_new[t] = -1;
       enc_blocks_seen[t]  = 0;
       l2_beats_tile[t]    = 0;
+      l2_lasts_tile[t]    = 0;
       rd_credits[t]       = 0;
       rd_credits_total[t] = 0;
       rd_first_credit[t]  = -1;
@@ -538,6 +541,8 @@ module vbc_tb;
       if (l2_wr_valid[h]) begin
         l2w_halves_received++;
         l2_beats_tile[tile[h]]++;
+        if (l2_wr_last[h])
+          l2_lasts_tile[tile[h]]++;
         check_beat(tile[h], l2_wr_data[256*h +: 256], l2_wr_last[h]);
       end
   endfunction
@@ -1065,8 +1070,12 @@ module vbc_tb;
   // Test: encode latency
   // ---------------------------------------------------------------------------
 
+  function automatic void check_latency_case(string name);
+    if (latency_case_max > LATENCY_LIMIT)
+      report_error($sformatf("%s: encode latency %0d cycles, limit %0d", name, latency_case_max, LATENCY_LIMIT));
+  endfunction
+
   task automatic test_latency();
-    int flat_tiles [2] = '{2, 7};
     full_rate();
     latency_on = 1;
 
@@ -1076,10 +1085,12 @@ module vbc_tb;
       load_enc(t, KIND_SCENE, 1);
       wait_quiet(400, "isolated block");
       $display("INFO latency tile %0d compressed %0d", t, latency_case_max);
+      check_latency_case($sformatf("tile %0d isolated block", t));
       latency_case_max = 0;
       load_enc(t, KIND_RAW, 1);
       wait_quiet(400, "isolated raw block");
       $display("INFO latency tile %0d raw %0d", t, latency_case_max);
+      check_latency_case($sformatf("tile %0d isolated raw block", t));
     end
 
     // all tiles at once
@@ -1089,15 +1100,15 @@ module vbc_tb;
     wait_quiet(400, "simultaneous blocks");
     $display("INFO latency all tiles %0d", latency_case_max);
 
-    // flat blocks back to back with plane fit off
+    // Flat blocks back to back with plane fit off are 81 bits long, so only
+    // flush rule (b) keeps their last bits within the limit.
     set_ctrl(32'h0000_00FF);
-    foreach (flat_tiles[i]) begin
-      int t;
-      t = flat_tiles[i];
+    for (int t = 0; t < TILES; t++) begin
       latency_case_max = 0;
       load_enc(t, KIND_FLAT, 40);
       wait_quiet(800, "flat stream");
       $display("INFO latency tile %0d flat stream %0d", t, latency_case_max);
+      check_latency_case($sformatf("tile %0d flat stream", t));
     end
     set_ctrl(CTRL_RESET);
 
@@ -1461,6 +1472,7 @@ module vbc_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_link();
+    longint lasts_start [TILES];
     full_rate();
 
     // capacity of the L2 write credit counter
@@ -1523,6 +1535,29 @@ module vbc_tb;
     l2w_return_pct = 100;
     wait_quiet(6000, "L2 back-pressure");
     check_counters("after back-pressure");
+
+    // Blocks longer than a beat never leave an earlier block's end in the
+    // partial beat, so flush rule (b) cannot apply. With the bank never empty,
+    // a block held for queue space must not flush the one before it, and each
+    // tile flushes once, after its last block.
+    for (int t = 0; t < TILES; t++) begin
+      load_enc(t, KIND_HALF, 60);
+      lasts_start[t] = l2_lasts_tile[t];
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_cycles(30);
+      l2w_hold = 1;
+      wait_cycles(60);
+      l2w_hold = 0;
+      l2w_return_pct = 20;
+      wait_cycles(40);
+      l2w_return_pct = 100;
+    end
+    wait_quiet(6000, "long blocks under back-pressure");
+    for (int t = 0; t < TILES; t++)
+      if (l2_lasts_tile[t] - lasts_start[t] != 1)
+        report_error($sformatf("tile %0d: %0d beats marked last for one continuous run of long blocks", t,
+                               l2_lasts_tile[t] - lasts_start[t]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1653,6 +1688,47 @@ module vbc_tb;
     rd_send_pct = 25;
     wait_quiet(8000, "blocks cut short");
     check_counters("after blocks cut short");
+  endtask
+
+  // Beats that open with format 0 right after the padding of a flushed beat.
+  // A last beat of padding alone is skipped without an error, and format 0 at
+  // the start of a beat not marked last counts one error.
+  localparam int SKIP_ROUNDS = 4;
+
+  function automatic void load_skip_case(int t);
+    vbc_stream        stream;
+    vbc_decode_result result;
+    stream = new();
+    for (int k = 0; k < SKIP_ROUNDS; k++) begin
+      append_flat(stream, 1, 0);
+      stream.append_block(vbc_blocks::scene_block(), 1'b1);
+      stream.flush();
+      stream.push_beat('0, 1'b1);
+
+      // blocks ending at offset 254 of a last beat
+      for (int i = 0; i < 14; i++)
+        stream.append_block(vbc_blocks::block_with_widths(1'b0, i < 9, 0, 0), 1'b0);
+      if (stream.offset != 254)
+        report_error($sformatf("skip stream offset %0d, expected 254", stream.offset));
+      stream.flush();
+      stream.push_beat('0, 1'b1);
+
+      append_flat(stream, 0, 1);
+      stream.flush();
+      fill_bits(stream, 17, 0);
+      fill_bits(stream, 256 - 17, 1);
+    end
+    append_closing_block(stream);
+    result = load_dec_stream(t, stream);
+    expect_decode(t, result, 4 * (17 * SKIP_ROUNDS + 1), 17 * SKIP_ROUNDS + 1, SKIP_ROUNDS);
+  endfunction
+
+  task automatic skip_cases();
+    rd_send_pct = 100;
+    for (int t = 0; t < TILES; t++)
+      load_skip_case(t);
+    wait_quiet(4000, "format 0 after a flush");
+    check_counters("after format 0 after a flush");
   endtask
 
   // Streams of six blocks that end two bits before the end of their last
@@ -1835,6 +1911,7 @@ module vbc_tb;
 
     cut_short_cases();
     flush_rate_case();
+    skip_cases();
 
     // the same cases again at full rate, back to back
     rd_send_pct = 100;

@@ -104,13 +104,18 @@ summary a shorter form. Either change would come from these reports.
 
 ## Known weaknesses
 
-- In the tile's own mutant draw (commit 62291d5) six mutants survive: the
-  packer's flush condition `stale & (beats_done == 2'd0)` and its `stale`
-  term, the decoder FIFO's credit release timer bit 2, the unpacker's
-  `format != FMT_END` skip term, one bit of the alignment shifter's level
-  and bit 4 of the output queue's space reset value. Each needs a sharper
-  test. Its control draw passes, with survivors in the packer's `held`
-  condition and the width finder's `summary_valid` load.
+- In the tile's own draw five mutants survive (27 of 30 and 18 of 20 are
+  caught), and each is equivalent in specified behaviour: the decoder FIFO's
+  credit release timer bit 2 inverted (the timer still reaches the grant
+  and stop counts on the same steps), one alignment shifter bit that only a
+  chunk bit of 336 or more reaches (no valid block sets it), bit 4 of the
+  output queue's space reset value (space never exceeds 12), and two loads
+  of `summary_valid` stuck at 1 (the summary registers hold the same value
+  at every use).
+- The check that each continuous run of long blocks flushes once assumes
+  the packer's input never runs empty while the bank is never empty. Flush
+  timing is checked through latency, padding and that count, not cycle by
+  cycle.
 - Three control mutants of the top's draw (commit 18fa262) survive, and each
   is equivalent in specified behaviour: the register block's command capture
   enable stuck at 1 (a capture outside an access is never read), the width
@@ -127,8 +132,7 @@ summary a shorter form. Either change would come from these reports.
   tail of registers far from their tap exceeds the 595 ps limit.
 - The flush-rate check of `+test=dec_errors` counts exact cycles and passes
   at the 4-cycle bound with no slack, so any added decoder bubble trips it.
-- Flush rules (a) and (b) of the packer are checked through padding, delivery
-  and the latency figure, not cycle by cycle. Counter wrap at 2^32 is not tested.
+- Counter wrap at 2^32 is not tested.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
