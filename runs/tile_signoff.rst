@@ -54,3 +54,62 @@ The second whole run, with the tile's bench list complete, passed 22 checks
     SIGNOFF FAIL vbc_tile (not signed off): 22 passed; failed: mutants, ir;
       open: slack, electrical; not applicable: frozen, macros, antenna,
       rebuilt, levels, goals, faults, record
+
+3. Power Grid and ECO (tile-route-3, tile-eco-1, tile-eco-2)
+=============================================================
+
+The drop at the virus power had read 0.53% on VDD and 0.63% on VSS against
+the tile's 0.4% share, worst at clock buffers near the east edge, where
+the M5 straps stood 5.4 um apart. Commit 8f1e70d puts the M5 straps 2.7 um
+apart over the whole core and keeps the M6 straps (the tile's pins) as
+they were, so the abstract's pins did not change. tile-route-3 reran the
+tile from the floorplan with that grid. Global routing used 39.1% of the
+M2 to M5 resources with no overflow, and detailed routing converged in
+65 minutes on 8 threads (26.6 GB)::
+
+    [INFO DRT-0199]   Number of violations = 37564.
+    [INFO DRT-0199]   Number of violations = 7744.
+    ...
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage (``make vbc_tile-eco``, ``flow/vbc_tile/eco.tcl``) reads the
+routed tile and its extracted parasitics, repairs slew with a 20% margin,
+then setup and hold, legalizes the changed cells and routes again. Its
+first form (tile-eco-1, on tile-final-1) routed only the nets whose pins
+had changed, and then those beside changed cells. Both times the router
+stopped at the start of its first pass::
+
+    [ERROR DRT-1231] Pin u_enc.u_pack.s2_record\[1\]\[37\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_dec.u_unpack.chunk_data\[298\]$_DFF_P_/SE does not have access point
+
+The stage now clears every signal wire and routes along the global route.
+tile-eco-2 (on tile-route-3) read WNS -48.9 ps before repair, changed 573
+cells (140 resized, 25 slew buffers, 176 hold buffers) and routed all
+76,938 nets to 0 violations in 50 minutes (28.2 GB). Its whole sign-off
+run (commit 45ec30d) gave:
+
+====================  ==================================  ==================================
+Check                 tile-final-1 (before)               tile-eco-2 (after)
+====================  ==================================  ==================================
+ir (virus power)      VDD 0.53%, VSS 0.63% (fail)         0.247%, 1.73 mV (pass)
+electrical            58 pins over 0.32 ns (open)         pass
+slack, setup at SS    -26.1 ps, 48 endpoints              -27.7 ps, 19 endpoints, TNS -0.226 ns
+slack, hold at FF     met                                 -4.2 ps, one scan path
+mutants               24 of 30 (fail)                     pass (27 of 30, 18 of 20)
+power                 27.5 mW                             27.5 mW
+====================  ==================================  ==================================
+
+::
+
+    SIGNOFF FAIL vbc_tile (not signed off): 23 passed; failed: ir, electrical; open: slack;
+      not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The two failures are the pending rows of ir and electrical, which nothing
+fails any more. Those rows were removed. The repair had estimated the
+worst setup slack at -2.5 ps against the parasitics of the route before
+it. Routing every net again moved those parasitics, and the worst
+endpoints after extraction are the decoder's chunk registers behind the
+extraction ring and the plane-fit residual summary. A second repair round
+on the ECO's own extraction is the next step. drc ran on 45 of the die's
+221 windows, as the command draws them.

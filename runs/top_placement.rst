@@ -166,10 +166,13 @@ l2_wr_credit to its input register          1          -46
 bank_rd_data to the tile pins               48         -25
 ==========================================  =========  ===========
 
-The merge path launches from FIFO heads behind the single gated tap of
-their column, which reached them 30 to 60 ps after the target, and lands
-on the L2 register in the head column's own tap, so about 146 ps of clock
-skew worked against it. The L2 read input registers had been drawn up to
+That session timed every clock net on plain M6 and M7 wires, while the
+trunk and H-tree are 0.16 um wide. Registers fed from the H-tree columns
+then read up to about 180 ps later than those on the head column's feed,
+so the merge group's figure, which launches in a column and captures in
+the head column, is pessimistic by up to that amount. The flow's own
+report, with the wide nets at their width, put the gated merge FIFO tree
+at 562 to 602 ps against the 545 ps target. The L2 read input registers had been drawn up to
 200 um east of their ports. The SI pin of scan_in[0]'s first register is
 timed although scan_en is 0. Commit 8b4ef9c moves every register fed
 straight from a west-edge input beside its port after global placement,

@@ -3,9 +3,8 @@
 # =============================================================================
 # Runs in the flow variant eco and reads the routed and filled database of
 # the base variant, with its extracted parasitics.  Only new, resized and
-# moved cells are placed again, and only nets whose pins changed are routed
-# again.  The result is the variant's 6_1_fill.odb, from which the flow's
-# final report and GDS steps continue.
+# moved cells are placed again.  The result is the variant's 6_1_fill.odb,
+# from which the flow's final report and GDS steps continue.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -33,29 +32,10 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
 # -----------------------------------------------------------------------------
-# Snapshot of every net's pins
+# Snapshot of every cell
 # -----------------------------------------------------------------------------
 
-# A net whose pins were added, removed, resized or moved loses its wires
-# below and is routed again.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-      [$inst getOrient] [[$iterm getMTerm] getName]]
-  }
-  lsort $pins
-}
-
 set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  dict set before [$net getName] [net_pins $net]
-}
 
 proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -86,71 +66,34 @@ detailed_placement
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # -----------------------------------------------------------------------------
 
-# A net is routed again when its pins changed, or when it reaches a cell
-# beside a changed one.  Routed wires of untouched neighbours kept the
-# router from reaching pins of the new cells (DRT-1231) in the first run.
-proc clear_wire {net} {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-
-set rows [dict create]
-set changed {}
+# Every signal net is routed again along its global route.  With only the
+# changed nets and the neighbours of changed cells cleared, the router
+# stopped twice at the start of its first pass on a scan-enable pin that
+# had no access point left (DRT-1231).
+set changed 0
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   set name [$inst getName]
-  if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [inst_state $inst]} {
-    lappend changed $inst
+  if {![dict exists $placed_before $name] ||
+      [dict get $placed_before $name] ne [inst_state $inst]} {
+    incr changed
   }
 }
 
-set reach [ord::microns_to_dbu 1.0]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max other
-      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-
-set rerouted [dict create]
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
-    continue
-  }
-  dict set rerouted $name $net
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-dict for {name net} $rerouted {
-  clear_wire $net
-}
-utl::info FLW 951 "ECO: [llength $changed] cells changed, [dict size $rerouted] nets to route again."
+utl::info FLW 951 "ECO: $changed cells changed, $rerouted nets to route again."
 
 global_route -end_incremental
 
