@@ -176,24 +176,28 @@ vbc_tile-eco: vbc_tile-final
 # Tile abstract and timing views
 # ------------------------------------------------------------------------------
 # One session a corner, so that the fast view keeps its own clock-to-output.
-# The views come from the routed tile. CI takes them from placement repair,
-# which serves the top's synthesis and constraint checks but not its timing.
+# The views come from the routed tile after its ECO, in the flow variant eco.
+# CI takes them from placement repair in the base variant, which serves the
+# top's synthesis and constraint checks but not its timing.
 
 TILE_ABSTRACT_SOURCE ?= 6_final
+TILE_VIEW_VARIANT    ?= eco
 TILE_VIEW_CORNERS     = slow typ fast
-tile_view_stage      := $(strip $(or $(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),final), \
+tile_view_stage      := $(strip $(or $(if $(filter eco,$(TILE_VIEW_VARIANT)),eco), \
+                           $(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),final), \
                            $(if $(filter 4_%,$(TILE_ABSTRACT_SOURCE)),cts),repair))
 
 .PHONY: vbc_tile-abstract
 vbc_tile-abstract: vbc_tile-$(tile_view_stage)
 	@inputs=$$( { cat $(vbc_tile_WORK)/stamps/$(tile_view_stage) flow/common/abstract.tcl; \
-	  echo $(TILE_ABSTRACT_SOURCE) $(TILE_VIEW_CORNERS); } | sha256sum | cut -c1-64 ); \
+	  echo $(TILE_ABSTRACT_SOURCE) $(TILE_VIEW_VARIANT) $(TILE_VIEW_CORNERS); } | sha256sum | cut -c1-64 ); \
 	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/abstract 2>/dev/null)" ]; then \
 	  echo "vbc_tile abstract: inputs unchanged"; \
 	else \
 	  rm -f $(vbc_tile_WORK)/stamps/abstract; \
 	  for corner in $(TILE_VIEW_CORNERS); do \
-	    ( $(vbc_tile_ORFS) CORNERS=$$corner ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) VBC_ABSTRACT=1 \
+	    ( $(vbc_tile_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) CORNERS=$$corner \
+	      ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) VBC_ABSTRACT=1 \
 	      RUN_SCRIPT=$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run ) || exit 1; \
 	  done; \
 	  echo $$inputs > $(vbc_tile_WORK)/stamps/abstract; \
@@ -232,7 +236,7 @@ SIGNOFF_CI := $(CI_WORK)/signoff
 # The function checks run beside the tile's flow.
 ci:
 	$(MAKE) --no-print-directory -j2 vbc_tile_WORK=$(CI_WORK)/vbc_tile vbc_WORK=$(CI_WORK)/vbc \
-	  TILE_ABSTRACT_SOURCE=3_6_place_repair_timing ci-steps
+	  TILE_ABSTRACT_SOURCE=3_6_place_repair_timing TILE_VIEW_VARIANT=base ci-steps
 
 ci-steps: ci-function ci-early
 
@@ -247,7 +251,7 @@ ci-early: ci-tile
 	$(MAKE) --no-print-directory vbc-synth
 	signoff run signoff/vbc_tile.toml --early $(vbc_tile_RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) \
 	  --out $(SIGNOFF_CI)/vbc_tile.early
-	signoff run signoff/vbc.toml --early $(vbc_RESULTS)/1_2_yosys.v -D tile_views=$(vbc_tile_RESULTS) \
+	signoff run signoff/vbc.toml --early $(vbc_RESULTS)/1_2_yosys.v -D tile_views=$(VBC_TILE_VIEWS) \
 	  -D bumps=signoff/no_sources.toml -j $(NUM_CORES) --out $(SIGNOFF_CI)/vbc.early
 
 # ------------------------------------------------------------------------------
@@ -270,5 +274,5 @@ signoff-tile: vbc_tile-eco
 	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)
 
 signoff-top: vbc_tile-abstract vbc-final vbc-bumps
-	signoff run signoff/vbc.toml -D tile_views=$(vbc_tile_RESULTS) -D bumps=$(vbc_WORK)/bumps.toml \
+	signoff run signoff/vbc.toml -D tile_views=$(VBC_TILE_VIEWS) -D bumps=$(vbc_WORK)/bumps.toml \
 	  -j $(NUM_CORES)

@@ -29,6 +29,14 @@ tile-final-1   62291d5   final         -26.1     -0.343    met                  
 top-place-4    33f518a   place         -1,655    -37.1                                        scan paths; functional -283
 top-cts-1      902551d   cts           -177.8              +7.4                               173,842 with tiles (57%)
 top-route-1    902551d   grt           -265                       0                           stopped in global route repair
+top-cts-2      8c4cbe9   cts           -173.2              +5.1                               regional taps; 509 to 602 ps
+top-route-2    8c4cbe9   grt                                                                  stopped in pin access
+top-cts-3      8b4ef9c   cts           -106.8    -0.27     +8.5                               6 endpoints; 509 to 558 ps
+top-route-3    8b4ef9c   grt+drt       -101.1    -0.20     met    0         1                 10 endpoints at global route
+top-signoff-1  8b4ef9c   sign-off      -242.6    -53.6     -190                               every check but drc
+tile-route-3   8f1e70d   grt+drt       -27.0               +9.2   0         0      70,615     M5 straps every 2.7 um
+tile-eco-1     62291d5   eco                                                                  stopped twice, DRT-1231
+tile-eco-2     2f259ab   eco+final     -27.7     -0.226    -4.2             0      76,800     sign-off: ir 0.247%, 23 pass
 =============  ========  ============  ========  ========  =====  ========  =====  =========  ==================================
 
 2. Records
@@ -38,4 +46,6 @@ top-route-1    902551d   grt           -265                       0             
 * Top placements and the top's first clock tree: `top_placement.rst`.
 * Tile cell count by module at the first synthesis: `vbc_tile_cells.rst`.
 * Tile clock tree: `tile_clock_tree.rst`.
-* Tile route, final stage and whole sign-off run: `tile_signoff.rst`.
+* Tile route, final stage and whole sign-off runs, the grid change and the
+  ECO: `tile_signoff.rst`.
+* Top route and its first sign-off run: `top_route.rst`.

@@ -87,7 +87,7 @@ The stage now clears every signal wire and routes along the global route.
 tile-eco-2 (on tile-route-3) read WNS -48.9 ps before repair, changed 573
 cells (140 resized, 25 slew buffers, 176 hold buffers) and routed all
 76,938 nets to 0 violations in 50 minutes (28.2 GB). Its whole sign-off
-run (commit 45ec30d) gave:
+run (ECO script of commit 2f259ab) gave:
 
 ====================  ==================================  ==================================
 Check                 tile-final-1 (before)               tile-eco-2 (after)

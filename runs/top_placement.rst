@@ -183,3 +183,29 @@ reg_clk the tester period in the SDC itself.
 top-route-2 started global routing from top-cts-2 and was stopped during
 its pin access, after 25 minutes, once these causes were known. Its result
 was not used.
+
+5. Port Registers and Split Gates (top-cts-3)
+=============================================
+
+top-cts-3 (commit 8b4ef9c) moved 523 input registers beside their ports
+after global placement and copied the top's 75 clock gates into 795 more,
+one per group of at most 16 registers. The flow's report of the tree::
+
+    Clock target 546 ps: tile pins 311 ps plus the tile tree's 235 ps
+      core_clk_registers_head         1244 sinks  min  508.8  mean  528.6  max  557.5 ps
+      core_clk_gates_column1          4608 sinks  min  516.3  mean  525.5  max  534.7 ps
+      core_clk_gates_column0          6700 sinks  min  528.5  mean  536.4  max  544.4 ps
+      core_clk, all                  15113 sinks  min  508.8  mean  532.0  max  557.5 ps
+    Clock insertion over the unit 508.8 to 557.5 ps, skew 48.7 ps
+    worst slack max -106.75
+    worst slack min 8.50
+
+Every register now lies within the 595 ps insertion limit, and the spread
+at the top's registers halved to 49 ps. Hold repair needed 4,681 buffers
+(7,408 in top-cts-2). After repair six endpoints fail, all on output
+ports: bits of l2_wr_data and l2_wr_valid, whose registers the placer had
+drawn up to 300 um east toward the merge, and scan_out[4], which the last
+tile of its chain drives over about 270 um of wire from its own output
+stage. Global routing of top-cts-3 (top-route-3) had no overflow (15.5% of
+the M2 to M7 resources) and its repair ended at WNS -101 ps with ten
+endpoints, the same kind.

@@ -23,7 +23,7 @@ STA_TOP_OUT  ?= build/signoff/vbc
 sta_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(2)/6_final.v)
 sta_spef    = $(firstword $(wildcard $(1)/parasitics/$(3).spef) $(2)/6_final.spef)
 
-STA_TILE_NETLIST = $(call sta_netlist,$(STA_TILE_OUT),$(vbc_tile_RESULTS))
+STA_TILE_NETLIST = $(call sta_netlist,$(STA_TILE_OUT),$(VBC_TILE_VIEWS))
 STA_TOP_NETLIST  = $(call sta_netlist,$(STA_TOP_OUT),$(vbc_RESULTS))
 
 # $(1) corner, $(2) mode, $(3) tile netlist, $(4) top netlist, $(5) tile SPEF,
@@ -48,9 +48,9 @@ flat-timing:
 	  xargs -P $(STA_JOBS) -L 1 bash -c '\
 	    corner=$$0 mode=$$1 log=$(STA_WORK)/flat/$$0_$$1.log; \
 	    case $$corner in \
-	      slow)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(vbc_tile_RESULTS),slow)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),slow)";; \
-	      typical) tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(vbc_tile_RESULTS),typical)"; top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),typical)";; \
-	      fast)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(vbc_tile_RESULTS),fast)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),fast)";; \
+	      slow)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),slow)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),slow)";; \
+	      typical) tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),typical)"; top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),typical)";; \
+	      fast)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),fast)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),fast)";; \
 	    esac; \
 	    $(call sta_flat,$$corner,$$mode,$(STA_TILE_NETLIST),$(STA_TOP_NETLIST),$$tile_spef,$$top_spef,$(STA_WORK)/flat/$$0_$$1) \
 	      > $$log 2>&1; \
@@ -74,7 +74,7 @@ flat-timing-bad:
 	  top=$(STA_TOP_NETLIST); top_spef=$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),slow); \
 	  if [ $$case = spef ]; then top_spef=$(STA_WORK)/bad/vbc/parasitics/slow.spef; \
 	  else top=$(STA_WORK)/bad/vbc/layout/final.v; fi; \
-	  if $(call sta_flat,slow,func,$(STA_TILE_NETLIST),$$top,$(call sta_spef,$(STA_TILE_OUT),$(vbc_tile_RESULTS),slow),$$top_spef,$(STA_WORK)/bad/flat_$$case) \
+	  if $(call sta_flat,slow,func,$(STA_TILE_NETLIST),$$top,$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),slow),$$top_spef,$(STA_WORK)/bad/flat_$$case) \
 	      > $(STA_WORK)/bad/flat_$$case.log 2>&1; then \
 	    echo "flat-timing-bad: FAIL: the bad $$case passed"; exit 1; \
 	  fi; \
@@ -128,7 +128,7 @@ ir-total-bad:
 # -----------------------------------------------------------------------------
 
 STA_POWER = python3 scripts/power_ratio.py --tile-netlist $(STA_TILE_NETLIST) --top-netlist $(STA_TOP_NETLIST) \
-            --tile-spef $(call sta_spef,$(STA_TILE_OUT),$(vbc_tile_RESULTS),typical) \
+            --tile-spef $(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),typical) \
             --top-spef $(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),typical) \
             --tiles "$(STA_TILES)" --signoff-report $(STA_TOP_OUT)/report.json \
             --flow-home $(FLOW_HOME) --timeout $(STA_TIMEOUT)

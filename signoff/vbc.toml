@@ -2,14 +2,17 @@
 # vbc.toml : compression unit top-level sign-off configuration
 # ==============================================================================
 
-include = ["signoff/vbc.limits.toml", "$bumps"]
-design  = "designs/vbc.json"
+include  = ["signoff/vbc.limits.toml", "$bumps"]
+design   = "designs/vbc.json"
+
+# The top holds eight tiles flat, so every tool gets four times its time-out.
+patience = 4
 
 # The bump feed points are generated from the die outline by flow/vbc/bumps.py
 # (make vbc-bumps). Runs that read no layout take signoff/no_sources.toml.
 
 [vars]
-tile_views = "build/vbc_tile/results/asap7/vbc_tile/base"
+tile_views = "build/vbc_tile/results/asap7/vbc_tile/eco"
 bumps      = "build/vbc/bumps.toml"
 
 [files]
@@ -45,7 +48,7 @@ lib  = { slow = "$tile_views/vbc_tile_slow.lib", typical = "$tile_views/vbc_tile
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -79,3 +82,22 @@ scheme = "other"
 from   = ["core_rst_n"]
 to     = ["u_reset.g_port_open[*].u_port_open.q"]
 reason = "core_rst_n clears the port-open flops at once to close the bank ports; their data input stays low until eight cycles after the synchronized release, so the release of the clear meets no change"
+
+# ------------------------------------------------------------------------------
+# Allowed structures
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 0 passes from reg_clk to core_clk registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+          "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+          "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+          "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "only CTRL bits [8:0] are writable, so reg_wdata[31:9] is not carried into the core_clk domain"

@@ -62,7 +62,7 @@ proc delay_input {iterm count} {
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }

@@ -38,7 +38,7 @@ proc tree_buffer {name master x y input {rule NULL}} {
   $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_out"]
   $output setSigType CLOCK
   if {$rule ne "NULL"} {
     $output setNonDefaultRule $rule

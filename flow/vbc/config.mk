@@ -20,6 +20,7 @@ export VBC_TILE_LIB_SLOW = $(VBC_TILE_VIEWS)/vbc_tile_slow.lib
 export VBC_TILE_LIB_FAST = $(VBC_TILE_VIEWS)/vbc_tile_fast.lib
 
 export ADDITIONAL_LEFS   = $(VBC_TILE_LEF)
+export ADDITIONAL_GDS    = $(VBC_TILE_VIEWS)/6_final.gds
 export ADDITIONAL_LIBS   = $(VBC_TILE_LIB_SLOW)
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(VBC_TILE_LIB_SLOW)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(VBC_TILE_LIB_FAST)

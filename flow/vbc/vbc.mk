@@ -3,7 +3,7 @@
 # =============================================================================
 
 VBC_THREADS ?= 8
-VBC_TILE_VIEWS ?= $(abspath $(vbc_tile_RESULTS))
+VBC_TILE_VIEWS ?= $(abspath $(vbc_tile_WORK)/results/asap7/vbc_tile/$(TILE_VIEW_VARIANT))
 vbc_ARGS    ?= NUM_CORES=$(VBC_THREADS) VBC_TILE_VIEWS=$(VBC_TILE_VIEWS)
 
 $(eval $(call level_rules,vbc,flow/vbc/config.mk))

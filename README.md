@@ -10,10 +10,10 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off**. The tile is routed to GDS and has had its
-first whole sign-off run; the top has its clock tree, with the tile's views
-from the routed tile, and its routing and sign-off follow. Open items are in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS. The tile
+has had its whole sign-off run after its ECO and is open on slack only; the
+top has had its first sign-off run, with every check but drc, and misses
+setup, hold, slew and its cell ceiling. Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -26,26 +26,30 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | WNS -26.1 ps, TNS -0.343 ns, 48 endpoints; hold met | signoff slack, tile-final-1, 62291d5 | open |
-| Tile routing                    | no DRC marker          | 0 violations after detailed routing | tile-route-2, 62291d5 | met |
-| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | WNS -177.8 ps, 99 endpoints; hold +7.4 ps | top-cts-1, 902551d | open |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,792 routed)           | tile-final-1, 62291d5    | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan           | tile-cts-3, 62291d5      | met    |
+| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | setup -27.7 ps, TNS -0.226 ns, 19 endpoints; hold -4.2 ps at FF, one scan path | signoff slack, tile-eco-2, 2f259ab | open |
+| Tile routing                    | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes | tile-eco-2, 2f259ab | met |
+| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | WNS -106.8 ps, 6 endpoints (L2 write outputs, scan_out[4]); hold +8.5 ps | top-cts-3, 8b4ef9c | open |
+| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -101.1 ps, 10 endpoints; no overflow | top-route-3, 8b4ef9c | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -243 ps (813 endpoints, TNS -53.6 ns); hold -190 ps at FF (1,483 endpoints) | signoff slack, top-signoff-1, 8b4ef9c | open |
+| Top routing                     | no DRC marker          | 1 M3 spacing marker after detailed routing; signoff drc not run | top-route-3, 8b4ef9c | open |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 40,569                           | signoff size, top-signoff-1 | open |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
+| Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes | tile-final-1, 62291d5 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
-| No unknown control output after reset | none unknown     | tile: 0 of 256 samples; top: final netlist not yet | reset_four_state.py on tile-final-1 | open (top) |
-| Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 18fa262 | met |
-| Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 18fa262 | met |
-| Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 18fa262 | met |
-| Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 18fa262 | met |
-| Mutants                         | 85% of 30, 70% of 20   | top draw 30 of 30, 17 of 20; tile draw 24 of 30 | signoff mutants, 18fa262 and 62291d5 | open (tile) |
-| Clock insertion at SS           | 595 ps                 | tile pins 307 ps, tile registers about 542 ps, top registers 527 to 705 ps | top-cts-1, 902551d | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | 181 ps at the top's registers (placement estimate); flat timing not run | top-cts-1, 902551d | open |
-| SLVT share                      | at most 25% of cells   | tile 13.97% of 76,792; unit not run | tile-final-1, 62291d5 | open (top not routed) |
-| Static IR at the virus power    | tile 0.4% (3% for the unit at 1.25 x) | tile VDD 0.53%, VSS 0.63% at 27.5 mW; top not run | signoff ir, tile-final-1, 62291d5 | open |
+| No unknown control output after reset | none unknown     | tile: 0 of 256 samples; final netlists of this round not run | reset_four_state.py on tile-final-1 | open |
+| Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
+| Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
+| Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
+| Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
+| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
+| Clock insertion at SS           | 595 ps                 | tile pins 311 ps, tile registers about 546 ps, top registers 509 to 558 ps | top-cts-3, 8b4ef9c | met at the tree |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | 49 ps at the top's registers (tree estimate); flat timing not run | top-cts-3, 8b4ef9c | open |
+| SLVT share                      | at most 25% of cells   | tile 14.26%, top 3.02%, unit 13.07% of 687,278 | vt_share.py on tile-eco-2 and top-route-3 | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247% (1.73 mV); top VDD 1.11%, VSS 1.01% | signoff ir, tile-eco-2 and top-signoff-1 | met |
 | Virus to workload power         | at least 1.3           | not run                          |                          | open   |
-| Tile slew at SS                 | 0.32 ns                | 58 pins over, worst 0.365 ns     | signoff electrical, tile-final-1, 62291d5 | open |
+| Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
 
 ## Test
 
@@ -62,14 +66,16 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of commit
-9e7befa took 24 minutes on 8 threads.
+45ec30d passed in 28 minutes at the lowest scheduling priority, beside two
+flow runs of 8 threads each.
 
 ## Build
 
 | Command                              | Result                                            |
 |--------------------------------------|---------------------------------------------------|
 | `make vbc_tile-synth` ... `-final`   | tile stages: synth, floorplan, gplace, place, repair, cts, route, final |
-| `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the routed tile (`TILE_ABSTRACT_SOURCE` picks another stage) |
+| `make vbc_tile-eco`                  | slew, setup and hold repair on the routed tile, routed again, in the flow variant eco |
+| `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
 | `make signoff`                       | both levels to GDS, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
@@ -95,12 +101,13 @@ Run records and the run table are in `runs/`.
 
 ## RTL status
 
-The RTL is not frozen yet. The top's read bus into the east tiles crosses
-about 700 um of spine in one cycle, and a timing session on the top's tree
-(top-cts-1, with the platform's clock wire model) showed it among the
-largest groups of failing endpoints. It may still need a spine pipeline
-stage with deeper decoder buffering, and the tile's plane-fit residual
-summary a shorter form. Either change would come from these reports.
+The RTL is not frozen yet. The changes of this round came from the top's
+placed timing and are recorded in the design review (P4 to P6): the L2
+read link is registered at its port, every spine stage keeps one copy per
+tile, and enc_credit gets a return register with five credits. The open
+top paths (the L2 write registers and scan_out[4]) are placement matters,
+so the RTL is expected to stay as it is, and the freeze is to be declared
+once the top's routed timing closes.
 
 ## Known weaknesses
 
@@ -122,14 +129,16 @@ summary a shorter form. Either change would come from these reports.
   finder's `summary_valid` load stuck at 1 (the summary registers hold the
   same value), and the merge's `credit_start` guard stuck at 0 (the owed
   count is always 0 when it pulses).
-- The plane-fit residual summary (`summary_residual_or`,
-  `summary_residual_nonzero`) is the tile's longest path, about 25 gates, and
-  holds the tile's remaining negative slack (48 endpoints, -26.1 ps).
-- The tile's static drop at the virus power exceeds its 0.4% share on both
-  rails, worst on the east edge, and 58 pins exceed the 0.32 ns slew limit,
-  because the flow repairs slew to the library's limit.
-- The top's own registers spread from 527 to 705 ps of clock insertion: a
-  tail of registers far from their tap exceeds the 595 ps limit.
+- The tile's remaining setup misses (19 endpoints, -27.7 ps) lie on the
+  decoder's extraction ring and the plane-fit residual summary. The ECO
+  repaired against the parasitics of the route before it and then routed
+  every net again, which moved them.
+- The top was implemented with the tile views of tile-final-1 (M5 straps
+  5.4 um apart) and is signed off with those of tile-eco-2. Pins and size
+  are the same; the implant obstructions differ by 8 nm at the tile's edge.
+- The placement of the top's output registers is left to the placer, which
+  draws the L2 write registers toward the merge, up to 300 um from their
+  ports.
 - The flush-rate check of `+test=dec_errors` counts exact cycles and passes
   at the 4-cycle bound with no slack, so any added decoder bubble trips it.
 - Counter wrap at 2^32 is not tested.
