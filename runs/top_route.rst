@@ -64,15 +64,24 @@ equiv, rtl      the tiles' scan_in pins, driven by the chains (now listed under
 structure       the lockup latch and reg_wdata[31:9] (now listed under [[allow]])
 macros          the implant obstructions of tile-eco-2's LEF differ by 8 nm
                 from those of tile-final-1's, with which the top was built
+clocks          port registers up to 188 ps from the mean clock arrival at SS
+                (799 of 1,061 over 50 ps), the earliest the L2 read input
+                registers beside their ports; clock-pin slew 95.7 ps at TT on
+                four spine reset stages
 ==============  ===============================================================
+
+sdc, constrained and exceptions pass. lvs passes its items (the kit has no
+LVS deck, so the command traced the GDS's metal to the cells' pins).
 
 The flow had read -107 ps of setup and +8.5 ps of hold after the tree and
 -101 ps at global routing. The extracted layout is far from both: the
 flow's estimates time the trunk and H-tree with a hand-set wide-wire model
 and the register taps on plain M6 and M7 wires, and it has no view of the
-routed clock. The hold misses at FF, between registers of one region of
-the head column, point at the clock arrival of the regional taps, which
-the next run must read from extraction before any repair. The merge setup
+routed clock. The clocks check shows the cause of the worst hold misses:
+the L2 read input registers beside their ports are clocked up to 188 ps
+before the mean, which the flow's estimate did not show. The next run must
+balance the taps against the routed clock (global-route parasitics at
+least) before any repair. The merge setup
 miss is the path that the placement estimates had ranked second after the
 L2 write outputs.
 

@@ -17,8 +17,8 @@ setup, hold, slew and its cell ceiling. Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
-*Codec tile after detailed routing (run tile-final-1), with its M5 and M6
-power straps.*
+*Codec tile after its ECO and second detailed routing (run tile-eco-2),
+with M5 power straps every 2.7 um and M6 straps, its pins.*
 
 ## Targets and results
 
