@@ -32,8 +32,8 @@ set_timing_derate -late  1.05 -net_delay
 if {![info exists ::env(SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9  -hold  -from [get_ports scan_en]
+  set_multicycle_path 10 -setup -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path 9  -hold  -from [get_ports scan_en] -to [get_clocks core_clk]
 }
 
 # The scan inputs are held low by the tester in functional mode. A
@@ -59,11 +59,17 @@ set_load 4 [all_outputs]
 # core_clk and reg_clk are asynchronous. Only the register handshake crosses
 # (request and acknowledge levels through two-flop synchronizers, address and
 # data held stable while they are sampled), so its paths are bounded to one
-# core_clk period and take no hold check.
+# core_clk period and take no hold check.  The flow's form keeps the hold
+# check: in shift mode one tester clock drives both, the crossings and the
+# chain hops between the two clocks are timed for hold at sign-off, and the
+# flow repairs them only if it sees them (50 shift hold misses, the worst
+# -113 ps from scan_in[0] into a reg_clk register, in top-route-5).
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+}
 
 # With scan_en free in the flow, scan_en and scan_in reach reg_clk registers
 # too. Their input delays count from a reference register's clock arrival,

@@ -22,6 +22,7 @@ set project_stages {
   VBC_GATE_TIES_TCL       floorplan
   VBC_SCAN_SWAP_TCL       floorplan
   SCAN_CHAINS             place
+  VBC_STRIP_GUARD_TCL     place
   VBC_IO_REGISTERS_TCL    place
   VBC_SCAN_THREAD_TCL     place
   VBC_SDC_FILE            cts

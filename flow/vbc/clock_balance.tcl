@@ -315,7 +315,15 @@ report_clock_latency
 report_clock_skew
 
 # -----------------------------------------------------------------------------
-# Port budgets and repair
+# Slew repair, port budgets and timing repair
 # -----------------------------------------------------------------------------
+
+# The clock gate copies are made in the tree hook, after the placement's
+# slew repair, so the enable and scan enable nets that they share had not
+# been repaired: one NAND2x1 drove 22 copies' enables at a 593 ps slew, and
+# one buffer 155 copies' scan enables at 1.1 ns (1,639 slew misses after
+# the tree in top-cts-7, the worst functional path of top-route-5 ending on
+# such an enable).  Slew and capacitance are repaired here before timing.
+repair_design_helper
 
 source $::env(VBC_CTS_REPAIR_TCL)

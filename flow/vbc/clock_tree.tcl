@@ -88,7 +88,6 @@ set steps [expr {int(ceil($trunk_length / $repeater_spacing))}]
 set step [expr {$trunk_length / $steps}]
 
 set net $core_net
-set trunk_points {}
 for {set i 0} {$i < $steps} {incr i} {
   set distance [expr {$i * $step}]
   foreach {from to} [list 0 1 1 2 2 3] {
@@ -106,7 +105,8 @@ for {set i 0} {$i < $steps} {incr i} {
   set x [expr {max($x, 2.0)}]
   set y [expr {max($y, 1.0)}]
   set net [tree_buffer clock_trunk_$i $tree_master $x $y $net]
-  lappend trunk_points [list $x $y $net]
+  set trunk_end_x $x
+  set trunk_end_net $net
 }
 
 # -----------------------------------------------------------------------------
@@ -154,9 +154,9 @@ source $::env(ICG_SPLIT_TCL)
 
 # Clock gates and plain registers hang on separate taps, so that each group
 # can be delayed on its own once the tree is built.  The core_clk sinks are
-# split by region as well.  Those in the head column hang on a feed buffer
-# beside the trunk buffer nearest their centroid, and those east of it on
-# the H-tree column buffer of the tile column they lie in.  One tap for the
+# split by region as well.  Those in the head column hang on a feed from
+# column 0's H-tree buffer (below), and those east of it on the H-tree
+# column buffer of the tile column they lie in.  One tap for the
 # whole die had spread its registers over 180 ps, the far ones past the
 # insertion limit.  Each core_clk tap sits at the centroid of its own sinks,
 # so that no long wire is left between a tap and the root of its tree.  The
@@ -194,13 +194,24 @@ foreach iterm [$core_net getITerms] {
 }
 set centroid_x [expr {$sum_x / max($count, 1)}]
 set centroid_y [expr {$sum_y / max($count, 1)}]
-set nearest [lindex [lsort -real -index 0 [lmap point $trunk_points {
-  list [expr {abs([lindex $point 0] - $centroid_x) + abs([lindex $point 1] - $centroid_y)}] {*}$point
-}]] 0]
-lassign $nearest distance feed_x feed_y trunk_net
 
+# The head column's feed leaves the trunk at its last buffer, ahead of the
+# H-tree centre, and runs west along the spine to the sinks' centroid with
+# two repeaters.  It had left the trunk beside the head column at about
+# 100 ps, and 17 delay buffers then made up the difference to the tile
+# pins: cells scale with the corner and the trunk's wire does not, so at FF
+# the head column's port registers came 100 ps and more before the
+# H-tree's (765 of 1,061 port registers over the 50 ps port skew limit in
+# top-route-5).  Fed from column 0's H-tree buffer instead, with no delay
+# buffer at all, they came 56 ps after the target (a trial of this round),
+# so the feed leaves one level earlier and the balance adds a few buffers.
 set tap_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set feed_net [tree_buffer clock_tap_feed $tree_master $feed_x $feed_y $trunk_net]
+set feed_net $trunk_end_net
+foreach fraction {0.33 0.67} index {0 1} {
+  set feed_x [expr {$trunk_end_x + ($centroid_x - $trunk_end_x) * $fraction}]
+  set feed_y [expr {$center_y + ($centroid_y - $center_y) * $fraction}]
+  set feed_net [tree_buffer clock_tap_feed_$index $tree_master $feed_x $feed_y $feed_net]
+}
 dict set region_feeds head $feed_net
 foreach column {0 1 2 3} {
   dict set region_feeds column$column [lindex [dict get $column_feeds $column] 1]

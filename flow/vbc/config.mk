@@ -87,9 +87,11 @@ export MAX_PLACE_STEP_COEF = 1.03
 # estimate after global routing (top-route-3, top-signoff-1).
 export SLEW_MARGIN = 20
 
-# Input registers are moved beside their ports, then the scan segments are
-# threaded through the tiles.
+# Cells without a bank net leave the bank port strips, input registers are
+# moved beside their ports, then the scan segments are threaded through the
+# tiles.
 export POST_GLOBAL_PLACE_TCL = $(VBC_FLOW_DIR)/place_post.tcl
+export VBC_STRIP_GUARD_TCL   = $(VBC_FLOW_DIR)/strip_guard.tcl
 export VBC_IO_REGISTERS_TCL  = $(VBC_FLOW_DIR)/io_registers.tcl
 export VBC_SCAN_THREAD_TCL   = $(VBC_FLOW_DIR)/scan_thread.tcl
 
