@@ -45,6 +45,10 @@ top-cts-6      work tree cts                                                    
 top-cts-7      22e3398   cts           -57.9     -3.16     +10.0                     functional; scan_in path -124 (flow only)
 top-route-4    22e3398   grt                                                           stopped in repair, 20 moves in 30 min
 top-route-5    22e3398   grt+drt       -145.3    -22.6     -27.3  0         0                 experiment, sign-off slack; no repair after grt
+top-cts-8      work tree cts           -89.6                                                  stopped: scan_en multicycle made a 36 ns hold
+top-cts-9      f7a3706   cts           -81.4               -35.6                              5,885 hold buffers; spread 61.6 ps
+top-route-6    f7a3706   grt           -169.6    -27.4     met    0                           repair did not stall; 910 endpoints
+top-route-6    f7a3706   drt+final     -149.7    -53.8                      0                 flow report and SDC; 108 hold endpoints
 =============  ========  ============  ========  ========  =====  ========  =====  =========  ==================================
 
 2. Records

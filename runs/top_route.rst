@@ -184,3 +184,111 @@ The pictures below come from this run's final report (the flow's own
 report images, resized): the routed layout, and the clock nets with the
 trunk along the head column and the spine, the H-tree to the eight tile
 pins, and the register taps.
+
+4. Bank Strips, Head Feed and the Flow's Own Route (top-cts-8, top-cts-9, top-route-6)
+======================================================================================
+
+Diagnosis of top-route-5. Global routing had needed 17 extra rounds to
+clear its overflow. The congestion reports of those rounds list vertical
+overflow only, in gcells of no vertical capacity, along nets that run the
+whole height of a tile (213 gcells each): over a tile only M7 runs
+vertically, and the gcell columns under the M7 straps have no track left.
+Those nets joined the spine to cells in the rows between the tiles' outer
+edges and the die edge, which the floorplan keeps for the bank port
+buffers. Besides 4,192 bank cells, 71 other cells sat there after
+placement (top-cts-7's database), among them the inverter that drives
+l2_wr_tile[4] (sign-off: -173.9 ps at its port) and the port-open stage
+u_reset.g_port_open[5] with its clock and scan enable (567 ps clock slew,
+the pulse-width miss). Global placement is driven by wire length, and a
+cell between the spine and a west-edge port has the same length in the
+spine and beyond a tile. The incremental routing of each timing move after
+global routing reran these overflow rounds, which was the stall of
+top-route-4.
+
+The worst functional path of top-route-5 ended on a clock gate copy's
+enable, driven at a 593 ps slew by a NAND2x1 shared by 22 copies; one
+buffer drove 155 copies' scan enables at 1.1 ns. The copies are made in
+the tree hook, after the placement's slew repair, and the tree stage
+repaired only timing. The shift-mode hold misses (-112.7 ps from scan_in[0]
+into a reg_clk register, 50 endpoints) and the core_clk/reg_clk crossings
+were not timed for hold in the flow's form of the SDC.
+
+Changes (commit f7a3706):
+
+* ``flow/vbc/strip_guard.tcl``, after global placement: a cell in those
+  rows with no pin on a bank net (a bank port or a tile's bank pin) moves
+  across the tile to the spine's edge (32 cells; the qualification gates
+  and port buffers stay).
+* The head column's clock feed leaves the trunk's last buffer and runs to
+  its sinks with two repeaters, instead of leaving beside the head column
+  with 17 delay buffers, whose cell delay shrinks at FF while the trunk's
+  wire does not (765 port registers over the port skew limit at FF in
+  top-route-5).
+* repair_design after the tree, before its timing repair.
+* The flow's form of the functional SDC keeps the hold check between
+  core_clk and reg_clk, as shift mode has it at sign-off.
+
+top-cts-8 ran these in the work tree with two differences: the head feed
+came from column 0's H-tree buffer, and the scan_en multicycle (10 setup,
+9 hold) applied to reg_clk as well. The head column then sat 56 ps after the
+target with no delay buffer at all (mean 791.6 ps against 735 ps), and the
+multicycle, counted in reg_clk's 5 ns periods once the crossing hold was
+timed, made a hold requirement of 36 ns at the reg_clk registers' scan
+enables (worst -35,995 ps). The run was stopped after its tree; the
+committed version feeds the head column from the trunk's end and applies
+the multicycle to core_clk only.
+
+top-cts-9 (f7a3706)::
+
+    Clock target 742 ps: tile pins 507 ps plus the tile tree's 235 ps
+      core_clk_registers_head         1326 sinks  min  705.3  mean  722.1  max  766.9 ps
+      core_clk_gates_column1          8048 sinks  min  724.3  mean  731.7  max  748.6 ps
+      core_clk, all                  15113 sinks  min  705.3  mean  728.0  max  766.9 ps
+      reg_clk, all                      58 sinks  min  721.5  mean  724.3  max  725.6 ps
+    Clock insertion over the unit 705.3 to 766.9 ps, skew 61.6 ps
+
+The spread over the unit fell from 91.3 ps (top-cts-7) to 61.6 ps. The
+slew repair after the tree found 186 nets (189 buffers); the timing repair
+ended at WNS -81.4 ps on a scan input path that only the flow's form
+times, with 5,885 hold buffers. After legalization the estimate read hold
+-35.6 ps on the core_clk to reg_clk crossing (u_regs.read_data[14] to
+u_reg_port.reg_rdata[14]): the two trees share no buffer, so the 5% derates
+act on some 700 ps of each. A timing session on the same database with the
+sign-off form of the functional SDC (scan_en and scan_in at 0) read WNS
+-68.6 ps and TNS -0.48 ns at SS: the L2 read input registers (in_data[69],
+whose head-column clock now comes earlier than the mean that the port
+budget counts from), then the merge FIFO heads to the L2 write register
+(-28.2 ps, against -57.9 ps in top-cts-7) and l2_wr_tile[2] at its port
+(-19.4 ps).
+
+top-route-6 is the flow's own route stage on top-cts-9. Global routing again
+needed 20 extra rounds (the congestion reports list 10 nets, each over a
+whole tile height: the port-open signals to the qualification gates, which
+cross a tile by design, and a tie cell left beyond a tile), and ended
+without overflow. The repair after it did not stall this time:
+repair_design found 504 slew violations (221 buffers, 550 s), the setup
+repair went from -159.6 ps (1,008 endpoints) to -145.9 ps (871), and the
+hold repair met its 10 ps margin but for 6.9 ps, in 3,048 s together. The
+flow's global-route report, after the changed nets were routed again, read
+WNS -169.6 ps, TNS -27.4 ns, 910 setup endpoints, no hold endpoint and 17
+pins over the slew limit. The worst path runs from a merge FIFO head
+(column 1's register tap) to an L2 write data register in the head column.
+Its launch clock arrives at 798.5 ps (late derate) and its capture clock at
+660.1 ps (early derate); the two branches share only the trunk up to its
+last buffer (292.6 ps), and reconvergence pessimism returns 34.6 ps. On the
+launch side the H-tree's west branch buffer alone took 119.1 ps (97.9 ps in
+top-route-5's extraction), so in this estimate the tile-column registers
+come clearly after the head column's, which the tree's own estimate had
+within a few ps of each other.
+
+Detailed routing took 40 minutes on 12 threads (33.1 GB peak), from 39,198
+violations after its first pass to none after the tenth. The flow's final
+report, on its own extraction and the flow's form of the SDC, read WNS
+-149.7 ps, TNS -53.8 ns, 920 setup and 108 hold endpoints and 229 pins over
+the slew limit; its worst path is again a merge FIFO head to an L2 write
+data register. On the final netlists of this run and tile-eco-2, the scan
+shift simulation passed (8 chains of 13,350 to 13,359 flops, one lockup
+latch, 14,273 shift cycles, 0 problems; Verilator, 275 s) and so did the
+four-state reset simulation (6 control outputs, 0 unknown in 307 samples
+over 256 cycles; Icarus, 150 s). The sign-off command's whole run on this
+database was started after the final stage.

@@ -15,9 +15,12 @@ tile has had its whole sign-off run after its ECO and is open on slack
 only. The top's first sign-off run (top-signoff-1, every check but drc)
 missed setup, hold, slew and its cell ceiling; the cause of the timing
 misses was the flow's clock wire model, which read the trunk five times too
-fast. The top has been placed again and its tree rebuilt with wire figures
-taken from that run's extraction (top-cts-7): the worst functional path
-after the tree is -57.9 ps. Open items are in `signoff/pending`.
+fast. The top has since been placed again with its bank port strips kept
+for bank logic, its tree rebuilt with wire figures taken from that run's
+extraction, and routed by the flow's own stages with repair after global
+routing (top-route-6, no routing violation); its worst path at global
+routing runs from the merge FIFOs to the L2 write register. Open items are
+in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -26,11 +29,11 @@ with M5 power straps every 2.7 um and M6 straps, its pins.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
 
-*Top level of top-route-5 (an experiment without repair after global
-routing): the head column on the west edge, the spine between the two rows
-of tiles, the tiles' bank pins on the north and south edges. The image is
-the flow's final report picture, resized. `runs/vbc_clocks.png` shows the
-clock nets of the same run.*
+*Top level of top-route-6, routed by the flow's own stages: the head column
+on the west edge, the spine between the two rows of tiles, the tiles' bank
+pins on the north and south edges. The image is the flow's final report
+picture, resized. `runs/vbc_clocks.png` shows the clock nets of the same
+run.*
 
 ## Targets and results
 
@@ -40,25 +43,27 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
 | core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | setup -27.7 ps, TNS -0.226 ns, 19 endpoints; hold -4.2 ps at FF, one scan path | signoff slack, tile-eco-2, 2f259ab | open |
 | Tile routing                    | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes | tile-eco-2, 2f259ab | met |
-| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -57.9 ps (131 endpoints, merge FIFO heads to the L2 write register); hold +10.0 ps, 6,086 hold buffers | top-cts-7, 22e3398 | open |
-| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -101.1 ps, 10 endpoints; no overflow | top-route-3, 8b4ef9c | open |
+| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
+| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | WNS -149.7 ps, TNS -53.8 ns, 920 setup and 108 hold endpoints, 229 pins over the slew limit | top-route-6, f7a3706 | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -243 ps (813 endpoints, TNS -53.6 ns); hold -190 ps at FF (1,483 endpoints) | signoff slack, top-signoff-1, 8b4ef9c | open |
 | core_clk, top, routed, no repair after global routing | 1.0 ns (WNS >= 0) | setup -145.3 ps at SS (580 endpoints, TNS -22.6 ns, merge paths), outputs -173.9 ps; hold -8.5 ps at FF, -27.3 ps at SS | signoff slack, top-route-5, 22e3398 | open |
-| Top routing                     | no DRC marker          | 0 violations after detailed routing (top-route-5, 22e3398); signoff drc not run | top-route-5, 22e3398 | open |
+| Top routing                     | no DRC marker          | 0 violations after detailed routing; signoff drc not run on it yet | top-route-6, f7a3706 | open |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 40,569                           | signoff size, top-signoff-1, 8b4ef9c | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-2 | met |
+| Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 of 13,350 to 13,359 flops, one lockup latch; shift simulation passes (14,273 cycles, 0 problems) | scan_shift.py on top-route-6 and tile-eco-2 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
-| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top's final netlist not run | reset_four_state.py on tile-eco-2 | open |
+| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-2 and top-route-6 | met |
 | Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
-| Clock insertion at SS           | 595 ps                 | tile pins 499 ps, tile registers about 734 ps, top registers 704 to 795 ps (estimate, about 35 ps late against the extraction); the extraction of top-route-3 put its tile pins at 469 to 519 ps | top-cts-7, 22e3398 | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | 91 ps at the top's registers (tree estimate); flat timing not run | top-cts-7, 22e3398 | open |
+| Clock insertion at SS           | 595 ps                 | tile pins 507 ps, tile registers about 742 ps, top registers 705 to 767 ps (tree estimate; top-route-5's extraction read about 35 ps earlier) | top-cts-9, f7a3706 | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | 61.6 ps at the top's registers (tree estimate); flat timing not run | top-cts-9, f7a3706 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.26%, top 3.02%, unit 13.07% of 687,278 | vt_share.py on tile-eco-2 and top-route-3 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247% (1.73 mV); top VDD 1.11%, VSS 1.01% | signoff ir, tile-eco-2 and top-signoff-1 | met |
 | Virus to workload power         | at least 1.3           | not run                          |                          | open   |
