@@ -292,3 +292,18 @@ latch, 14,273 shift cycles, 0 problems; Verilator, 275 s) and so did the
 four-state reset simulation (6 control outputs, 0 unknown in 307 samples
 over 256 cycles; Icarus, 150 s). The sign-off command's whole run on this
 database was started after the final stage.
+
+5. Whole Sign-off Run (top-signoff-2)
+=====================================
+
+The sign-off command's whole run on top-route-6 (with the views of
+tile-eco-2) was started after the final stage. Its first results:
+lock, design, bench (16 of 16), coverage, crossings and placement pass;
+size reads 39,502 cells, buffers and ties aside, against 36,000; structure
+passes but for its stale pending row. equiv and rtl stopped at once on the
+[[inserted]] entry ``u_tile*/scan_in*``, which names no port of the top:
+the tiles' scan inputs, rewired by the threaded chains, are now held at 0
+for the comparison instead, and a run of those two checks alone on the
+same database (``--only equiv,rtl``) passed them both, compared with
+scan_en and the tiles' scan inputs at 0 and the scan outputs left out. The
+credit counters' registers, packed in 88cea38, found their partners.

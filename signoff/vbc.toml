@@ -46,9 +46,11 @@ lib  = { slow = "$tile_views/vbc_tile_slow.lib", typical = "$tile_views/vbc_tile
 # Scan
 # ------------------------------------------------------------------------------
 
+# The threaded chains rewire the tiles' scan inputs, which are not ports of
+# the top: they are held at 0 for the comparison instead.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+hold   = { scan_en = 0, "u_tile*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 

@@ -49,7 +49,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -243 ps (813 endpoints, TNS -53.6 ns); hold -190 ps at FF (1,483 endpoints) | signoff slack, top-signoff-1, 8b4ef9c | open |
 | core_clk, top, routed, no repair after global routing | 1.0 ns (WNS >= 0) | setup -145.3 ps at SS (580 endpoints, TNS -22.6 ns, merge paths), outputs -173.9 ps; hold -8.5 ps at FF, -27.3 ps at SS | signoff slack, top-route-5, 22e3398 | open |
 | Top routing                     | no DRC marker          | 0 violations after detailed routing; signoff drc not run on it yet | top-route-6, f7a3706 | open |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 40,569                           | signoff size, top-signoff-1, 8b4ef9c | open |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
