@@ -307,3 +307,34 @@ for the comparison instead, and a run of those two checks alone on the
 same database (``--only equiv,rtl``) passed them both, compared with
 scan_en and the tiles' scan inputs at 0 and the scan outputs left out. The
 credit counters' registers, packed in 88cea38, found their partners.
+
+Later results of the same whole run:
+
+==================  ==========================================================
+Check               Figure
+==================  ==========================================================
+gatesim             passes (24 runs, synthesized and final netlists)
+mutants             passes
+grid, parasitics,   pass
+corners
+slack               setup -149.7 ps at SS in func, 888 of 35,405 endpoints,
+                    TNS -46.65 ns, merge FIFO head to the L2 write register;
+                    no output setup or pulse-width miss (l2_wr_tile[4] and
+                    the port-open stage are now in the spine); hold -17.5 ps
+                    at FF on 42 scan hops between read beat registers;
+                    output hold -9.4 ps at FF on 10 l2_wr_data ports; shift
+                    hold -67.5 ps at SS on 39 core_clk to reg_clk register
+                    reads
+electrical          229 pins over the slew limit at SS (worst 0.53 ns on the
+                    merge's path to the L2 write register), 65 at TT, 97 at
+                    FF; capacitance passes
+==================  ==========================================================
+
+The remaining checks (routing, macros, power, ir, drc, lvs, clocks, sdc,
+constrained, exceptions and those that follow from them) had not reported
+when this round ended, so the run wrote no report.json; ir-total,
+power-ratio and flat timing, which read it or its outputs, were not run.
+Setup is now bound by one structure: the merge FIFO heads sit at column
+1's register tap in the spine and the L2 write register in the head
+column, some 300 um apart, with an 8-way select between them and clock
+branches that part after the trunk.
