@@ -46,8 +46,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | WNS -149.7 ps, TNS -53.8 ns, 920 setup and 108 hold endpoints, 229 pins over the slew limit | top-route-6, f7a3706 | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -243 ps (813 endpoints, TNS -53.6 ns); hold -190 ps at FF (1,483 endpoints) | signoff slack, top-signoff-1, 8b4ef9c | open |
-| core_clk, top, routed, no repair after global routing | 1.0 ns (WNS >= 0) | setup -145.3 ps at SS (580 endpoints, TNS -22.6 ns, merge paths), outputs -173.9 ps; hold -8.5 ps at FF, -27.3 ps at SS | signoff slack, top-route-5, 22e3398 | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -149.7 ps at SS (888 endpoints, TNS -46.65 ns, merge FIFO heads to the L2 write register); hold -17.5 ps at FF (42 scan hops), output hold -9.4 ps; shift hold -67.5 ps at SS (39 core_clk to reg_clk reads) | signoff slack, top-signoff-2 on top-route-6, f7a3706 | open |
 | Top routing                     | no DRC marker          | 0 violations after detailed routing; signoff drc not run on it yet | top-route-6, f7a3706 | open |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
@@ -68,6 +67,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247% (1.73 mV); top VDD 1.11%, VSS 1.01% | signoff ir, tile-eco-2 and top-signoff-1 | met |
 | Virus to workload power         | at least 1.3           | not run                          |                          | open   |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
+| Top slew at SS                  | 0.32 ns                | 229 pins over (worst 0.53 ns); capacitance passes | signoff electrical, top-signoff-2, f7a3706 | open |
 
 ## Test
 
