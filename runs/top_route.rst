@@ -268,7 +268,7 @@ cross a tile by design, and a tie cell left beyond a tile), and ended
 without overflow. The repair after it did not stall this time:
 repair_design found 504 slew violations (221 buffers, 550 s), the setup
 repair went from -159.6 ps (1,008 endpoints) to -145.9 ps (871), and the
-hold repair met its 10 ps margin but for 6.9 ps, in 3,048 s together. The
+hold repair ended at +6.9 ps, 3.1 ps short of its 10 ps margin, in 3,048 s together. The
 flow's global-route report, after the changed nets were routed again, read
 WNS -169.6 ps, TNS -27.4 ns, 910 setup endpoints, no hold endpoint and 17
 pins over the slew limit. The worst path runs from a merge FIFO head
