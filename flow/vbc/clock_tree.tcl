@@ -155,7 +155,7 @@ source $::env(ICG_SPLIT_TCL)
 # Clock gates and plain registers hang on separate taps, so that each group
 # can be delayed on its own once the tree is built.  The core_clk sinks are
 # split by region as well.  Those in the head column hang on a feed from
-# column 0's H-tree buffer (below), and those east of it on the H-tree
+# the trunk's last buffer (below), and those east of it on the H-tree
 # column buffer of the tile column they lie in.  One tap for the
 # whole die had spread its registers over 180 ps, the far ones past the
 # insertion limit.  Each core_clk tap sits at the centroid of its own sinks,
