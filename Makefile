@@ -158,7 +158,7 @@ vbc_tile_ECO_RESULTS = $(vbc_tile_WORK)/results/asap7/vbc_tile/eco
 
 .PHONY: vbc_tile-eco
 vbc_tile-eco: vbc_tile-final
-	@inputs=$$( cat $(vbc_tile_WORK)/stamps/final flow/vbc_tile/eco.tcl constraints/vbc_tile_func.sdc \
+	@inputs=$$( cat $(vbc_tile_WORK)/stamps/final flow/common/eco.tcl constraints/vbc_tile_func.sdc \
 	  | sha256sum | cut -c1-64 ); \
 	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/eco 2>/dev/null)" ] && \
 	   [ -f $(vbc_tile_ECO_RESULTS)/6_final.gds ]; then \
@@ -166,7 +166,7 @@ vbc_tile-eco: vbc_tile-final
 	else \
 	  rm -f $(vbc_tile_WORK)/stamps/eco $(vbc_tile_ECO_RESULTS)/6_1_fill.odb; \
 	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_tile_RESULTS)) \
-	    RUN_SCRIPT=$(PROJECT)/flow/vbc_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $(vbc_tile_ECO_RESULTS)/6_1_fill.odb && \
 	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
 	  echo $$inputs > $(vbc_tile_WORK)/stamps/eco; \
@@ -273,6 +273,6 @@ signoff-checks: flat-timing vt-share ir-total power-ratio reset-four-state-tile 
 signoff-tile: vbc_tile-eco
 	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)
 
-signoff-top: vbc_tile-abstract vbc-final vbc-bumps
+signoff-top: vbc_tile-abstract vbc-eco vbc-bumps
 	signoff run signoff/vbc.toml -D tile_views=$(VBC_TILE_VIEWS) -D bumps=$(vbc_WORK)/bumps.toml \
 	  -j $(NUM_CORES)

@@ -5,7 +5,7 @@
 SIM_WORK             ?= build/sim
 SIM_THREADS          ?= $(NUM_CORES)
 VBC_TILE_NETLIST     ?= $(VBC_TILE_VIEWS)/6_final.v
-VBC_NETLIST          ?= $(vbc_RESULTS)/6_final.v
+VBC_NETLIST          ?= $(vbc_ECO_RESULTS)/6_final.v
 SCAN_SIMULATOR_TILE  ?= icarus
 SCAN_SIMULATOR_TOP   ?= verilator
 

@@ -15,10 +15,11 @@ patience = 4
 tile_views = "build/vbc_tile/results/asap7/vbc_tile/eco"
 bumps      = "build/vbc/bumps.toml"
 
+# The layout is the routed top after its ECO (flow variant eco).
 [files]
 synth = "build/vbc/results/asap7/vbc/base/1_2_yosys.v"
-odb   = "build/vbc/results/asap7/vbc/base/6_final.odb"
-gds   = "build/vbc/results/asap7/vbc/base/6_final.gds"
+odb   = "build/vbc/results/asap7/vbc/eco/6_final.odb"
+gds   = "build/vbc/results/asap7/vbc/eco/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -31,6 +31,7 @@ set project_stages {
   ICG_SPLIT_TCL           cts
   TILE_CLOCK_INSERTION_PS cts
   VBC_CTS_REPAIR_TCL      cts
+  VBC_CLOCK_GROUPS_TCL    cts
 }
 
 # A stage may name several flow stages joined by +.  A setting is left out

@@ -68,69 +68,7 @@ foreach leaf $leaves {
 }
 utl::info FLW 943 "Far registers: $moved moved to a nearer leaf buffer."
 
-# Late clock arrival at a pin, in ps
-proc arrival {iterm} {
-  get_property [sta::find_pin [$iterm getName]] arrival_max_rise
-}
-
-# Clock pins of the registers, latches and gates below a net
-proc sinks_below {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm Y]
-    if {$output == "NULL"} {
-      lappend sinks $iterm
-    } elseif {[$output getNet] != "NULL"} {
-      lappend sinks {*}[sinks_below [$output getNet]]
-    }
-  }
-  return $sinks
-}
-
-# A gate whose enable is held passes no clock edge, so its registers have
-# no arrival and are left out.
-proc arrivals {iterms} {
-  set values {}
-  foreach iterm $iterms {
-    set value [arrival $iterm]
-    if {abs($value) < 1e6} {
-      lappend values $value
-    }
-  }
-  return $values
-}
-
-proc mean_arrival {iterms} {
-  set values [arrivals $iterms]
-  if {![llength $values]} {
-    return ""
-  }
-  expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
-}
-
-# A chain of small buffers in front of a clock input
-proc delay_input {iterm count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set location [[$iterm getInst] getLocation]
-  set net [$iterm getNet]
-  for {set i 0} {$i < $count} {incr i} {
-    set name clock_delay_[incr ::clock_delay_count]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
+source $::env(VBC_CLOCK_GROUPS_TCL)
 
 # -----------------------------------------------------------------------------
 # Target
@@ -138,14 +76,7 @@ proc delay_input {iterm count} {
 
 # The tile pins' own arrival plus the tile's tree gives the insertion of the
 # tile registers, which every top register is brought to.
-set tile_pins {}
-foreach index {0 1 2 3 4 5 6 7} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "*u_tile$index" [$inst getName]]} {
-      lappend tile_pins [$inst findITerm core_clk]
-    }
-  }
-}
+set tile_pins [tile_clock_pins]
 set tile_insertion $::env(TILE_CLOCK_INSERTION_PS)
 
 # -----------------------------------------------------------------------------

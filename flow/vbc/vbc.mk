@@ -56,3 +56,31 @@ vbc-ir: vbc-floorplan vbc-bumps
 	    > ir_estimate.log 2>&1 && cd $(PROJECT) && echo "$$inputs" > $(vbc_WORK)/stamps/ir; \
 	fi
 	@grep -E "^(virus|IR) " $(vbc_WORK)/ir/ir_estimate.log
+
+# -----------------------------------------------------------------------------
+# ECO on the routed top
+# -----------------------------------------------------------------------------
+# The register clock leaves are trimmed against the routed top's extraction
+# (clock_trim.tcl), then slew, setup and hold are repaired and every signal
+# net is routed again, in the flow variant eco, followed by the flow's final
+# report and GDS.  The top is handed off from this variant.  It runs again
+# when the routed top, the scripts or the SDC change in content.
+
+vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
+vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl constraints/vbc_func.sdc
+
+.PHONY: vbc-eco
+vbc-eco: vbc-final
+	@inputs=$$( cat $(vbc_WORK)/stamps/final $(vbc_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
+	if [ "$$inputs" = "$$(cat $(vbc_WORK)/stamps/eco 2>/dev/null)" ] && \
+	   [ -f $(vbc_ECO_RESULTS)/6_final.gds ]; then \
+	  echo "vbc eco: inputs unchanged"; \
+	else \
+	  rm -f $(vbc_WORK)/stamps/eco $(vbc_ECO_RESULTS)/6_1_fill.odb; \
+	  ( $(vbc_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_RESULTS)) \
+	    VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
+	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
+	  ( $(vbc_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
+	  echo $$inputs > $(vbc_WORK)/stamps/eco; \
+	fi

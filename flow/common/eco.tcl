@@ -1,9 +1,12 @@
 # =============================================================================
-# eco.tcl : slew and setup repair on the routed tile
+# eco.tcl : repair on a routed level against its own extraction
 # =============================================================================
 # Runs in the flow variant eco and reads the routed and filled database of
-# the base variant, with its extracted parasitics.  Only new, resized and
-# moved cells are placed again.  The result is the variant's 6_1_fill.odb,
+# the base variant (VBC_ECO_SOURCE), with the parasitics that the base
+# variant's final report extracted.  A level may name a hook that edits the
+# clock tree first (VBC_ECO_CLOCK_TCL).  Slew, setup and hold are then
+# repaired, only new, resized and moved cells are placed again, every
+# signal net is routed again, and the result is the variant's 6_1_fill.odb,
 # from which the flow's final report and GDS steps continue.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,6 +26,9 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # -----------------------------------------------------------------------------
 
+# Nets that the clock hook or the repair make have no parasitics until they
+# are routed.  Estimates from the placement can't stand beside the
+# extraction in one session (EST-0104 in repair_design).
 foreach corner [sta::scenes] {
   read_spef -corner $corner [file join $source_dir 6_final.spef]
 }
@@ -47,6 +53,17 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
+  source $::env(VBC_ECO_CLOCK_TCL)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 20 -format end
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
@@ -64,6 +81,9 @@ repair_timing -hold -hold_margin 10
 
 detailed_placement
 check_placement -verbose
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # -----------------------------------------------------------------------------
 # Routing

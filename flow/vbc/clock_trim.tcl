@@ -1,0 +1,134 @@
+# =============================================================================
+# clock_trim.tcl : register clock leaves trimmed on the routed top
+# =============================================================================
+# Sourced by eco.tcl with the routed top's extraction loaded.  The balance
+# after the tree (clock_balance.tcl) brought every register tap to the tile
+# registers' insertion with estimated wires, and the extraction read some
+# taps far from that estimate: on top-route-6 the head column's registers
+# came at 642 to 733 ps at SS, against 706 to 740 in the estimate, while the
+# tiles' registers stood at about 725 ps.  Here the registers of each leaf
+# net of the core_clk tree that are early against that target on average
+# get a chain of small buffers of their own, placed at the leaf's driver, and
+# a register that is still one buffer early after that gets a chain of its
+# own.  Late leaves are left as they are.
+
+source $::env(VBC_CLOCK_GROUPS_TCL)
+set ::clock_delay_prefix clock_trim
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Target
+# -----------------------------------------------------------------------------
+
+set tile_pins [tile_clock_pins]
+set pin_arrivals [lmap iterm $tile_pins {arrival $iterm}]
+set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+set target [expr {$pin_mean + $::env(TILE_CLOCK_INSERTION_PS)}]
+
+# -----------------------------------------------------------------------------
+# Leaves
+# -----------------------------------------------------------------------------
+
+# A register is a clock sink with neither a buffer's nor a gate's output.
+proc is_register {iterm} {
+  set inst [$iterm getInst]
+  expr {![[$inst getMaster] isBlock] && [$inst findITerm Y] == "NULL"
+        && [$inst findITerm GCLK] == "NULL"}
+}
+
+# Output of a clock buffer or gate, or NULL
+proc clock_output {inst} {
+  foreach pin {Y GCLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Every net below a clock net that clocks registers, with its driver's
+# location and those registers: {location registers}
+proc register_leaves {net} {
+  set leaves {}
+  set registers {}
+  set location {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set location [$inst getLocation]
+      continue
+    }
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {[is_register $iterm]} {
+      lappend registers $iterm
+    } elseif {$output != "NULL" && [$output getNet] != "NULL"} {
+      lappend leaves {*}[register_leaves [$output getNet]]
+    }
+  }
+  if {[llength $registers] && [llength $location]} {
+    lappend leaves [list $location $registers]
+  }
+  return $leaves
+}
+
+set leaves [register_leaves [[$block findBTerm core_clk] getNet]]
+
+# -----------------------------------------------------------------------------
+# Trim
+# -----------------------------------------------------------------------------
+
+# A buffer is counted as 20 ps, a little more than a BUFx2 chain stage read
+# in the extraction (17 to 20 ps at SS), so that every leaf approaches the
+# target from below.
+set buffer_delay 20.0
+set requests {}
+set before {}
+foreach leaf $leaves {
+  lassign $leaf location registers
+  set timed {}
+  foreach iterm $registers {
+    set value [arrival $iterm]
+    if {abs($value) < 1e6} {
+      lappend timed [list $iterm $value]
+    }
+  }
+  if {![llength $timed]} {
+    continue
+  }
+  set values [lmap entry $timed {lindex $entry 1}]
+  lappend before {*}$values
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set shared [expr {int(max(0.0, $target - $mean) / $buffer_delay)}]
+  if {$shared > 0} {
+    lappend requests [list [lmap entry $timed {lindex $entry 0}] $shared $location]
+  }
+  foreach entry $timed {
+    lassign $entry iterm value
+    set own [expr {int(($target - $shared * $buffer_delay - $value) / $buffer_delay)}]
+    if {$own > 0} {
+      lappend requests [list [list $iterm] $own {}]
+    }
+  }
+}
+
+# The shared chains go in first, so that a register's own chain follows its
+# leaf's.
+set added 0
+set trimmed 0
+foreach request $requests {
+  lassign $request iterms count location
+  delay_inputs $iterms $count $location
+  incr added $count
+  incr trimmed
+}
+
+set before [lsort -real $before]
+puts [format "Clock trim: target %.1f ps (tile pins %.1f ps plus %s ps); registers before %.1f to %.1f ps, mean %.1f ps" \
+  $target $pin_mean $::env(TILE_CLOCK_INSERTION_PS) [lindex $before 0] [lindex $before end] \
+  [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]]
+utl::info FLW 961 "Clock trim: [llength $leaves] register leaves, $trimmed chains of $added buffers."
