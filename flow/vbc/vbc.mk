@@ -64,9 +64,12 @@ vbc-ir: vbc-floorplan vbc-bumps
 # (clock_trim.tcl), then slew, setup and hold are repaired and every signal
 # net is routed again, in the flow variant eco, followed by the flow's final
 # report and GDS.  The top is handed off from this variant.  It runs again
-# when the routed top, the scripts or the SDC change in content.
+# when the routed top, the scripts or the SDC change in content.  Its
+# detailed routing runs on 8 threads, which keeps its memory beside a
+# sign-off run.
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
+VBC_ECO_THREADS ?= 8
 vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl constraints/vbc_func.sdc
 
 .PHONY: vbc-eco
@@ -77,7 +80,7 @@ vbc-eco: vbc-final
 	  echo "vbc eco: inputs unchanged"; \
 	else \
 	  rm -f $(vbc_WORK)/stamps/eco $(vbc_ECO_RESULTS)/6_1_fill.odb; \
-	  ( $(vbc_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_RESULTS)) \
+	  ( $(vbc_ORFS) NUM_CORES=$(VBC_ECO_THREADS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_RESULTS)) \
 	    VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
 	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
