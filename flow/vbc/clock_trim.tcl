@@ -6,11 +6,12 @@
 # registers' insertion with estimated wires, and the extraction read some
 # taps far from that estimate: on top-route-6 the head column's registers
 # came at 642 to 733 ps at SS, against 706 to 740 in the estimate, while the
-# tiles' registers stood at about 725 ps.  Here the registers of each leaf
-# net of the core_clk tree that are early against that target on average
-# get a chain of small buffers of their own, placed at the leaf's driver, and
-# a register that is still one buffer early after that gets a chain of its
-# own.  Late leaves are left as they are.
+# tiles' registers stood at about 725 ps.  The tile pins are first brought
+# to the latest of them.  Then the registers of each leaf net of the
+# core_clk tree that are early against the tile registers' insertion on
+# average get a chain of small buffers of their own, placed at the leaf's
+# driver, and a register that is still one buffer early after that gets a
+# chain of its own.  Late leaves are left as they are.
 
 source $::env(VBC_CLOCK_GROUPS_TCL)
 set ::clock_delay_prefix clock_trim
@@ -18,12 +19,41 @@ set ::clock_delay_prefix clock_trim
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
+# Tile pins
+# -----------------------------------------------------------------------------
+
+# The H-tree's branches read differently in the extraction: on top-route-6
+# the east tiles' clock pins came at 467 to 476 ps and the west tiles' at
+# 502 to 516 ps at SS, and an east tile's bank input missed setup by 35 ps
+# against the port budget.  Each pin that is a buffer early against the
+# latest gets a chain beside its H-tree buffer.
+set tile_pins [tile_clock_pins]
+set pin_arrivals [lmap iterm $tile_pins {arrival $iterm}]
+set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
+set pin_buffers 0
+foreach iterm $tile_pins pin_arrival $pin_arrivals {
+  set count [expr {int(($latest_pin - $pin_arrival) / 20.0)}]
+  if {$count > 0} {
+    set location {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set location [[$other getInst] getLocation]
+      }
+    }
+    delay_inputs [list $iterm] $count $location
+    incr pin_buffers $count
+  }
+}
+set trimmed_pins [lmap iterm $tile_pins {arrival $iterm}]
+puts [format "Clock trim: tile pins %.1f to %.1f ps before, %.1f to %.1f ps after, %d buffers" \
+  [tcl::mathfunc::min {*}$pin_arrivals] $latest_pin \
+  [tcl::mathfunc::min {*}$trimmed_pins] [tcl::mathfunc::max {*}$trimmed_pins] $pin_buffers]
+
+# -----------------------------------------------------------------------------
 # Target
 # -----------------------------------------------------------------------------
 
-set tile_pins [tile_clock_pins]
-set pin_arrivals [lmap iterm $tile_pins {arrival $iterm}]
-set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+set pin_mean [expr {[tcl::mathop::+ {*}$trimmed_pins] / [llength $trimmed_pins]}]
 set target [expr {$pin_mean + $::env(TILE_CLOCK_INSERTION_PS)}]
 
 # -----------------------------------------------------------------------------
