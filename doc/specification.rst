@@ -451,8 +451,12 @@ west half of the spine edge above the encoder, the dec pins on its east
 half, and clock, reset, scan, configuration and status pins at its middle.
 At the top, the L2 write link takes the north half of the west edge and the
 L2 read link the south half, with the register port and resets between
-them. The core_clk pin is at the southwest corner, and the merge FIFOs sit in
-the head column at the spine's west end.
+them. The core_clk pin is at the southwest corner. The merge FIFOs are left
+to the placer, which puts them beside the first and second tile columns
+(x = 241 to 511 um on top-route-6), so the path from the FIFO heads to the
+L2 write register in the head column carries the long wire. A placement
+region that held them at the spine's west end made timing worse
+(top-place-5), because the placer's repair buffers stayed outside it.
 
 The tiles route signals on M1 to M5 and take power on M6. The top routes
 signals up to M7, and M8 and M9 carry power only.
@@ -489,6 +493,18 @@ is balanced to the same insertion so that shift mode has no hold race
 between the two clocks. Trunk buffers are spread over the head column and
 the spine and kept out of the densest area of the merge, because they draw
 current where the grid is already loaded.
+
+The tree is balanced on estimated wires, and the estimate is least exact on
+the head column's long feed from the trunk's end: on top-route-6 the
+extraction put the head column's registers 55 to 60 ps earlier than the
+estimate, at 642 to 733 ps at SS against 725 ps for the tile registers, and
+read the H-tree's east branch 36 ps faster than its west branch. The routed
+top therefore gets an ECO. Its first step measures the tile clock pins and
+every leaf of the core_clk tree on the extraction. Each tile pin that is
+early against the latest pin, and the registers of each leaf that are early
+against the tile registers' insertion, get a chain of small buffers. Slew,
+setup and hold are then repaired on the same extraction, and every signal
+net is routed again.
 
 The clock budget at the slow corner is given below. Trunk and tile tree
 together take 545 ps, which leaves 50 ps below the insertion limit for the

@@ -298,3 +298,42 @@ about 35 ps late overall against the extraction (above), and the tile
 registers sit at about 734 ps in it, over the 595 ps insertion limit: the
 trunk takes about 500 ps to the tile pins against the 310 ps of the budget
 (section 9 of the specification).
+
+7. Merge Region at the Spine's West End (top-place-5)
+=====================================================
+
+top-route-6's worst paths run from the merge FIFO heads to the L2 write
+register. Placed (ideal clocks, placement parasitics, the sign-off form of
+the functional SDC at SS), that database reads::
+
+    Path                                            Worst (ps)
+    L2 write registers to their ports (l2_wr_tile)      -89.6
+    merge FIFO heads to the L2 write register           -81.8
+    tile enc ports into the merge FIFOs                 +179.1
+    l2_rd_data to the L2 read input registers            +52.9
+
+The FIFO registers lie at x = 241 to 511 um (median 409 um), around the
+second tile column, while the L2 write register sits in the head column,
+so the arbitration cycle carries the long wire and the write cycle from
+the tiles keeps its slack. top-place-5 (work tree on fcb1d2f, 6 threads, in
+a build folder of its own) held the merge registers, the enc credit
+registers aside, and the 14,046 combinational cells of their input cones
+(24,991 cells) in an inclusive region of two boxes at the spine's west end
+before global placement. Global placement converged at iteration 3,148
+(3,042 before), and the FIFO registers moved to x = 148 to 275 um. Timing
+after the placement's resize step, on the same terms::
+
+    Path                                            Worst (ps)
+    merge FIFO heads to the L2 write register          -489.1
+    FIFO head_valid into the FIFOs                     -172.1
+    L2 write registers to their ports                   -50.1
+    l2_rd_data to the L2 read input registers           -46.9
+    TNS                                              -101.1 ns
+
+The timing-driven placer's repair added 1,164 um2 of buffers (+37.8%),
+which join no group, and the region left them outside while the cells
+they serve are inside, as the stand-in regions of top-place-2 had spread
+the unnamed logic. The run was stopped before detailed placement and the
+region is not part of the flow. A hard region is the wrong tool for this
+path; the move of the FIFOs toward the head column needs either a soft
+pull that the repair buffers follow or a change of the merge's structure.

@@ -95,6 +95,7 @@ flow run of 12 threads.
 | `make vbc_tile-eco`                  | slew, setup and hold repair on the routed tile, routed again, in the flow variant eco |
 | `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
+| `make vbc-eco`                       | clock trim against the extraction, then slew, setup and hold repair on the routed top, routed again, in the flow variant eco |
 | `make signoff`                       | both levels to GDS, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
