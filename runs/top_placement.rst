@@ -337,3 +337,11 @@ the unnamed logic. The run was stopped before detailed placement and the
 region is not part of the flow. A hard region is the wrong tool for this
 path; the move of the FIFOs toward the head column needs either a soft
 pull that the repair buffers follow or a change of the merge's structure.
+
+top-place-6 (work tree on 71d7654, 6 threads) then raised the
+timing-driven net weight of global placement from 1.9 to 5 without the
+region. Placement converged at the same iteration (3,042) and the placed
+timing above came out unchanged to the tenth of a ps. The placer scales
+the weights from its worst virtual slack, -2.25 ns before the chains are
+stitched, so the merge nets at -0.08 ns stay near weight 1. The setting
+was not kept.

@@ -3,8 +3,9 @@
 # =============================================================================
 # Runs in the flow variant eco and reads the routed and filled database of
 # the base variant (VBC_ECO_SOURCE), with the parasitics that the base
-# variant's final report extracted.  A level may name a hook that edits the
-# clock tree first (VBC_ECO_CLOCK_TCL).  Slew, setup and hold are then
+# variant's final report extracted.  A level may name hooks that edit the
+# power grid's vias (VBC_ECO_GRID_TCL) and the clock tree (VBC_ECO_CLOCK_TCL)
+# first.  Slew, setup and hold are then
 # repaired, only new, resized and moved cells are placed again, every
 # signal net is routed again, and the result is the variant's 6_1_fill.odb,
 # from which the flow's final report and GDS steps continue.
@@ -53,8 +54,12 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Clock
+# Grid and clock
 # -----------------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty VBC_ECO_GRID_TCL]} {
+  source $::env(VBC_ECO_GRID_TCL)
+}
 
 if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
   source $::env(VBC_ECO_CLOCK_TCL)

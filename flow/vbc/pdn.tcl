@@ -45,7 +45,9 @@ add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch
   -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks' V6 arrays need a 78 nm cut pitch: the default 66 nm left the
+# cuts 34 nm apart against the deck's 45 (V6.S.1-2-3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default via arrays between wide straps break the deck's cut spacing.

@@ -60,7 +60,8 @@ vbc-ir: vbc-floorplan vbc-bumps
 # -----------------------------------------------------------------------------
 # ECO on the routed top
 # -----------------------------------------------------------------------------
-# The register clock leaves are trimmed against the routed top's extraction
+# The grid's V6 arrays are respaced (grid_vias.tcl) and the tile clock pins
+# and register clock leaves trimmed against the routed top's extraction
 # (clock_trim.tcl), then slew, setup and hold are repaired and every signal
 # net is routed again, in the flow variant eco, followed by the flow's final
 # report and GDS.  The top is handed off from this variant.  It runs again
@@ -70,7 +71,8 @@ vbc-ir: vbc-floorplan vbc-bumps
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
 VBC_ECO_THREADS ?= 8
-vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl constraints/vbc_func.sdc
+vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/vbc/grid_vias.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl \
+                  constraints/vbc_func.sdc
 
 .PHONY: vbc-eco
 vbc-eco: vbc-final
@@ -81,7 +83,7 @@ vbc-eco: vbc-final
 	else \
 	  rm -f $(vbc_WORK)/stamps/eco $(vbc_ECO_RESULTS)/6_1_fill.odb; \
 	  ( $(vbc_ORFS) NUM_CORES=$(VBC_ECO_THREADS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_RESULTS)) \
-	    VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
+	    VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
 	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
 	  ( $(vbc_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
