@@ -338,3 +338,45 @@ Setup is now bound by one structure: the merge FIFO heads sit at column
 1's register tap in the spine and the L2 write register in the head
 column, some 300 um apart, with an 8-way select between them and clock
 branches that part after the trunk.
+
+6. First Whole Sign-off Run (top-signoff-3)
+===========================================
+
+The sign-off command (version 1.6d) ran every check on top-route-6 with
+the views of tile-eco-2, from a clean clone of commit ae3792b, on 8 jobs,
+in 99 minutes. Its verdict::
+
+    SIGNOFF FAIL vbc (not signed off): 21 passed; failed: macros, routing,
+    record; open: size, drc, slack, clocks, electrical, levels
+
+macros and routing failed only on their pending rows, under which nothing
+fails any more. record failed because the project's table of recorded
+figures had no row for the top yet. Checks that pass: lock, design,
+structure, bench (16 of 16), crossings, coverage, equiv, placement, gatesim
+(24 of 24), rtl, parasitics, corners, power (49.76 mW on the virus run at
+TT, 16.18 mW of it in the clock), grid, mutants, ir (VDD 0.844%, VSS 0.755%
+at the bump feed points, against 2%), exceptions, constrained, sdc, lvs and
+goals. The open checks:
+
+==========  ===================================================================
+Check       Figure
+==========  ===================================================================
+slack       setup -149.7 ps at SS (888 endpoints, merge FIFO heads to the L2
+            write register); hold -17.5 ps at FF, output hold -9.4 ps at FF,
+            shift hold -67.5 ps at SS, as in top-signoff-2
+electrical  229 pins over the slew limit at SS, 65 at TT, 97 at FF
+clocks      port registers up to 83.7 ps from their mean at SS (872 of 1,061
+            over 50 ps; 71.5 ps at TT, 67.0 ps at FF), the earliest in the
+            head column; clock slew 78.8 ps at TT on four enc credit
+            registers (limit 60 ps)
+drc         133,549 V6.S.1-2-3 markers in the 630 of 3,150 windows checked:
+            the grid's M2-to-M7 stacks had eight 32 nm V6 cuts 34 nm apart,
+            against 45 nm; 1,177,609 markers in 20 rules that stock blocks
+            break too are not judged
+size        39,502 cells against 36,000
+levels      the tile's GDS has no passing run of its own
+==========  ===================================================================
+
+pdn.tcl now asks the stacks for a 78 nm cut pitch, which a fresh floorplan
+showed as seven cuts 46 nm apart, and the top's ECO replaces the old arrays
+on a routed top inside the same metal shapes (``grid_vias.tcl``).
