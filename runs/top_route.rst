@@ -344,7 +344,7 @@ branches that part after the trunk.
 
 The sign-off command (version 1.6d) ran every check on top-route-6 with
 the views of tile-eco-2, from a clean clone of commit ae3792b, on 8 jobs,
-in 99 minutes. Its verdict::
+in 98 minutes. Its verdict::
 
     SIGNOFF FAIL vbc (not signed off): 21 passed; failed: macros, routing,
     record; open: size, drc, slack, clocks, electrical, levels
