@@ -37,8 +37,9 @@ source [file dirname [info script]]/sta/link_unit.tcl
 # Parasitic annotation
 # -----------------------------------------------------------------------------
 
-# Tie cells drive constant nets, and an input port may drive no load (unused
-# bits of reg_wdata). Their missing wires change no timing.
+# Tie cells drive constant nets, the clock tree's dummy loads (clkload) leave
+# their outputs open, and an input port may drive no load (unused bits of
+# reg_wdata). Their missing wires change no timing.
 report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
 set stream [open $report_dir/annotation.rpt]
 set annotation [read $stream]
@@ -52,6 +53,8 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> driver]} continue
   set cell [get_cells -quiet [file dirname $driver]]
   if {[llength $cell] == 1 && [regexp {^TIE} [get_property $cell ref_name]]} continue
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} continue
   set port [get_ports -quiet $driver]
   if {[llength $port] == 1} {
     set net [get_nets -quiet $driver]

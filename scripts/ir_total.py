@@ -39,15 +39,37 @@ def drops(path, level):
     return found
 
 
+def power_mw(path, name):
+    """A figure of the power check of one sign-off report, in mW, or None."""
+    with open(path) as stream:
+        report = json.load(stream)
+    figure = report.get("checks", {}).get("power", {}).get("figures", {}).get(name)
+    value = figure.get("value") if isinstance(figure, dict) else figure
+    return float(value) if isinstance(value, (int, float)) else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="sign-off report.json of vbc_tile")
     parser.add_argument("--top", required=True, help="sign-off report.json of vbc")
+    parser.add_argument("--tiles", type=int, default=8, help="tile instances in the top")
     args = parser.parse_args()
 
     try:
         tile = drops(args.tile, "vbc_tile")
         top = drops(args.top, "vbc")
+
+        # The top's grid carries the tiles' current only as far as its run
+        # states macro power, so a top drop without it says nothing of the sum.
+        tile_mw = power_mw(args.tile, "power_mw")
+        macro_mw = power_mw(args.top, "macro_power_mw")
+        if tile_mw is None or macro_mw is None:
+            raise ValueError("the reports give no tile power or no macro power of the top")
+        if macro_mw < args.tiles * tile_mw:
+            top_mw = power_mw(args.top, "power_mw") or 0.0
+            raise ValueError(f"the top's ir check carries {macro_mw:.1f} mW of macro power, less than "
+                             f"{args.tiles} x {tile_mw:.2f} mW of its tiles (top logic {top_mw:.2f} mW), "
+                             f"so its drop of VDD {top['VDD']:.3f}% and VSS {top['VSS']:.3f}% leaves out their current")
     except (OSError, ValueError, json.JSONDecodeError) as error:
         print(f"ir_total: FAIL (could not run: {error})")
         return 1

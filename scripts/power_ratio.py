@@ -27,30 +27,31 @@ class CannotRun(Exception):
 # Activity from the RTL bench
 # -----------------------------------------------------------------------------
 
-def build_bench(design, work, timeout):
+def build_bench(design, folder, timeout):
     """Verilator build of the bench with SAIF tracing, below a wrapper that starts the dump."""
     bench = design["bench"]
     sources = [pathlib.Path(name) for name in design["files"] + bench["files"]]
     sources.append(SCRIPTS / "sta" / "power_dump.sv")
-    binary = work / "obj" / "power_sim"
+    folder.mkdir(parents=True, exist_ok=True)
+    binary = folder / "obj" / "power_sim"
     command = ["verilator", "--binary", "--timing", "--trace-saif",
                "--timescale", bench.get("timescale") or "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "power_dump",
-               "-Mdir", str(work / "obj"), "-o", "power_sim", "-j", "2",
-               *[f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])],
+               "-Mdir", str(folder / "obj"), "-o", "power_sim", "-j", "2",
+               *[f"-I{include}" for include in design.get("inc", []) + bench.get("inc", [])],
                *map(str, sources)]
 
     # The build is kept while the command and the text of its sources stay the same
     digest = hashlib.sha256(" ".join(command).encode())
     for source in sources:
         digest.update(source.read_bytes())
-    stamp = work / "obj" / "stamp"
+    stamp = folder / "obj" / "stamp"
     if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
         return binary
-    with open(work / "build.log", "w") as log:
+    with open(folder / "build.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     if result.returncode != 0 or not binary.exists():
-        raise CannotRun(f"the bench did not build; see {work / 'build.log'}")
+        raise CannotRun(f"the bench did not build; see {folder / 'build.log'}")
     stamp.write_text(digest.hexdigest())
     return binary
 
@@ -119,12 +120,25 @@ def read_saif(path, scope):
 
 
 INDICES = re.compile(r"^(.*?)((?:\[\d+\])+)$")
+NETLIST_ROW = re.compile(r"^\s*\w+\s+\\(\S+?)\[(\d+)\]\[(\d+)\]\$", re.M)
 
 
-def add_flat_names(activity):
-    """Synthesis keeps the first index of an array and folds the rest into one
-    bit index (block_rows[1][3][7] becomes block_rows[1][775] for 256-bit
-    rows), so each bit of a multi-index array is also entered by that name."""
+def netlist_rows(paths):
+    """{array: bits in a row} of the two-index register names in the netlists."""
+    rows = {}
+    for path in paths:
+        with open(path) as stream:
+            for match in NETLIST_ROW.finditer(stream.read()):
+                rows[match.group(1)] = max(rows.get(match.group(1), 0), int(match.group(3)) + 1)
+    return rows
+
+
+def add_flat_names(activity, rows):
+    """Synthesis keeps the indices of an array or folds them into fewer, so
+    beat_store[5][7] of twelve 256-bit entries can be named beat_store[1287],
+    or beat_store[1][263] where the netlist holds rows of four entries. Each
+    bit of a multi-index array is also entered by its whole bit index and by
+    the row and bit of the netlist's own rows of that array."""
     sizes = {}
     split = {}
     for key in activity:
@@ -132,7 +146,7 @@ def add_flat_names(activity):
         if not match:
             continue
         indices = [int(value) for value in re.findall(r"\d+", match.group(2))]
-        if len(indices) < 3:
+        if len(indices) < 2:
             continue
         split[key] = (match.group(1), indices)
         known = sizes.setdefault((key[0], match.group(1), len(indices)), [0] * len(indices))
@@ -140,11 +154,15 @@ def add_flat_names(activity):
             known[position] = max(known[position], value + 1)
     for key, (base, indices) in split.items():
         known = sizes[(key[0], base, len(indices))]
-        folded = 0
-        for position in range(1, len(indices)):
-            folded = folded * known[position] + indices[position]
-        alias = (key[0], f"{base}[{indices[0]}][{folded}]")
-        activity.setdefault(alias, activity[key])
+        whole = 0
+        for position, value in enumerate(indices):
+            whole = whole * known[position] + value
+        aliases = [f"{base}[{whole}]"]
+        row = rows.get(base.split("/", 1)[-1])
+        if row:
+            aliases.append(f"{base}[{whole // row}][{whole % row}]")
+        for alias in aliases:
+            activity.setdefault((key[0], alias), activity[key])
     return activity
 
 
@@ -200,7 +218,9 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--virus-test", default="virus", help="bench run that stands for the virus")
     parser.add_argument("--work", default="build/sta/power")
+    parser.add_argument("--bench-work", default="", help="bench build folder, else WORK/bench")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--jobs", type=int, default=2, help="bench runs and timer sessions side by side")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work)
@@ -212,16 +232,18 @@ def main():
         with open("designs/vbc.json") as stream:
             design = json.load(stream)
         period_ns = design["clocks"][0]["period_ns"]
-        binary = build_bench(design, work, args.timeout)
+        binary = build_bench(design, pathlib.Path(args.bench_work) if args.bench_work else work / "bench",
+                             args.timeout)
 
-        # Both bench runs, then both timer sessions, side by side
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        # Both bench runs, then both timer sessions, side by side when allowed
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(2, args.jobs))) as pool:
             tests = {"virus": args.virus_test, "workload": "workload"}
             saifs = dict(zip(RUNS, pool.map(lambda run: run_bench(binary, run, tests[run], period_ns, work, args.timeout), RUNS)))
+            rows = netlist_rows([args.tile_netlist, args.top_netlist])
             tables = {}
             for run in RUNS:
                 tables[run] = work / f"{run}.activity"
-                write_table(add_flat_names(read_saif(saifs[run], ["power_dump", "bench", "dut"])), tables[run])
+                write_table(add_flat_names(read_saif(saifs[run], ["power_dump", "bench", "dut"]), rows), tables[run])
             results = dict(zip(RUNS, pool.map(lambda run: unit_power(run, tables[run], args, work), RUNS)))
         reference = signoff_virus_mw(args.signoff_report)
     except (OSError, ValueError, KeyError, CannotRun, subprocess.TimeoutExpired) as error:

@@ -13,18 +13,22 @@ STA_MODES    ?= func shift
 # -----------------------------------------------------------------------------
 # Final views
 # -----------------------------------------------------------------------------
-# Sign-off run folders first, else the flow's own final netlist and SPEF (one
-# corner only). make sta-dev-inputs, then STA_TILE_OUT=$(STA_WORK)/dev/vbc_tile
-# and STA_TOP_OUT=$(STA_WORK)/dev/vbc, gives placed stand-ins.
+# A sign-off run folder, once it exists, is the only source of its level's
+# netlist and parasitics, and a file missing from it fails the session that
+# reads it. Without the folder the flow's own final netlist and SPEF (one
+# corner only) stand in. make sta-dev-inputs, then
+# STA_TILE_OUT=$(STA_WORK)/dev/vbc_tile and STA_TOP_OUT=$(STA_WORK)/dev/vbc,
+# gives placed stand-ins.
 
 STA_TILE_OUT ?= build/signoff/vbc_tile
 STA_TOP_OUT  ?= build/signoff/vbc
 
-sta_netlist = $(firstword $(wildcard $(1)/layout/final.v) $(2)/6_final.v)
-sta_spef    = $(firstword $(wildcard $(1)/parasitics/$(3).spef) $(2)/6_final.spef)
+sta_corner_tag = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
+sta_netlist    = $(if $(wildcard $(1)/.),$(1)/layout/final.v,$(2)/6_final.v)
+sta_spef       = $(if $(wildcard $(1)/.),$(1)/parasitics/$(call sta_corner_tag,$(3)).spef,$(2)/6_final.spef)
 
 STA_TILE_NETLIST = $(call sta_netlist,$(STA_TILE_OUT),$(VBC_TILE_VIEWS))
-STA_TOP_NETLIST  = $(call sta_netlist,$(STA_TOP_OUT),$(vbc_RESULTS))
+STA_TOP_NETLIST  = $(call sta_netlist,$(STA_TOP_OUT),$(vbc_ECO_RESULTS))
 
 # $(1) corner, $(2) mode, $(3) tile netlist, $(4) top netlist, $(5) tile SPEF,
 # $(6) top SPEF, $(7) report folder
@@ -39,22 +43,22 @@ sta_flat = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TILE_NETLIST=$(3) FLAT_TOP_NETLI
 # One session a corner and mode. Each prints its own verdict line, and the
 # last line sums them up.
 
+# A line for each session: corner, mode, tile SPEF, top SPEF
+sta_sessions = $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),"$(corner) $(mode) \
+               $(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),$(corner)) \
+               $(call sta_spef,$(STA_TOP_OUT),$(vbc_ECO_RESULTS),$(corner))"))
+
 .PHONY: flat-timing flat-timing-bad
 flat-timing:
 	@mkdir -p $(STA_WORK)/flat
 	@rm -f $(STA_WORK)/flat/*.log
 	@start=$$SECONDS; \
-	for corner in $(STA_CORNERS); do for mode in $(STA_MODES); do echo $$corner $$mode; done; done | \
+	printf '%s\n' $(sta_sessions) | \
 	  xargs -P $(STA_JOBS) -L 1 bash -c '\
-	    corner=$$0 mode=$$1 log=$(STA_WORK)/flat/$$0_$$1.log; \
-	    case $$corner in \
-	      slow)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),slow)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),slow)";; \
-	      typical) tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),typical)"; top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),typical)";; \
-	      fast)    tile_spef="$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),fast)";    top_spef="$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),fast)";; \
-	    esac; \
-	    $(call sta_flat,$$corner,$$mode,$(STA_TILE_NETLIST),$(STA_TOP_NETLIST),$$tile_spef,$$top_spef,$(STA_WORK)/flat/$$0_$$1) \
+	    log=$(STA_WORK)/flat/$$0_$$1.log; \
+	    $(call sta_flat,$$0,$$1,$(STA_TILE_NETLIST),$(STA_TOP_NETLIST),$$2,$$3,$(STA_WORK)/flat/$$0_$$1) \
 	      > $$log 2>&1; \
-	    grep -E "^flat_timing .*: (PASS|FAIL)" $$log || echo "flat_timing $$corner $$mode: FAIL (no verdict, see $$log)"'; \
+	    grep -E "^flat_timing .*: (PASS|FAIL)" $$log || echo "flat_timing $$0 $$1: FAIL (no verdict, see $$log)"'; \
 	sessions=$$(( $(words $(STA_CORNERS)) * $(words $(STA_MODES)) )); \
 	passed=$$(cat $(STA_WORK)/flat/*.log 2>/dev/null | grep -c -E "^flat_timing .*: PASS"); \
 	if [ "$$passed" -eq "$$sessions" ]; then \
@@ -63,17 +67,25 @@ flat-timing:
 	  echo "flat-timing: FAIL: $$((sessions - passed)) of $$sessions sessions failed, logs in $(STA_WORK)/flat"; exit 1; \
 	fi
 
-# A missing SPEF, then a top netlist whose tile u_tile3 is renamed, must
-# each fail the slow func session.
-flat-timing-bad:
-	@mkdir -p $(STA_WORK)/bad/vbc/layout
-	@sed 's/^ *vbc_tile u_tile3 / vbc_tile u_tile9 /' $(STA_TOP_NETLIST) > $(STA_WORK)/bad/vbc/layout/final.v
-	@grep -q "vbc_tile u_tile9 " $(STA_WORK)/bad/vbc/layout/final.v || \
-	  { echo "flat-timing-bad: FAIL: no u_tile3 to rename in $(STA_TOP_NETLIST)"; exit 1; }
+# A top run folder that holds its netlist with u_tile3 renamed and no
+# parasitics. Its missing SPEF, then its netlist, must each fail the slow
+# func session.
+STA_BAD_TOP = $(STA_WORK)/bad/vbc
+
+$(STA_BAD_TOP)/layout/final.v: $(STA_TOP_NETLIST)
+	@rm -rf $(STA_BAD_TOP)
+	@mkdir -p $(@D)
+	@sed 's/^ *vbc_tile u_tile3 / vbc_tile u_tile9 /' $< > $@
+	@grep -q "vbc_tile u_tile9 " $@ || \
+	  { rm -f $@; echo "flat-timing-bad: FAIL: no u_tile3 to rename in $<"; exit 1; }
+
+flat-timing-bad: $(STA_BAD_TOP)/layout/final.v
 	@for case in spef netlist; do \
-	  top=$(STA_TOP_NETLIST); top_spef=$(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),slow); \
-	  if [ $$case = spef ]; then top_spef=$(STA_WORK)/bad/vbc/parasitics/slow.spef; \
-	  else top=$(STA_WORK)/bad/vbc/layout/final.v; fi; \
+	  top=$(STA_TOP_NETLIST); top_spef=$(call sta_spef,$(STA_TOP_OUT),$(vbc_ECO_RESULTS),slow); \
+	  if [ $$case = spef ]; then top_spef=$(call sta_spef,$(STA_BAD_TOP),$(vbc_ECO_RESULTS),slow); \
+	    case $$top_spef in $(STA_BAD_TOP)/*) ;; \
+	      *) echo "flat-timing-bad: FAIL: the SPEF lookup fell back to $$top_spef"; exit 1;; esac; \
+	  else top=$(STA_BAD_TOP)/layout/final.v; fi; \
 	  if $(call sta_flat,slow,func,$(STA_TILE_NETLIST),$$top,$(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),slow),$$top_spef,$(STA_WORK)/bad/flat_$$case) \
 	      > $(STA_WORK)/bad/flat_$$case.log 2>&1; then \
 	    echo "flat-timing-bad: FAIL: the bad $$case passed"; exit 1; \
@@ -109,14 +121,17 @@ vt-share-bad:
 
 .PHONY: ir-total ir-total-bad
 ir-total:
-	@python3 scripts/ir_total.py --tile $(STA_TILE_OUT)/report.json --top $(STA_TOP_OUT)/report.json
+	@python3 scripts/ir_total.py --tile $(STA_TILE_OUT)/report.json --top $(STA_TOP_OUT)/report.json \
+	    --tiles $(words $(STA_TILES))
 
-# A top drop of 2.2% at virus (within 5%, over the share) must fail the sum.
+# A top drop of 2.2% at virus (within 5%, over the share), with 250 mW of
+# tiles, must fail the sum.
 ir-total-bad:
 	@mkdir -p $(STA_WORK)/bad
-	@python3 scripts/sta/sample_report.py --name vbc --vdd 2.2 --vss 1.9 --out $(STA_WORK)/bad/vbc/report.json
+	@python3 scripts/sta/sample_report.py --name vbc --vdd 2.2 --vss 1.9 --macro-mw 250 \
+	    --out $(STA_WORK)/bad/vbc/report.json
 	@python3 scripts/ir_total.py --tile $(STA_TILE_OUT)/report.json --top $(STA_WORK)/bad/vbc/report.json \
-	    | tee $(STA_WORK)/bad/ir_total.log; \
+	    --tiles $(words $(STA_TILES)) | tee $(STA_WORK)/bad/ir_total.log; \
 	if grep -q "^ir_total: FAIL (over the limit" $(STA_WORK)/bad/ir_total.log; then \
 	  echo "ir-total-bad: PASS: a 2.2% top drop failed"; \
 	else \
@@ -129,9 +144,10 @@ ir-total-bad:
 
 STA_POWER = python3 scripts/power_ratio.py --tile-netlist $(STA_TILE_NETLIST) --top-netlist $(STA_TOP_NETLIST) \
             --tile-spef $(call sta_spef,$(STA_TILE_OUT),$(VBC_TILE_VIEWS),typical) \
-            --top-spef $(call sta_spef,$(STA_TOP_OUT),$(vbc_RESULTS),typical) \
+            --top-spef $(call sta_spef,$(STA_TOP_OUT),$(vbc_ECO_RESULTS),typical) \
             --tiles "$(STA_TILES)" --signoff-report $(STA_TOP_OUT)/report.json \
-            --flow-home $(FLOW_HOME) --timeout $(STA_TIMEOUT)
+            --flow-home $(FLOW_HOME) --timeout $(STA_TIMEOUT) --bench-work $(STA_WORK)/power_bench \
+            --jobs $(STA_JOBS)
 
 .PHONY: power-ratio power-ratio-bad
 power-ratio:
@@ -165,5 +181,6 @@ sta-dev-inputs:
 	  VIEW_MACRO_LIB=$(abspath $(vbc_tile_RESULTS))/vbc_tile_slow.lib \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 1 scripts/sta/placed_views.tcl \
 	  > $(STA_DEV)/vbc.log 2>&1
-	python3 scripts/sta/sample_report.py --name vbc_tile --vdd 0.35 --vss 0.31 --out $(STA_DEV)/vbc_tile/report.json
-	python3 scripts/sta/sample_report.py --name vbc --vdd 1.8 --vss 1.7 --out $(STA_DEV)/vbc/report.json
+	python3 scripts/sta/sample_report.py --name vbc_tile --vdd 0.35 --vss 0.31 --power-mw 30 \
+	  --out $(STA_DEV)/vbc_tile/report.json
+	python3 scripts/sta/sample_report.py --name vbc --vdd 1.8 --vss 1.7 --macro-mw 250 --out $(STA_DEV)/vbc/report.json

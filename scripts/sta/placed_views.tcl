@@ -35,6 +35,6 @@ file mkdir $out/layout $out/parasitics
 write_verilog $out/layout/final.v
 
 source $platform/setRC.tcl
-estimate_parasitics -placement -spef_file $out/parasitics/slow.spef
-file copy -force $out/parasitics/slow.spef $out/parasitics/typical.spef
-file copy -force $out/parasitics/slow.spef $out/parasitics/fast.spef
+estimate_parasitics -placement -spef_file $out/parasitics/SS.spef
+file copy -force $out/parasitics/SS.spef $out/parasitics/TT.spef
+file copy -force $out/parasitics/SS.spef $out/parasitics/FF.spef

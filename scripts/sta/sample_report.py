@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--vdd", type=float, required=True, help="drop in % at virus")
     parser.add_argument("--vss", type=float, required=True, help="drop in % at virus")
     parser.add_argument("--power-mw", type=float, default=0.0)
+    parser.add_argument("--macro-mw", type=float, default=0.0, help="power of the tiles within")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -33,7 +34,8 @@ def main():
         "figures": {"power_mw": args.power_mw, "ir_drop_pct": max(value for _, value in drops)},
         "checks": {
             "power": {"status": "pass", "items": [], "notes": ["stand-in"],
-                      "figures": {"power_mw": {"value": args.power_mw, "recorded": True, "scale": None}}},
+                      "figures": {"power_mw": {"value": args.power_mw, "recorded": True, "scale": None},
+                                  "macro_power_mw": {"value": args.macro_mw, "recorded": False, "scale": None}}},
             "ir": {"status": "pass", "items": items, "notes": ["stand-in"],
                    "figures": {"ir_drop_pct": {"value": max(value for _, value in drops),
                                                "recorded": True, "scale": None}}},

@@ -58,16 +58,19 @@ def read_spef(path):
             elif section in ("*POWER_NETS", "*GROUND_NETS"):
                 continue
             elif section == "*CONN" and key in ("*P", "*I"):
-                net.conn.append([key, names.get(words[1], words[1])] + words[2:])
+                net.conn.append([key, words[1]] + words[2:])
             elif section == "*CAP" and len(words) in (3, 4):
                 net.caps.append(words[1:])
             elif section == "*RES" and len(words) == 4:
                 net.ress.append(words[1:])
             else:
                 raise ValueError(f"{path}: unparsed line {line[:80]!r}")
+    # Mapped names in pins and nodes (*12:A, *12:3)
     if names:
         expand = re.compile(r"\*\d+")
         for net in nets:
+            for row in net.conn:
+                row[1] = expand.sub(lambda match: names.get(match.group(0), match.group(0)), row[1])
             for row in net.caps + net.ress:
                 for index in range(len(row) - 1):
                     row[index] = expand.sub(lambda match: names.get(match.group(0), match.group(0)), row[index])
