@@ -380,3 +380,51 @@ levels      the tile's GDS has no passing run of its own
 pdn.tcl now asks the stacks for a 78 nm cut pitch, which a fresh floorplan
 showed as seven cuts 46 nm apart, and the top's ECO replaces the old arrays
 on a routed top inside the same metal shapes (``grid_vias.tcl``).
+
+7. ECO on the Routed Top (top-eco-1)
+====================================
+
+top-eco-1 (commit fe2477a, ``make vbc-eco``'s steps run by hand because
+the build tree's stage stamps predate the comment change of ae3792b) read
+top-route-6's routed database with the extraction of its final report. A
+timing session on top-signoff-3's extraction had shown where the clock
+stood at SS (late arrivals)::
+
+    Registers                              Min     Mean     Max (ps)
+    merge FIFOs (10,376)                 718.7    746.7   774.3
+    L2 write register (512)              641.8    660.8   732.2
+    L2 read input register (512)         642.9    668.1   733.3
+    tile clock pins, west columns        502.4             515.7
+    tile clock pins, east columns        467.1             476.2
+
+The tree's estimate had put the head column's registers 55 to 60 ps later
+than that: on the same placement its wire model put the head column's tap
+input at 508.0 ps against 447.3 ps in the extraction, most of it on the
+feed from the trunk's last buffer, while it read the H-tree's west branch
+17 ps faster than the extraction. The ECO's steps and their results,
+from the run's log::
+
+    Grid vias: 1 V6 arrays respaced, 56454 placed vias replaced.
+    Clock trim: tile pins 467.1 to 515.7 ps before, 502.3 to 528.9 ps after, 6 buffers
+    Clock trim: target 751.4 ps (tile pins 516.4 ps plus 235 ps)
+    Clock trim: 1860 register leaves, 671 chains of 1379 buffers.
+
+==========================  ==========  ==========
+Step                        Setup (ps)  Hold (ps)
+==========================  ==========  ==========
+routed, as read             -149.7      -67.5
+after the clock trim        -77.7       -3.1
+after slew, setup and hold  -24.0       -3.1
+repair (51 endpoints)
+==========================  ==========  ==========
+
+Slew repair resized 205 cells and added 77 buffers (384 pins), setup
+repair resized 318 cells, and hold repair added 796 buffers; the worst
+setup endpoints left are a tile's bank inputs and the merge, the worst hold
+an L2 read input. New nets have no parasitics in this session, so these
+figures are estimates until the route is extracted. 4,621 cells changed and
+all 76,812 signal nets were routed again: detailed routing took 58 minutes
+on 8 threads, with a peak of 43.5 GB, and went from 38,916 violations to
+none in 34 passes. A first attempt on 12 threads beside the sign-off run
+was stopped by the kernel for memory at 20 GB, and a trial of the repair
+with the register leaves alone (no tile pin trim) had ended at -55.1 ps.
