@@ -428,3 +428,19 @@ on 8 threads, with a peak of 43.5 GB, and went from 38,916 violations to
 none in 34 passes. A first attempt on 12 threads beside the sign-off run
 was stopped by the kernel for memory at 20 GB, and a trial of the repair
 with the register leaves alone (no tile pin trim) had ended at -55.1 ps.
+
+The flow's final report on the result, with its own extraction and the
+flow's form of the SDC, read WNS -501.8 ps, TNS -3.73 ns (top-route-6:
+-149.7 ps and -53.8 ns) and 121 pins over the slew limit (229). The worst
+path is the merge path, through two of 59 HB1xp67 cells that the slew
+repair had taken as wire repeaters, because the hold buffers were freed
+before it::
+
+    place33449/Y (BUFx10_ASAP7_75t_SL)     23.17  1348.86 ^
+    wire54053/Y (HB1xp67_ASAP7_75t_R)     327.21  1683.15 ^   slew 761 ps
+    wire54052/Y (HB1xp67_ASAP7_75t_R)     301.49  2051.74 ^   slew 471 ps
+
+In the ECO's own session these nets had no parasitics yet, so the choice
+looked harmless. The whole sign-off run started on this result was stopped,
+the ECO now frees the hold buffers for hold repair only, and it was run
+again from top-route-6 (top-eco-2).
