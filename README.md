@@ -12,15 +12,14 @@ Tcl hooks.
 
 The design is **not signed off**. Both levels have been routed to GDS. The
 tile has had its whole sign-off run after its ECO and is open on slack
-only. The top's first sign-off run (top-signoff-1, every check but drc)
-missed setup, hold, slew and its cell ceiling; the cause of the timing
-misses was the flow's clock wire model, which read the trunk five times too
-fast. The top has since been placed again with its bank port strips kept
-for bank logic, its tree rebuilt with wire figures taken from that run's
-extraction, and routed by the flow's own stages with repair after global
-routing (top-route-6, no routing violation); its worst path at global
-routing runs from the merge FIFOs to the L2 write register. Open items are
-in `signoff/pending`.
+only. The top's first whole sign-off run (top-signoff-3, on top-route-6)
+passed 21 checks and missed setup on the merge path (-149.7 ps at SS),
+hold by up to 67.5 ps, slew, port-register clock skew, V6 cut spacing in
+the power grid's via stacks, and its cell ceiling. The top then got an ECO
+on its routed database (top-eco-2): the grid's V6 arrays respaced, the
+tile clock pins and the register clock leaves trimmed against the
+extraction, slew, setup and hold repaired, and every signal net routed
+again. Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -61,11 +60,11 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
-| Clock insertion at SS           | 595 ps                 | tile pins 507 ps, tile registers about 742 ps, top registers 705 to 767 ps (tree estimate; top-route-5's extraction read about 35 ps earlier) | top-cts-9, f7a3706 | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | 61.6 ps at the top's registers (tree estimate); flat timing not run | top-cts-9, f7a3706 | open |
-| SLVT share                      | at most 25% of cells   | tile 14.26%, top 3.02%, unit 13.07% of 687,278 | vt_share.py on tile-eco-2 and top-route-3 | met |
+| Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
+| SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247% (1.73 mV); top VDD 1.11%, VSS 1.01% | signoff ir, tile-eco-2 and top-signoff-1 | met |
-| Virus to workload power         | at least 1.3           | not run                          |                          | open   |
+| Virus to workload power         | at least 1.3           | 1.046 (virus 429.67 mW, workload 410.96 mW, 99.98% of registers annotated) | power_ratio.py on top-route-6 and tile-eco-2 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
 | Top slew at SS                  | 0.32 ns                | 229 pins over (worst 0.53 ns); capacitance passes | signoff electrical, top-signoff-2, f7a3706 | open |
 
@@ -84,8 +83,8 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of commit
-22e3398 passed in 22 minutes at a lowered scheduling priority, beside a
-flow run of 12 threads.
+bcd2990 passed in 29 minutes at a lowered scheduling priority, beside a
+detailed routing run of 8 threads.
 
 ## Build
 
@@ -155,11 +154,19 @@ the design review.
   are the same; the implant obstructions differ by 8 nm at the tile's edge.
 - The placement of the top's output registers is left to the placer, which
   draws the L2 write registers toward the merge, up to 300 um from their
-  ports.
+  ports, and the merge FIFOs toward the tiles that write them. A placement
+  region that held the merge at the spine's west end made timing worse
+  (top-place-5), and a stronger timing weight changed nothing (top-place-6).
+- The virus to workload power ratio is 1.046 against 1.3: the workload keeps
+  the encoders and decoders almost as busy as the virus. The cause is not
+  traced.
 - The top's clock wire figures (M6 and M7 resistance 1.8 and 1.2 times the
   platform's, capacitance 0.9 times) were fitted to one routed top
-  (top-route-3). They leave the tile columns' 45 ps east-west difference of
-  that route unmodelled, and read about 35 ps late overall.
+  (top-route-3). On top-route-6 they read the head column's feed about 60 ps
+  slow and the H-tree's west branch 17 ps fast, so the tree is balanced on
+  a wrong picture and the ECO trims it against the extraction afterwards.
+- The ECO's repairs see no parasitics on the nets that they create, so its
+  own slack figures are estimates until the final report's extraction.
 - The trunk reaches the tile pins in about 500 ps against the budget's
   310 ps, so the tile registers sit near 734 ps in the estimate, over the
   595 ps insertion limit. Wider wires bought little in the extraction
