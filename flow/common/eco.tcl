@@ -72,6 +72,9 @@ if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
 # Repair
 # -----------------------------------------------------------------------------
 
+# load_design applies no cell restrictions, so the flow's list is set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 remove_fillers
 global_route -start_incremental
 
@@ -80,9 +83,9 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# The platform bars every *xp* cell, the hold buffers among them.  They are
-# freed for hold repair only: with them free, slew repair on the top used
-# 59 HB1xp67 as wire repeaters, which read 300 ps each once routed.
+# The flow's list bars every *xp* cell, the hold buffers among them.  They
+# are freed for hold repair only: with them free, slew repair on the top
+# used 59 HB1xp67 as wire repeaters, which read 300 ps each once routed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 
