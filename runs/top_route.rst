@@ -442,5 +442,12 @@ before it::
 
 In the ECO's own session these nets had no parasitics yet, so the choice
 looked harmless. The whole sign-off run started on this result was stopped,
-the ECO now frees the hold buffers for hold repair only, and it was run
-again from top-route-6 (top-eco-2).
+and the ECO was changed to free the hold buffers for hold repair only and
+run again from top-route-6 (top-eco-2, commit bcd2990, 67 minutes to the
+end of detailed routing, again no violation). It came out the same, cell
+for cell: the same 59 HB1xp67 repeaters and the same final report. The ECO
+session had never applied the flow's dont-use list, which ``load_design``
+leaves unset, so every cell of the libraries was free to its repairs.
+Commit c26f276 sets the list before them; that version has not been run.
+The tile's ECO (tile-eco-2) used the same script and holds four such
+repeaters.
