@@ -53,6 +53,8 @@ top-signoff-3  ae3792b    sign-off      -149.7    -46.65    -17.5            133
 top-place-5    work tree  gplace        -489.1    -101.1                              24,991     merge region; repair buffers left out
 top-place-6    work tree  gplace        -89.6     -3.20                                          net weight 5; no change
 top-eco-1      fe2477a    eco           -24.0               -3.1             0                   clock trim, grid vias; before routing
+top-eco-2      bcd2990    eco+final     -501.8    -3.73                      0                   59 HB1xp67 wire repeaters; as top-eco-1
+top-signoff-5  2352055    sign-off      -501.8    -3.74     -9.0             0                   slack, clocks, power, ir, drc; drc passes
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

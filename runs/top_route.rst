@@ -451,3 +451,33 @@ leaves unset, so every cell of the libraries was free to its repairs.
 Commit c26f276 sets the list before them; that version has not been run.
 The tile's ECO (tile-eco-2) used the same script and holds four such
 repeaters.
+
+8. Sign-off Checks on the ECO Result (top-signoff-5)
+====================================================
+
+The sign-off command ran slack, electrical, clocks, power, ir and drc on
+top-eco-2 (``--only``, from a clean clone of commit 2352055, 15 jobs, 48
+minutes), with the tile's own whole run beside it so that each tile counts
+with its 27.48 mW. top-signoff-3 had no tile run beside it, and its power
+and drop left the tiles out.
+
+=========  =====================================  ==================================
+Check      top-signoff-3 (top-route-6)            top-signoff-5 (top-eco-2)
+=========  =====================================  ==================================
+setup      -149.7 ps at SS, 888 endpoints,        -501.8 ps at SS, 83 endpoints,
+           TNS -46.65 ns                          TNS -3.74 ns (HB1xp67 repeaters)
+hold       -17.5 ps at FF, output hold -9.4 ps,   -9.0 ps at SS on 3 L2 read inputs;
+           shift hold -67.5 ps at SS              none at FF, no shift hold miss
+slew, cap  229 pins at SS; no cap miss            121 pins at SS; 22 cap misses,
+                                                  all at the repeaters
+clocks     port registers up to 83.7 ps from      port registers pass at every
+           their mean; 4 clock pins at 79 ps TT   corner; 4 clock pins at 79 ps TT
+ir         VDD 0.844%, VSS 0.755% (no tiles)      VDD 1.11%, VSS 1.01%
+drc        133,549 V6.S.1-2-3 markers             passes
+=========  =====================================  ==================================
+
+The clock trim and the V6 respacing did what they were meant to. With the
+drops of this run and of tile-eco-2, ``make ir-total`` passes: VDD
+1.695% and VSS 1.573% at 1.25 times the virus power, against 3%. The setup
+and slew misses come from the 59 repeaters; the ECO now applies the flow's
+dont-use list (c26f276), and its next run is the next step.

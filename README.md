@@ -19,7 +19,10 @@ the power grid's via stacks, and its cell ceiling. The top then got an ECO
 on its routed database (top-eco-2): the grid's V6 arrays respaced, the
 tile clock pins and the register clock leaves trimmed against the
 extraction, slew, setup and hold repaired, and every signal net routed
-again. Open items are in `signoff/pending`.
+again. Its drc, port-register skew, hold at FF and shift hold now pass,
+but its slew repair took 59 hold buffers as wire repeaters, which cost the
+merge path 0.5 ns at SS; the ECO now applies the flow's dont-use list and
+has not been run again. Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -44,9 +47,9 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Tile routing                    | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes | tile-eco-2, 2f259ab | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | WNS -149.7 ps, TNS -53.8 ns, 920 setup and 108 hold endpoints, 229 pins over the slew limit | top-route-6, f7a3706 | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | setup -149.7 ps at SS (888 endpoints, TNS -46.65 ns, merge FIFO heads to the L2 write register); hold -17.5 ps at FF (42 scan hops), output hold -9.4 ps; shift hold -67.5 ps at SS (39 core_clk to reg_clk reads) | signoff slack, top-signoff-2 on top-route-6, f7a3706 | open |
-| Top routing                     | no DRC marker          | 0 violations after detailed routing; signoff drc not run on it yet | top-route-6, f7a3706 | open |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-2: WNS -501.8 ps, TNS -3.73 ns, 121 pins over the slew limit (top-route-6: -149.7 ps, -53.8 ns, 229) | top-eco-2, bcd2990 | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-2: setup -501.8 ps at SS (83 endpoints, TNS -3.74 ns) through 59 HB1xp67 wire repeaters of the merge path, -60.5 ps at TT; hold -9.0 ps at SS on 3 L2 read inputs, none at FF, no shift hold miss. top-route-6: setup -149.7 ps at SS (888 endpoints), hold -17.5 ps at FF, shift hold -67.5 ps | signoff slack, top-signoff-5 on top-eco-2 (bcd2990), top-signoff-3 on top-route-6 | open |
+| Top routing                     | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes (630 of 3,150 windows), after 133,549 V6 spacing markers on top-route-6 | top-signoff-5 on top-eco-2, bcd2990 | met |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
@@ -63,10 +66,10 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2 | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247% (1.73 mV); top VDD 1.11%, VSS 1.01% | signoff ir, tile-eco-2 and top-signoff-1 | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-5; ir_total.py | met |
 | Virus to workload power         | at least 1.3           | 1.046 (virus 429.67 mW, workload 410.96 mW, 99.98% of registers annotated) | power_ratio.py on top-route-6 and tile-eco-2 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
-| Top slew at SS                  | 0.32 ns                | 229 pins over (worst 0.53 ns); capacitance passes | signoff electrical, top-signoff-2, f7a3706 | open |
+| Top slew at SS                  | 0.32 ns                | 121 pins over (worst 0.79 ns), 22 capacitance misses, all behind the HB1xp67 wire repeaters | signoff electrical, top-signoff-5 on top-eco-2 | open |
 
 ## Test
 
