@@ -10,6 +10,7 @@
 
 set block [ord::get_db_block]
 set min_spacing 45
+set spacing 46
 
 # -----------------------------------------------------------------------------
 # Replacement vias
@@ -31,7 +32,6 @@ foreach via [$block getVias] {
   set span [expr {$columns * $cut + ($columns - 1) * [$params getXCutSpacing]}]
   set bottom_width [expr {$span + 2 * [$params getXBottomEnclosure]}]
   set top_width [expr {$span + 2 * [$params getXTopEnclosure]}]
-  set spacing 46
   set fit [expr {($span + $spacing) / ($cut + $spacing)}]
   set new_span [expr {$fit * $cut + ($fit - 1) * $spacing}]
 

@@ -68,12 +68,16 @@ def read_spef(path):
     # Mapped names in pins and nodes (*12:A, *12:3)
     if names:
         expand = re.compile(r"\*\d+")
+
+        def unmap(text):
+            return expand.sub(lambda match: names.get(match.group(0), match.group(0)), text)
+
         for net in nets:
             for row in net.conn:
-                row[1] = expand.sub(lambda match: names.get(match.group(0), match.group(0)), row[1])
+                row[1] = unmap(row[1])
             for row in net.caps + net.ress:
                 for index in range(len(row) - 1):
-                    row[index] = expand.sub(lambda match: names.get(match.group(0), match.group(0)), row[index])
+                    row[index] = unmap(row[index])
     units = {line.split()[0]: line.split(None, 1)[1] for line in header if line.split()[0] in UNITS}
     return header, ports, units, nets
 
