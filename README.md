@@ -63,11 +63,11 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
-| Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2 | open |
-| SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2 | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-5; ir_total.py | met |
-| Virus to workload power         | at least 1.3           | 1.046 (virus 429.67 mW, workload 410.96 mW, 99.98% of registers annotated) | power_ratio.py on top-route-6 and tile-eco-2 | open |
+| Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
+| SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2, 013bd2e | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-5 (bcd2990); ir_total.py, 013bd2e | met |
+| Virus to workload power         | at least 1.3           | 1.046 (virus 429.67 mW, workload 410.96 mW, 99.98% of registers annotated) | power_ratio.py on top-route-6 and tile-eco-2, 013bd2e | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
 | Top slew at SS                  | 0.32 ns                | 121 pins over (worst 0.79 ns), 22 capacitance misses, all behind the HB1xp67 wire repeaters | signoff electrical, top-signoff-5 on top-eco-2 | open |
 
