@@ -89,6 +89,40 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
 
+# repair_timing -hold can leave an endpoint short (RSZ-0064): top-eco-1 left
+# the L2 read input register's bit 18 at -3.1 ps.  Each endpoint still short
+# of hold gets a hold buffer of its own in front of it, where its setup slack
+# (the worst over the corners loaded) can spare 40 ps; one that can't is
+# listed and left.
+set hold_buffer [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# Path ends lose their paths once the timing is searched again, so the
+# endpoint names are taken first.
+set hold_names {}
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                    -group_path_count 200 -endpoint_path_count 1] {
+  lappend hold_names [get_full_name [$path_end pin]]
+}
+set hold_left 0
+set hold_added 0
+foreach name $hold_names {
+  set pin [sta::find_pin $name]
+  set iterm [[ord::get_db_block] findITerm $name]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$iterm != "NULL" && $hold < 0 && $setup > 40.0} {
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_hold_[incr hold_added] -net_name eco_hold_net_$hold_added
+    puts [format "Hold buffer in front of %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+  } else {
+    incr hold_left
+    puts [format "Hold left on %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+  }
+}
+utl::info FLW 952 "ECO: $hold_added hold buffers added in front of endpoints, $hold_left endpoints left."
+
 detailed_placement
 check_placement -verbose
 

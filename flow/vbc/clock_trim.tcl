@@ -11,7 +11,8 @@
 # core_clk tree that are early against the tile registers' insertion on
 # average get a chain of small buffers of their own, placed at the leaf's
 # driver, and a register that is still one buffer early after that gets a
-# chain of its own.  Late leaves are left as they are.
+# chain of its own.  Late leaves are left as they are.  Registers far from
+# their leaf buffer get a buffer of their own first.
 
 source $::env(VBC_CLOCK_GROUPS_TCL)
 set ::clock_delay_prefix clock_trim
@@ -105,6 +106,44 @@ proc register_leaves {net} {
   }
   return $leaves
 }
+
+# -----------------------------------------------------------------------------
+# Clock slew
+# -----------------------------------------------------------------------------
+
+# On top-route-6 and top-eco-2 four enc credit registers stood far from
+# their leaf buffer and read 78.8 ps of clock slew at TT, against 60.  A
+# register whose clock slew is over 70 ps at the worst corner loaded (about
+# 55 ps at TT) gets, with the others of its net that are over, a buffer of
+# their own at their centre.  This comes before the trim, which then counts
+# the buffer into their arrival.
+proc slow_clock_pins {net} {
+  set pins {}
+  foreach iterm [sinks_below $net] {
+    if {[is_register $iterm] &&
+        [get_property [sta::find_pin [$iterm getName]] slew_max] > 70.0} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set slow_groups [dict create]
+foreach iterm [slow_clock_pins [[$block findBTerm core_clk] getNet]] {
+  dict lappend slow_groups [[$iterm getNet] getName] $iterm
+}
+set slew_buffers 0
+dict for {net_name iterms} $slow_groups {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                   [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  puts [format "Clock slew: %d registers on %s over 70 ps, the worst %s" \
+    [llength $iterms] $net_name [[lindex $iterms 0] getName]]
+  delay_inputs $iterms 1 $centre
+  incr slew_buffers
+}
+utl::info FLW 962 "Clock slew: $slew_buffers buffers in front of registers far from their leaf."
 
 set leaves [register_leaves [[$block findBTerm core_clk] getNet]]
 
