@@ -107,11 +107,10 @@ set hold_left 0
 set hold_added 0
 foreach name $hold_names {
   set pin [sta::find_pin $name]
-  set iterm [[ord::get_db_block] findITerm $name]
   set hold [get_property $pin slack_min]
   set setup [get_property $pin slack_max]
-  if {$iterm != "NULL" && $hold < 0 && $setup > 40.0} {
-    lassign [[$iterm getInst] getLocation] x y
+  if {![get_property $pin is_port] && $hold < 0 && $setup > 40.0} {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_hold_[incr hold_added] -net_name eco_hold_net_$hold_added

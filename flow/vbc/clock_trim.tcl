@@ -119,10 +119,17 @@ proc register_leaves {net} {
 # the buffer into their arrival.
 proc slow_clock_pins {net} {
   set pins {}
-  foreach iterm [sinks_below $net] {
-    if {[is_register $iterm] &&
-        [get_property [sta::find_pin [$iterm getName]] slew_max] > 70.0} {
-      lappend pins $iterm
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set output [clock_output [$iterm getInst]]
+    if {[is_register $iterm]} {
+      if {[get_property [sta::find_pin [$iterm getName]] slew_max] > 70.0} {
+        lappend pins $iterm
+      }
+    } elseif {$output != "NULL" && [$output getNet] != "NULL"} {
+      lappend pins {*}[slow_clock_pins [$output getNet]]
     }
   }
   return $pins
