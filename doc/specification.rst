@@ -592,7 +592,9 @@ Run                Checks
 =================  ===========================================================
 +test=workload     Sustained visibility data on all eight tiles in both
                    directions (triangle edges, a few instances, planar depth
-                   with noise, mean ratio at least 4:1). Prints
+                   with noise, mean ratio at least 4:1). The blocks of a
+                   stream are neighbouring screen blocks that share
+                   triangles, instances and depth planes. Prints
                    enc_samples_per_cycle and dec_samples_per_cycle over a
                    steady window, and gives the activity for power.
 +test=virus        Every encoder and decoder busy each cycle on random

@@ -61,8 +61,28 @@ package vbc_stim;
     KIND_RAW,
     KIND_FLAT,
     KIND_HALF,
-    KIND_RANDOM
+    KIND_RANDOM,
+    KIND_STREAM
   } block_kind_t;
+
+  localparam int ROW_BLOCKS = 120;
+
+  // Triangle plane, held at the corner sample of the current block
+  typedef struct {
+    bit [23:0] tri_id;
+    bit [15:0] inst;
+    longint    z, slope_x, slope_y;
+    int        span;
+  } surface_t;
+
+  // Walk of one stream along a screen row of blocks
+  typedef struct {
+    surface_t  current, row_start;
+    bit [23:0] next_tri;
+    bit [15:0] next_inst;
+    longint    next_z, next_slope_x, next_slope_y;
+    int        row_left;
+  } walk_t;
 
   class vbc_blocks;
 
@@ -193,6 +213,133 @@ package vbc_stim;
       return blk;
     endfunction
 
+    // ---------------------------------------------------------------------------
+    // Coherent scene stream
+    // ---------------------------------------------------------------------------
+
+    static walk_t walks [int];
+
+    // Slope kept within the scene range and turned towards mid depth.
+    static function longint steer_slope(longint slope, longint z);
+      if (slope > 600)
+        slope = 600;
+      if (slope < -600)
+        slope = -600;
+      if (z < (1 << 20) && slope < 0)
+        slope = -slope;
+      if (z > (1 << 23) && slope > 0)
+        slope = -slope;
+      return slope;
+    endfunction
+
+    static function surface_t first_surface();
+      surface_t surface;
+      surface.tri_id  = 24'(rng_below(24'hFF_F000));
+      surface.inst    = 16'(rng_below(16'hFFF0));
+      surface.z       = rng_range(1 << 20, 1 << 23);
+      surface.slope_x = rng_range(-600, 600);
+      surface.slope_y = rng_range(-600, 600);
+      surface.span    = rng_range(2, 20);
+      return surface;
+    endfunction
+
+    // Neighbour of the current triangle, as offsets from its plane
+    static function void draw_next(ref walk_t walk);
+      walk.next_tri     = walk.current.tri_id + 24'(rng_percent(70) ? rng_range(1, 3) : rng_range(4, 60));
+      walk.next_inst    = rng_percent(5) ? walk.current.inst + 16'(rng_range(1, 3)) : walk.current.inst;
+      walk.next_z       = rng_range(-400, 400);
+      walk.next_slope_x = rng_range(-200, 200);
+      walk.next_slope_y = rng_range(-200, 200);
+    endfunction
+
+    static function surface_t next_surface(walk_t walk);
+      surface_t surface;
+      surface.tri_id  = walk.next_tri;
+      surface.inst    = walk.next_inst;
+      surface.z       = walk.current.z + walk.next_z;
+      surface.slope_x = steer_slope(walk.current.slope_x + walk.next_slope_x, surface.z);
+      surface.slope_y = steer_slope(walk.current.slope_y + walk.next_slope_y, surface.z);
+      surface.span    = rng_range(2, 20);
+      return surface;
+    endfunction
+
+    // Visibility block of a stream: the next 4x4 block along a screen row,
+    // with the triangle edges, counts and noise of scene_block.
+    static function block_t stream_block(int stream);
+      block_t   blk;
+      walk_t    walk;
+      surface_t owners [3];
+      int       triangles, a, b, c, owner;
+
+      if (walks.exists(stream)) begin
+        walk = walks[stream];
+      end else begin
+        walk.current   = first_surface();
+        walk.row_start = walk.current;
+        walk.row_left  = ROW_BLOCKS;
+        draw_next(walk);
+      end
+
+      case (rng_below(20))
+        0:                          triangles = 3;
+        1, 2, 3, 4:                 triangles = 2;
+        default:                    triangles = 1;
+      endcase
+      if (walk.current.span == 1 && triangles == 1)
+        triangles = 2;
+
+      // current, following and a sliver triangle
+      owners[0] = walk.current;
+      owners[1] = next_surface(walk);
+      owners[2] = walk.current;
+      owners[2].tri_id  = walk.next_tri + 24'(rng_range(1, 3));
+      owners[2].z       = walk.current.z + rng_range(-400, 400);
+      owners[2].slope_x = walk.current.slope_x + rng_range(-200, 200);
+      owners[2].slope_y = walk.current.slope_y + rng_range(-200, 200);
+
+      // edge lines through the block
+      a = rng_range(-3, 3);
+      b = rng_range(-3, 3);
+      c = rng_range(-6, 6);
+      for (int s = 0; s < 16; s++) begin
+        int     x, y;
+        longint z;
+        x = s % 4;
+        y = s / 4;
+        owner = 0;
+        if (triangles > 1 && a * x + b * y > c)
+          owner = 1;
+        if (triangles > 2 && x + y > 4)
+          owner = 2;
+        z = owners[owner].z + owners[owner].slope_x * x + owners[owner].slope_y * y + rng_range(-1, 1);
+        blk[64*s +: 64] = make_sample(owners[owner].tri_id, owners[owner].inst, 24'(z));
+      end
+
+      // one block to the right
+      walk.current.z += 4 * walk.current.slope_x;
+      walk.current.span--;
+      if (walk.current.span == 0) begin
+        walk.current = owners[1];
+        walk.current.z += 4 * walk.current.slope_x;
+        draw_next(walk);
+      end
+
+      // The next row starts below the first block of this one, so it begins
+      // on the same triangle as this row did.
+      walk.row_left--;
+      if (walk.row_left == 0) begin
+        walk.row_start.z      += 4 * walk.row_start.slope_y;
+        walk.row_start.slope_x = steer_slope(walk.row_start.slope_x, walk.row_start.z);
+        walk.row_start.span    = rng_range(2, 20);
+        walk.current           = walk.row_start;
+        walk.row_left          = ROW_BLOCKS;
+        draw_next(walk);
+      end
+
+      walks[stream] = walk;
+      return blk;
+    endfunction
+
     // Power-virus block: random fields sized for a mean of about 250 bits.
     static function block_t virus_block();
       int record_width, wt, wi;
@@ -209,13 +356,14 @@ package vbc_stim;
       return blk;
     endfunction
 
-    static function block_t make_block(block_kind_t kind, bit plane_en);
+    static function block_t make_block(block_kind_t kind, bit plane_en, int stream = 0);
       case (kind)
-        KIND_SCENE: return scene_block();
-        KIND_VIRUS: return virus_block();
-        KIND_RAW:   return raw_block();
-        KIND_FLAT:  return block_with_widths(plane_en, 0, 0, 0);
-        KIND_HALF:  return block_with_widths(plane_en, 8, 4, 12);
+        KIND_SCENE:  return scene_block();
+        KIND_STREAM: return stream_block(stream);
+        KIND_VIRUS:  return virus_block();
+        KIND_RAW:    return raw_block();
+        KIND_FLAT:   return block_with_widths(plane_en, 0, 0, 0);
+        KIND_HALF:   return block_with_widths(plane_en, 8, 4, 12);
         default: begin
           case (rng_below(6))
             0:       return raw_block();

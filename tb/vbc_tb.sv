@@ -884,7 +884,7 @@ module vbc_tb;
 
   function automatic void load_enc(int t, block_kind_t kind, int count);
     repeat (count)
-      enc_source[t].push_back(vbc_blocks::make_block(kind, ctrl_now[8]));
+      enc_source[t].push_back(vbc_blocks::make_block(kind, ctrl_now[8], t));
   endfunction
 
   function automatic void fill_bits(vbc_stream stream, int count, bit random);
@@ -925,7 +925,7 @@ module vbc_tb;
       if (run > count)
         run = count;
       repeat (run) begin
-        blocks.push_back(vbc_blocks::make_block(kind, 1'b1));
+        blocks.push_back(vbc_blocks::make_block(kind, 1'b1, TILES + t));
         stream.append_block(blocks[$], rng_percent(plane_pct));
       end
       stream.flush();
@@ -2086,7 +2086,7 @@ module vbc_tb;
     wait_quiet(400, "start-up");
 
     case (test_name)
-      "workload":   run_streaming(KIND_SCENE, 1);
+      "workload":   run_streaming(KIND_STREAM, 1);
       "virus":      run_streaming(KIND_VIRUS, 0);
       "latency":    test_latency();
       "reset_core": test_reset_core();
