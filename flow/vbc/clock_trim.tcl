@@ -208,3 +208,99 @@ puts [format "Clock trim: target %.1f ps (tile pins %.1f ps plus %s ps); registe
   $target $pin_mean $::env(TILE_CLOCK_INSERTION_PS) [lindex $before 0] [lindex $before end] \
   [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]]
 utl::info FLW 961 "Clock trim: [llength $leaves] register leaves, $trimmed chains of $added buffers."
+
+# -----------------------------------------------------------------------------
+# Early registers
+# -----------------------------------------------------------------------------
+
+# On top-eco-3 the merge path from the FIFO head flags and the arbiter mask
+# to the L2 write register missed setup by up to 151 ps at SS, while the
+# paths into those flags had 170 ps or more to spare.  The L2 write register
+# is a port register and keeps its clock.  A register whose launch slack is
+# short and whose capture slack is larger is clocked earlier by half the
+# difference, at most VBC_CLOCK_EARLY_PS, from a chain of its own that
+# starts on the nearest strong clock net upstream early enough.
+proc slack_at {inst pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL"} {
+      set worst [expr {min($worst, [get_property [sta::find_pin [$iterm getName]] slack_max])}]
+    }
+  }
+  return $worst
+}
+
+# Strong clock nets above a sink, nearest first: {net arrival location}
+proc strong_sources {iterm} {
+  set sources {}
+  set net [$iterm getNet]
+  while {$net != "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^BUFx(12|16|24)} [[$inst getMaster] getName]]} {
+      lappend sources [list $net [arrival $driver] [$inst getLocation]]
+    }
+    set input [$inst findITerm A]
+    if {$input == "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $sources
+}
+
+# Chain of count buffers from a net to one clock input, at the input's cell
+proc early_chain {iterm net count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set location [[$iterm getInst] getLocation]
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${::clock_delay_prefix}_[incr ::clock_delay_count]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set early_limit $::env(VBC_CLOCK_EARLY_PS)
+set early_count 0
+foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
+  if {![is_register $iterm]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set launch [slack_at $inst {Q QN}]
+  set capture [slack_at $inst {D}]
+  if {$launch > 20.0 || $capture - $launch < 40.0} {
+    continue
+  }
+  set shift [expr {min($early_limit, ($capture - $launch) / 2.0)}]
+  set wanted [expr {[arrival $iterm] - $shift}]
+  foreach source [strong_sources $iterm] {
+    lassign $source net source_arrival
+    set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
+    if {$count >= 1} {
+      early_chain $iterm $net $count
+      incr early_count
+      puts [format "Clock early: %s by %.1f ps (launch %.1f ps, capture %.1f ps), %d buffers from %s" \
+        [$inst getName] $shift $launch $capture $count [$net getName]]
+      break
+    }
+  }
+}
+utl::info FLW 963 "Clock early: $early_count registers clocked earlier."

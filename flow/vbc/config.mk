@@ -110,6 +110,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 # repair then chases paths out of the tiles that are short by this value.
 export TILE_CLOCK_INSERTION_PS ?= 235
 
+# The ECO's clock trim clocks a register early where its launch slack is
+# short and its capture slack can pay, by at most this much.
+export VBC_CLOCK_EARLY_PS ?= 160
+
 # The trunk and H-tree are placed by script, and the tree builder is given
 # only the register taps (CTS_ARGS is set by that script).  The taps are then
 # delayed to the tile insertion ahead of the shared post-CTS repair.
