@@ -258,6 +258,45 @@ proc strong_sources {iterm} {
   return $sources
 }
 
+# A port register reaches a port through buffers alone, and keeps its clock
+# for the port skew and budgets.
+proc reaches_port {iterm depth} {
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set next [expr {[$other getIoType] eq "INPUT" ? [$inst findITerm Y] : [$inst findITerm A]}]
+    if {$next != "NULL" && [reaches_port $next [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_register {inst} {
+  foreach pin {D Q QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL" && [reaches_port $iterm 4]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Chain of count buffers from a net to one clock input, at the input's cell
 proc early_chain {iterm net count} {
   set block [ord::get_db_block]
@@ -278,7 +317,7 @@ proc early_chain {iterm net count} {
 }
 
 set early_limit $::env(VBC_CLOCK_EARLY_PS)
-set early_count 0
+set candidates {}
 foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
   if {![is_register $iterm]} {
     continue
@@ -286,9 +325,19 @@ foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
   set inst [$iterm getInst]
   set launch [slack_at $inst {Q QN}]
   set capture [slack_at $inst {D}]
-  if {$launch > 20.0 || $capture - $launch < 40.0} {
-    continue
+  if {$launch < $::env(VBC_CLOCK_EARLY_SLACK_PS) && $capture - $launch > 60.0
+      && ![port_register $inst]} {
+    lappend candidates [list $iterm $launch $capture]
   }
+}
+
+# The worst launch slack goes first, and the count is bounded, because every
+# early register costs hold buffers on its short paths.
+set candidates [lsort -real -index 1 $candidates]
+set early_count 0
+foreach candidate [lrange $candidates 0 [expr {$::env(VBC_CLOCK_EARLY_COUNT) - 1}]] {
+  lassign $candidate iterm launch capture
+  set inst [$iterm getInst]
   set shift [expr {min($early_limit, ($capture - $launch) / 2.0)}]
   set wanted [expr {[arrival $iterm] - $shift}]
   foreach source [strong_sources $iterm] {
@@ -303,4 +352,4 @@ foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
     }
   }
 }
-utl::info FLW 963 "Clock early: $early_count registers clocked earlier."
+utl::info FLW 963 "Clock early: $early_count of [llength $candidates] candidate registers clocked earlier."
