@@ -290,7 +290,7 @@ proc reaches_port {iterm depth} {
 proc port_register {inst} {
   foreach pin {D Q QN} {
     set iterm [$inst findITerm $pin]
-    if {$iterm != "NULL" && [reaches_port $iterm 4]} {
+    if {$iterm != "NULL" && [reaches_port $iterm 12]} {
       return 1
     }
   }
