@@ -258,39 +258,18 @@ proc strong_sources {iterm} {
   return $sources
 }
 
-# A port register reaches a port through buffers alone, and keeps its clock
-# for the port skew and budgets.
-proc reaches_port {iterm depth} {
-  set net [$iterm getNet]
-  if {$net == "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]]} {
+# A port register has a path to or from a port, and keeps its clock for the
+# port skew and budgets.  The port-open stages of the reset block count too,
+# since their outputs qualify the ports.
+proc port_register {inst} {
+  set clock [sta::find_pin [[$inst findITerm CLK] getName]]
+  if {[llength [find_timing_paths -from $clock -to [all_outputs] -path_delay max]]} {
     return 1
   }
-  if {$depth == 0} {
-    return 0
-  }
-  foreach other [$net getITerms] {
-    if {$other eq $iterm} {
-      continue
-    }
-    set inst [$other getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set next [expr {[$other getIoType] eq "INPUT" ? [$inst findITerm Y] : [$inst findITerm A]}]
-    if {$next != "NULL" && [reaches_port $next [expr {$depth - 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc port_register {inst} {
-  foreach pin {D Q QN} {
+  foreach pin {D SETN RESETN} {
     set iterm [$inst findITerm $pin]
-    if {$iterm != "NULL" && [reaches_port $iterm 12]} {
+    if {$iterm != "NULL" && [llength [find_timing_paths -from [all_inputs -no_clocks] \
+                                        -to [sta::find_pin [$iterm getName]] -path_delay max]]} {
       return 1
     }
   }
