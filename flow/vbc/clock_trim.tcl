@@ -258,19 +258,53 @@ proc strong_sources {iterm} {
   return $sources
 }
 
-# A port register has a path to or from a port, and keeps its clock for the
-# port skew and budgets.  The port-open stages of the reset block count too,
-# since their outputs qualify the ports.
+# A port register is joined to a port through logic alone, and keeps its
+# clock for the port skew and budgets.  The port-open stages of the reset
+# block count too, since their outputs qualify the ports.  A search that
+# meets more than 2,000 cells stops and counts as a port.
 proc port_register {inst} {
-  set clock [sta::find_pin [[$inst findITerm CLK] getName]]
-  if {[llength [find_timing_paths -from $clock -to [all_outputs] -path_delay max]]} {
-    return 1
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach pin {Q QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      lappend forward [$iterm getNet]
+    }
   }
   foreach pin {D SETN RESETN} {
     set iterm [$inst findITerm $pin]
-    if {$iterm != "NULL" && [llength [find_timing_paths -from [all_inputs -no_clocks] \
-                                        -to [sta::find_pin [$iterm getName]] -path_delay max]]} {
-      return 1
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      lappend backward [$iterm getNet]
+    }
+  }
+  foreach {direction nets} [list OUTPUT $forward INPUT $backward] {
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq $direction} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[dict exists $seen [$cell getName]]} {
+          continue
+        }
+        dict set seen [$cell getName] 1
+        if {[dict size $seen] > 2000} {
+          return 1
+        }
+        if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] != "NULL"} {
+          continue
+        }
+        foreach other [$cell getITerms] {
+          if {[$other getIoType] eq $direction && [$other getNet] != "NULL" && ![[$other getNet] isSpecial]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
     }
   }
   return 0
