@@ -293,7 +293,7 @@ proc port_register {inst} {
           continue
         }
         dict set seen [$cell getName] 1
-        if {[dict size $seen] > 2000} {
+        if {[dict size $seen] > 50000} {
           return 1
         }
         if {[[$cell getMaster] isBlock] || [$cell findITerm CLK] != "NULL"} {
