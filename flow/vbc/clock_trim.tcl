@@ -261,7 +261,7 @@ proc strong_sources {iterm} {
 # A port register is joined to a port through logic alone, and keeps its
 # clock for the port skew and budgets.  The port-open stages of the reset
 # block count too, since their outputs qualify the ports.  A search that
-# meets more than 2,000 cells stops and counts as a port.
+# meets more than 50,000 cells stops and counts as a port.
 proc port_register {inst} {
   set seen [dict create]
   set forward {}
