@@ -57,6 +57,12 @@ foreach inst [$block getInsts] {
 # Grid and clock
 # -----------------------------------------------------------------------------
 
+# Incremental routing starts ahead of the hooks, so that the nets they make
+# get routes.  Started after them, it left 249 clock trim nets without a
+# route on top-eco-3, which only sign-off's connectivity trace showed.
+remove_fillers
+global_route -start_incremental
+
 if {[env_var_exists_and_non_empty VBC_ECO_GRID_TCL]} {
   source $::env(VBC_ECO_GRID_TCL)
 }
@@ -74,9 +80,6 @@ if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
 
 # load_design applies no cell restrictions, so the flow's list is set here.
 set_dont_use $::env(DONT_USE_CELLS)
-
-remove_fillers
-global_route -start_incremental
 
 # Slew is repaired with a margin, because routed slews read up to 45 ps over
 # the flow's global-route estimate.
@@ -161,6 +164,18 @@ utl::info FLW 951 "ECO: $changed cells changed, $rerouted nets to route again."
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Unrouted nets
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] == "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 953 "ECO: [llength $unrouted] nets without a route, [lindex $unrouted 0] first."
+}
 
 # -----------------------------------------------------------------------------
 # Fill and write
