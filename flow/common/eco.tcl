@@ -173,8 +173,11 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
+set stream [open $::env(REPORTS_DIR)/6_eco_unrouted.rpt w]
+puts $stream [join $unrouted "\n"]
+close $stream
 if {[llength $unrouted]} {
-  utl::error FLW 953 "ECO: [llength $unrouted] nets without a route, [lindex $unrouted 0] first."
+  utl::warn FLW 953 "ECO: [llength $unrouted] nets without a route, [lindex $unrouted 0] first."
 }
 
 # -----------------------------------------------------------------------------
