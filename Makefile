@@ -168,6 +168,8 @@ vbc_tile-eco: vbc_tile-final
 	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_tile_RESULTS)) \
 	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $(vbc_tile_ECO_RESULTS)/6_1_fill.odb && \
+	  test -f $(vbc_tile_WORK)/reports/asap7/vbc_tile/eco/6_eco_unrouted.rpt && \
+	  ! grep -q . $(vbc_tile_WORK)/reports/asap7/vbc_tile/eco/6_eco_unrouted.rpt && \
 	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
 	  echo $$inputs > $(vbc_tile_WORK)/stamps/eco; \
 	fi
