@@ -55,6 +55,8 @@ top-place-6    work tree  gplace        -89.6     -3.20                         
 top-eco-1      fe2477a    eco           -24.0               -3.1             0                   clock trim, grid vias; before routing
 top-eco-2      bcd2990    eco+final     -501.8    -3.73                      0                   59 HB1xp67 wire repeaters; as top-eco-1
 top-signoff-5  2352055    sign-off      -501.8    -3.74     -9.0             0                   slack, clocks, power, ir, drc; drc passes
+top-eco-3      86312ea    eco+final     -151.2    -3.36     -4.9             0                   dont-use list; BUFx2 repeater; 249 nets unrouted
+top-signoff-6  ec0fb42    sign-off      -151.2    -3.35     -5.5             0                   whole run, recorded; lvs: 249 clock trim nets open
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records
@@ -67,3 +69,4 @@ top-signoff-5  2352055    sign-off      -501.8    -3.74     -9.0             0  
 * Tile route, final stage and whole sign-off runs, the grid change and the
   ECO: `tile_signoff.rst`.
 * Top route and its first sign-off run: `top_route.rst`.
+* Virus to workload power: `power_ratio.rst`.

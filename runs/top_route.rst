@@ -481,3 +481,67 @@ drops of this run and of tile-eco-2, ``make ir-total`` passes: VDD
 1.695% and VSS 1.573% at 1.25 times the virus power, against 3%. The setup
 and slew misses come from the 59 repeaters; the ECO now applies the flow's
 dont-use list (c26f276), and its next run is the next step.
+
+9. ECO with the Dont-use List, and Its Sign-off Run (top-eco-3, top-signoff-6)
+==============================================================================
+
+top-eco-3 ran ``flow/common/eco.tcl`` as of commit 86312ea from
+top-route-6, with the flow's dont-use list applied, a hold buffer in front
+of any endpoint that hold repair left, and a buffer for registers far from
+their clock leaf. The clock trim and grid steps were as in top-eco-1. The
+repair ended at an estimate of -28.2 ps setup (351 endpoints before) and
+-0.8 ps hold on one L2 read input, which the leftover-hold step missed
+because it looked the endpoint up by its unescaped name (fixed in ec0fb42).
+Detailed routing took 51 minutes on 8 threads, peaked at 42.2 GB and ended
+with no violation. The flow's final report read::
+
+    tns max -3356.09
+    wns max -151.21
+    max slew violation count 19
+    max cap violation count 0
+
+No HB1xp67 cell stands on the merge path now, but the worst path runs
+through a BUFx2 wire repeater that the slew repair put on a 31 fF net::
+
+    wire54047/Y (BUFx2_ASAP7_75t_L)   31.21 fF  slew 154.61  60.70  1658.12 v
+    place32440/A (BUFx6f_ASAP7_75t_SL)          slew 246.29  69.41  1727.53 v
+
+In the ECO's session the nets that repair makes have no parasitics
+(EST-0027), so such a repeater looks free until the route is extracted.
+
+The whole sign-off run top-signoff-6 (clean clone of commit ec0fb42, 12
+jobs, 98 minutes, ``--record``) on top-eco-3 failed routing, lvs,
+parasitics, clocks and record, and left size, slack, electrical and levels
+open. Its figures against top-signoff-5:
+
+=============  ==================================  ==================================
+Check          top-signoff-5 (top-eco-2)           top-signoff-6 (top-eco-3)
+=============  ==================================  ==================================
+setup, SS      -501.8 ps, 83 endpoints             -151.2 ps, 145 endpoints, TNS
+                                                   -3.35 ns; TT +94.2 ps, FF +130.8 ps
+hold           -9.0 ps at SS, 3 L2 read inputs     -5.5 ps at SS, 2 L2 read inputs
+                                                   (-1.2 ps at FF); shift setup passes
+slew           121 pins at SS, 22 cap misses       19 pins at SS, 4 at TT, no cap miss
+clocks         4 clock pins at 79 ps TT            port skew 42.8 ps at SS (limit 50),
+                                                   clock slew 51.3 ps at TT (limit 60)
+lvs, routing   not run                             249 nets open, all clock trim nets
+drc            passes                              passes
+ir             VDD 1.11%, VSS 1.01%                VDD 1.11%, VSS 1.01%
+power          270.6 mW                            270.8 mW
+=============  ==================================  ==================================
+
+The 249 open nets are outputs of clock trim buffers::
+
+    fail opens: 249 of 79116 nets open: clock_trim_2_out (clock_trim_2/Y on
+    M1 at 810.577 128.016 um does not reach clock_trim_3/A), ...
+
+``global_route -start_incremental`` came after the clock hook, so the nets
+that the hook made had no guides, and detailed routing left every one that
+no later step touched. The same count of nets without a wire was found in
+top-eco-3's database by the check that the ECO now runs after detailed
+routing (``6_eco_unrouted.rpt``), so that check has been seen to fail. The
+ECO now starts incremental routing before its hooks (commit 4c4b02f and
+after), and ``make vbc-eco`` and ``make vbc_tile-eco`` fail on a non-empty
+list. top-eco-1 and top-eco-2 had the same defect. Their clock figures, and
+those of top-signoff-6, count these 249 nets without wire, so the clock
+slew and port skew passes above are not yet figures of a routed clock.
