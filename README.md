@@ -67,7 +67,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
 | SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2, 013bd2e | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-5 (bcd2990); ir_total.py, 013bd2e | met |
-| Virus to workload power         | at least 1.3           | 1.046 (virus 429.67 mW, workload 410.96 mW, 99.98% of registers annotated) | power_ratio.py on top-route-6 and tile-eco-2, 013bd2e | open |
+| Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
 | Top slew at SS                  | 0.32 ns                | 121 pins over (worst 0.79 ns), 22 capacitance misses, all behind the HB1xp67 wire repeaters | signoff electrical, top-signoff-5 on top-eco-2 | open |
 
@@ -160,16 +160,25 @@ the design review.
   ports, and the merge FIFOs toward the tiles that write them. A placement
   region that held the merge at the spine's west end made timing worse
   (top-place-5), and a stronger timing weight changed nothing (top-place-6).
-- The virus to workload power ratio is 1.046 against 1.3: the workload keeps
-  the encoders and decoders almost as busy as the virus. The cause is not
-  traced.
+- The virus to workload power ratio is 1.120 against 1.3. Clock and
+  sequential internal power (about 165 mW) are the same in both runs, and
+  the logic behind the compressed stream toggles only 1.1 to 1.3 times as
+  much under the virus (runs/power_ratio.rst). Neither a harder virus nor
+  clock gating of held registers has been tried.
 - The top's clock wire figures (M6 and M7 resistance 1.8 and 1.2 times the
   platform's, capacitance 0.9 times) were fitted to one routed top
   (top-route-3). On top-route-6 they read the head column's feed about 60 ps
   slow and the H-tree's west branch 17 ps fast, so the tree is balanced on
   a wrong picture and the ECO trims it against the extraction afterwards.
 - The ECO's repairs see no parasitics on the nets that they create, so its
-  own slack figures are estimates until the final report's extraction.
+  own slack figures are estimates until the final report's extraction. On
+  top-eco-3 this let slew repair hang a 31 fF net on a BUFx2 repeater of
+  the merge path, which the estimate put at -28.2 ps and the extraction at
+  -151.2 ps.
+- top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
+  incremental routing started after the clock hook; their clock figures
+  count those nets without wire. The ECO now starts it first and fails on
+  any net without a route.
 - The trunk reaches the tile pins in about 500 ps against the budget's
   310 ps, so the tile registers sit near 734 ps in the estimate, over the
   595 ps insertion limit. Wider wires bought little in the extraction
