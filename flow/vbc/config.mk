@@ -110,13 +110,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 # repair then chases paths out of the tiles that are short by this value.
 export TILE_CLOCK_INSERTION_PS ?= 235
 
-# The ECO's clock trim clocks early up to COUNT registers whose launch slack
-# is below SLACK and whose capture slack can pay, by at most EARLY.  The
-# slack bound allows for the 100 ps or so that the merge path lost between
-# the ECO's estimate and the routed top on top-eco-3.
+# The ECO's clock trim can clock early up to COUNT registers whose launch
+# slack is below SLACK and whose capture slack can pay, by at most EARLY.
+# It is off: on top-eco-4 the early chains' new nets had no parasitics in
+# the ECO's session, and once routed they made those registers late and
+# loaded the H-tree columns (hold -51.8 ps on the L2 read inputs).
 export VBC_CLOCK_EARLY_PS       ?= 160
 export VBC_CLOCK_EARLY_SLACK_PS ?= 100
-export VBC_CLOCK_EARLY_COUNT    ?= 64
+export VBC_CLOCK_EARLY_COUNT    ?= 0
 
 # The trunk and H-tree are placed by script, and the tree builder is given
 # only the register taps (CTS_ARGS is set by that script).  The taps are then
