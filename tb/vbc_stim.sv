@@ -165,35 +165,11 @@ package vbc_stim;
       return blk;
     endfunction
 
-    // Visibility block: a few triangles split by straight edges, mostly one
-    // instance, planar depth with a little noise.
-    static function block_t scene_block();
-      block_t    blk;
-      int        triangles, a, b, c, owner;
-      bit [23:0] tri_ids [3];
-      bit [15:0] insts [3];
-      longint    plane_z [3], slope_x [3], slope_y [3];
-
-      case (rng_below(20))
-        0:                          triangles = 3;
-        1, 2, 3, 4:                 triangles = 2;
-        default:                    triangles = 1;
-      endcase
-
-      tri_ids[0] = 24'(rng_below(24'hFF_F000));
-      insts[0]   = 16'(rng_below(16'hFFF0));
-      plane_z[0] = rng_range(1 << 20, 1 << 23);
-      slope_x[0] = rng_range(-600, 600);
-      slope_y[0] = rng_range(-600, 600);
-      for (int k = 1; k < 3; k++) begin
-        tri_ids[k] = tri_ids[0] + 24'(rng_percent(70) ? rng_range(1, 3) : rng_range(4, 60));
-        insts[k]   = rng_percent(85) ? insts[0] : insts[0] + 16'(rng_range(1, 3));
-        plane_z[k] = plane_z[0] + rng_range(-400, 400);
-        slope_x[k] = slope_x[0] + rng_range(-200, 200);
-        slope_y[k] = slope_y[0] + rng_range(-200, 200);
-      end
-
-      // edge lines through the block
+    // Samples of a block split among up to three triangles by straight edges,
+    // each with its own depth plane and a little noise.
+    static function block_t paint_block(surface_t owners [3], int triangles);
+      block_t blk;
+      int     a, b, c, owner;
       a = rng_range(-3, 3);
       b = rng_range(-3, 3);
       c = rng_range(-6, 6);
@@ -207,10 +183,37 @@ package vbc_stim;
           owner = 1;
         if (triangles > 2 && x + y > 4)
           owner = 2;
-        z = plane_z[owner] + slope_x[owner] * x + slope_y[owner] * y + rng_range(-1, 1);
-        blk[64*s +: 64] = make_sample(tri_ids[owner], insts[owner], 24'(z));
+        z = owners[owner].z + owners[owner].slope_x * x + owners[owner].slope_y * y + rng_range(-1, 1);
+        blk[64*s +: 64] = make_sample(owners[owner].tri_id, owners[owner].inst, 24'(z));
       end
       return blk;
+    endfunction
+
+    // Visibility block: a few triangles split by straight edges, mostly one
+    // instance, planar depth with a little noise.
+    static function block_t scene_block();
+      int       triangles;
+      surface_t owners [3];
+
+      case (rng_below(20))
+        0:                          triangles = 3;
+        1, 2, 3, 4:                 triangles = 2;
+        default:                    triangles = 1;
+      endcase
+
+      owners[0].tri_id  = 24'(rng_below(24'hFF_F000));
+      owners[0].inst    = 16'(rng_below(16'hFFF0));
+      owners[0].z       = rng_range(1 << 20, 1 << 23);
+      owners[0].slope_x = rng_range(-600, 600);
+      owners[0].slope_y = rng_range(-600, 600);
+      for (int k = 1; k < 3; k++) begin
+        owners[k].tri_id  = owners[0].tri_id + 24'(rng_percent(70) ? rng_range(1, 3) : rng_range(4, 60));
+        owners[k].inst    = rng_percent(85) ? owners[0].inst : owners[0].inst + 16'(rng_range(1, 3));
+        owners[k].z       = owners[0].z + rng_range(-400, 400);
+        owners[k].slope_x = owners[0].slope_x + rng_range(-200, 200);
+        owners[k].slope_y = owners[0].slope_y + rng_range(-200, 200);
+      end
+      return paint_block(owners, triangles);
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -269,7 +272,7 @@ package vbc_stim;
       block_t   blk;
       walk_t    walk;
       surface_t owners [3];
-      int       triangles, a, b, c, owner;
+      int       triangles;
 
       if (walks.exists(stream)) begin
         walk = walks[stream];
@@ -297,23 +300,7 @@ package vbc_stim;
       owners[2].slope_x = walk.current.slope_x + rng_range(-200, 200);
       owners[2].slope_y = walk.current.slope_y + rng_range(-200, 200);
 
-      // edge lines through the block
-      a = rng_range(-3, 3);
-      b = rng_range(-3, 3);
-      c = rng_range(-6, 6);
-      for (int s = 0; s < 16; s++) begin
-        int     x, y;
-        longint z;
-        x = s % 4;
-        y = s / 4;
-        owner = 0;
-        if (triangles > 1 && a * x + b * y > c)
-          owner = 1;
-        if (triangles > 2 && x + y > 4)
-          owner = 2;
-        z = owners[owner].z + owners[owner].slope_x * x + owners[owner].slope_y * y + rng_range(-1, 1);
-        blk[64*s +: 64] = make_sample(owners[owner].tri_id, owners[owner].inst, 24'(z));
-      end
+      blk = paint_block(owners, triangles);
 
       // one block to the right
       walk.current.z += 4 * walk.current.slope_x;

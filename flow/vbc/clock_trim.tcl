@@ -312,21 +312,9 @@ proc port_register {inst} {
 
 # Chain of count buffers from a net to one clock input, at the input's cell
 proc early_chain {iterm net count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set location [[$iterm getInst] getLocation]
-  for {set i 0} {$i < $count} {incr i} {
-    set name ${::clock_delay_prefix}_[incr ::clock_delay_count]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_out"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-  }
   $iterm disconnect
   $iterm connect $net
+  delay_inputs [list $iterm] $count
 }
 
 set early_limit $::env(VBC_CLOCK_EARLY_PS)
