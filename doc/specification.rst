@@ -500,8 +500,10 @@ extraction put the head column's registers 55 to 60 ps earlier than the
 estimate, at 642 to 733 ps at SS against 725 ps for the tile registers, and
 read the H-tree's east branch 36 ps faster than its west branch. The routed
 top therefore gets an ECO. Its first step measures the tile clock pins and
-every leaf of the core_clk tree on the extraction. Each tile pin that is
-early against the latest pin, and the registers of each leaf that are early
+every leaf of the core_clk tree on the extraction. Registers whose clock
+slew exceeds 70 ps at the worst corner get a buffer at their centre. Each
+tile pin that is early against the latest pin, and the registers of each
+leaf that are early
 against the tile registers' insertion, get a chain of small buffers. Slew,
 setup and hold are then repaired on the same extraction, and every signal
 net is routed again.

@@ -545,3 +545,50 @@ after), and ``make vbc-eco`` and ``make vbc_tile-eco`` fail on a non-empty
 list. top-eco-1 and top-eco-2 had the same defect. Their clock figures, and
 those of top-signoff-6, count these 249 nets without wire, so the clock
 slew and port skew passes above are not yet figures of a routed clock.
+
+10. Early Clocks for the Merge Path (top-eco-4, top-signoff-7)
+==============================================================
+
+A timing session on top-signoff-6's extraction split the registers of the
+worst paths into launch and capture slack at SS:
+
+=========================  =====  ============  ============
+Registers                  Count  Capture (ps)  Launch (ps)
+=========================  =====  ============  ============
+L2 write register          512    -151.2        +18.8
+merge FIFO head flags      8      +170.2        -151.2
+arbiter upper mask         8      +169.1        -112.1
+=========================  =====  ============  ============
+
+The head flags and the mask could be clocked about 150 ps earlier, and the
+L2 write register, a port register, keeps its clock. top-eco-4 (commits
+bdfe433 to 61c364b, flow variant eco2 renamed to eco afterwards) gave the
+ECO's clock trim a step that clocks such registers early: every register
+with launch slack under 100 ps and more capture slack, worst first and at
+most 64, gets a chain of its own from the nearest strong clock net upstream,
+early by half the difference, at most 160 ps. Port registers are found by a
+walk through the logic around each candidate and keep their clocks. The
+first trials were stopped in the clock hook: one moved only five registers,
+one moved the L2 write valid and tile registers, whose port buffering the
+first test did not follow, and one counted every head flag as a port
+register because its search stopped at 2,000 cells. The run that went on
+moved 64 registers (8 head flags, 8 mask bits, 42 L2 read beat registers,
+4 encoder enables, one credit flag and one beat flag) and started
+incremental routing ahead of its hooks. Repair inserted no setup buffer,
+the estimate ended at -24.0 ps setup and +0.3 ps hold, and detailed
+routing took 53 minutes (39.2 GB peak) to no violation and no unrouted net.
+
+The flow's final report read WNS -129.0 ps but TNS -5.21 ns on 247
+endpoints, and hold -51.8 ps on 85. The early chains' nets had no
+parasitics in the ECO's session. Routed, they loaded the mid-tree nets that
+they start from, so that the registers below those nets came later::
+
+    top-eco-3  clkbuf_2_1_0_core_clk_registers_head_out/Y   fanout 2    9.02 fF   566.13
+    top-eco-4  clkbuf_2_1_0_core_clk_registers_head_out/Y   fanout 25  41.76 fF   563.00
+    top-eco-4  clkbuf_3_2_0_core_clk_registers_head_out/A   slew 96.35 ps         591.77
+
+The L2 read input register under that net is clocked about 37 ps later
+than in top-eco-3, and its input hold at SS went from -5.5 to -50.5 ps.
+The early chains start too far from their registers to come early once
+their wire is counted: the worst setup path now starts at an early L2 read
+beat register.

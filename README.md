@@ -12,17 +12,17 @@ Tcl hooks.
 
 The design is **not signed off**. Both levels have been routed to GDS. The
 tile has had its whole sign-off run after its ECO and is open on slack
-only. The top's first whole sign-off run (top-signoff-3, on top-route-6)
-passed 21 checks and missed setup on the merge path (-149.7 ps at SS),
-hold by up to 67.5 ps, slew, port-register clock skew, V6 cut spacing in
-the power grid's via stacks, and its cell ceiling. The top then got an ECO
-on its routed database (top-eco-2): the grid's V6 arrays respaced, the
-tile clock pins and the register clock leaves trimmed against the
-extraction, slew, setup and hold repaired, and every signal net routed
-again. Its drc, port-register skew, hold at FF and shift hold now pass,
-but its slew repair took 59 hold buffers as wire repeaters, which cost the
-merge path 0.5 ns at SS; the ECO now applies the flow's dont-use list and
-has not been run again. Open items are in `signoff/pending`.
+only. The top has had four ECO rounds on its routed database. The third
+(top-eco-3) and its whole sign-off run (top-signoff-6) passed port-register
+skew, clock slew, drc, ir and power and recorded the top's figures, and
+missed setup on the merge path by 151.2 ps at SS, hold by 5.5 ps on two L2
+read inputs and slew on 19 pins; its connectivity trace found 249 clock
+trim nets that the ECO had left without a route. The fourth (top-eco-4)
+routes every net and passes lvs, but its trial of early clocks for the
+merge path's launch registers loaded the clock tree once routed: setup
+-129.0 ps on 247 endpoints and hold -50.5 ps on the L2 read inputs
+(top-signoff-7). Early clocking is off again in the committed settings.
+Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -31,11 +31,10 @@ with M5 power straps every 2.7 um and M6 straps, its pins.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
 
-*Top level of top-route-6, routed by the flow's own stages: the head column
-on the west edge, the spine between the two rows of tiles, the tiles' bank
-pins on the north and south edges. The image is the flow's final report
-picture, resized. `runs/vbc_clocks.png` shows the clock nets of the same
-run.*
+*Top level after its fourth ECO (top-eco-4): the head column on the west
+edge, the spine between the two rows of tiles, the tiles' bank pins on the
+north and south edges. The image is the flow's final report picture,
+resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6.*
 
 ## Targets and results
 
@@ -47,9 +46,9 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Tile routing                    | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes | tile-eco-2, 2f259ab | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-2: WNS -501.8 ps, TNS -3.73 ns, 121 pins over the slew limit (top-route-6: -149.7 ps, -53.8 ns, 229) | top-eco-2, bcd2990 | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-2: setup -501.8 ps at SS (83 endpoints, TNS -3.74 ns) through 59 HB1xp67 wire repeaters of the merge path, -60.5 ps at TT; hold -9.0 ps at SS on 3 L2 read inputs, none at FF, no shift hold miss. top-route-6: setup -149.7 ps at SS (888 endpoints), hold -17.5 ps at FF, shift hold -67.5 ps | signoff slack, top-signoff-5 on top-eco-2 (bcd2990), top-signoff-3 on top-route-6 | open |
-| Top routing                     | no DRC marker          | 0 violations after the ECO's detailed routing; signoff drc passes (630 of 3,150 windows), after 133,549 V6 spacing markers on top-route-6 | top-signoff-5 on top-eco-2, bcd2990 | met |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-3: WNS -151.2 ps, TNS -3.36 ns, 146 endpoints, hold -4.9 ps, 19 pins over the slew limit; top-eco-4: WNS -129.0 ps, TNS -5.21 ns, 247 endpoints, hold -51.8 ps | top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-3: setup -151.2 ps at SS (145 endpoints, TNS -3.35 ns; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps at SS on 2 L2 read inputs, shift passes. top-eco-4: setup -129.0 ps (247 endpoints, TNS -5.28 ns), output setup -13.5 ps, hold -50.5 ps at SS on 67 L2 read inputs | signoff slack, top-signoff-6 (ec0fb42) and top-signoff-7 (4be58b7) | open |
+| Top routing                     | no DRC marker, no open | 0 violations after each ECO's detailed routing; signoff drc passes on top-eco-3; lvs passes on top-eco-4, after 249 open clock trim nets on top-eco-3 | top-signoff-6, top-signoff-7 | open |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
@@ -66,10 +65,10 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
 | SLVT share                      | at most 25% of cells   | tile 14.26%, top 4.43%, unit 13.24% of 685,163 | vt_share.py on top-route-6 and tile-eco-2, 013bd2e | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-5 (bcd2990); ir_total.py, 013bd2e | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.247%; top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-2 and top-signoff-6 (ec0fb42); ir_total.py on top-signoff-5, 013bd2e | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
-| Top slew at SS                  | 0.32 ns                | 121 pins over (worst 0.79 ns), 22 capacitance misses, all behind the HB1xp67 wire repeaters | signoff electrical, top-signoff-5 on top-eco-2 | open |
+| Top slew at SS                  | 0.32 ns                | top-eco-3: 19 pins over (worst 0.41 ns), no capacitance miss; top-eco-4: 21 pins over | signoff electrical, top-signoff-6 and top-signoff-7 | open |
 
 ## Test
 
@@ -86,8 +85,8 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of commit
-bcd2990 passed in 29 minutes at a lowered scheduling priority, beside a
-detailed routing run of 8 threads.
+3da6c42 passed in 53 minutes at a lowered scheduling priority, beside a
+whole sign-off run of the top and an ECO of 8 threads.
 
 ## Build
 
