@@ -57,6 +57,8 @@ top-eco-2      bcd2990    eco+final     -501.8    -3.73                      0  
 top-signoff-5  2352055    sign-off      -501.8    -3.74     -9.0             0                   slack, clocks, power, ir, drc; drc passes
 top-eco-3      86312ea    eco+final     -151.2    -3.36     -4.9             0                   dont-use list; BUFx2 repeater; 249 nets unrouted
 top-signoff-6  ec0fb42    sign-off      -151.2    -3.35     -5.5             0                   whole run, recorded; lvs: 249 clock trim nets open
+top-eco-4      61c364b    eco+final     -129.0    -5.21     -51.8            0                   early clocks for 64 registers; every net routed
+top-signoff-7  4be58b7    sign-off      -129.0    -5.28     -50.5            0                   nine checks; lvs, drc pass; port skew 60.3 ps
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -592,3 +592,30 @@ than in top-eco-3, and its input hold at SS went from -5.5 to -50.5 ps.
 The early chains start too far from their registers to come early once
 their wire is counted: the worst setup path now starts at an early L2 read
 beat register.
+
+The sign-off command ran slack, electrical, clocks, parasitics, routing,
+lvs, drc, power and ir on top-eco-4 (top-signoff-7, clean clone of commit
+4be58b7, 15 jobs, 61 minutes). Against top-signoff-6:
+
+=============  ==================================  ==================================
+Check          top-signoff-6 (top-eco-3)           top-signoff-7 (top-eco-4)
+=============  ==================================  ==================================
+setup, SS      -151.2 ps, 145 endpoints            -129.0 ps, 247 endpoints, TNS
+                                                   -5.28 ns; output setup -13.5 ps
+hold           -5.5 ps at SS, 2 endpoints          -50.5 ps at SS (67), -30.7 ps at FF
+slew           19 pins at SS                       21 pins at SS
+port skew      42.8 ps at SS                       60.3 ps at SS, one port-open stage
+clock slew     51.3 ps at TT                       65.8 ps at TT, 13 pins
+parasitics     249 nets without wire               passes
+lvs            249 nets open                       passes
+drc            passes                              passes
+routing        249 nets open                       passes
+ir, power      VDD 1.11%, VSS 1.01%, 270.8 mW      VDD 1.11%, VSS 1.01%, 271.0 mW
+=============  ==================================  ==================================
+
+With every clock trim net routed, the clock slew and port skew of the
+trimmed registers are counted for the first time, and both miss. The early
+chains will need their wire estimated before they are placed, and a buffer
+of their own near the registers rather than a branch of a mid-tree net.
+Early clocking is off in the committed settings (commit 0e1cda6), so that
+the next ECO from top-route-6 is top-eco-3 with every net routed.

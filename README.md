@@ -48,7 +48,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-3: WNS -151.2 ps, TNS -3.36 ns, 146 endpoints, hold -4.9 ps, 19 pins over the slew limit; top-eco-4: WNS -129.0 ps, TNS -5.21 ns, 247 endpoints, hold -51.8 ps | top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-3: setup -151.2 ps at SS (145 endpoints, TNS -3.35 ns; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps at SS on 2 L2 read inputs, shift passes. top-eco-4: setup -129.0 ps (247 endpoints, TNS -5.28 ns), output setup -13.5 ps, hold -50.5 ps at SS on 67 L2 read inputs | signoff slack, top-signoff-6 (ec0fb42) and top-signoff-7 (4be58b7) | open |
-| Top routing                     | no DRC marker, no open | 0 violations after each ECO's detailed routing; signoff drc passes on top-eco-3; lvs passes on top-eco-4, after 249 open clock trim nets on top-eco-3 | top-signoff-6, top-signoff-7 | open |
+| Top routing                     | no DRC marker, no open | 0 violations after each ECO's detailed routing; signoff drc, lvs and routing pass on top-eco-4, after 249 open clock trim nets on top-eco-3 | top-signoff-6, top-signoff-7 | met on top-eco-4 |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,800 after the ECO)    | tile-eco-2, 2f259ab      | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 57% routed | tile-eco-2, 2f259ab    | met    |
@@ -69,6 +69,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-2, 2f259ab | met |
 | Top slew at SS                  | 0.32 ns                | top-eco-3: 19 pins over (worst 0.41 ns), no capacitance miss; top-eco-4: 21 pins over | signoff electrical, top-signoff-6 and top-signoff-7 | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-4: 60.3 ps at SS (one port-open stage), 65.8 ps on 13 pins; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-7 and top-signoff-6 | open |
 
 ## Test
 
