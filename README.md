@@ -18,10 +18,12 @@ skew, clock slew, drc, ir and power and recorded the top's figures, and
 missed setup on the merge path by 151.2 ps at SS, hold by 5.5 ps on two L2
 read inputs and slew on 19 pins; its connectivity trace found 249 clock
 trim nets that the ECO had left without a route. The fourth (top-eco-4)
-routes every net and passes lvs, but its trial of early clocks for the
-merge path's launch registers loaded the clock tree once routed: setup
--129.0 ps on 247 endpoints and hold -50.5 ps on the L2 read inputs
-(top-signoff-7). Early clocking is off again in the committed settings.
+routes every net and passes lvs, routing and drc, and with the trim nets
+routed its port-register skew (60.3 ps) and clock slew (65.8 ps) miss. Its
+trial of early clocks for the merge path's launch registers loaded the
+clock tree once routed: setup -129.0 ps on 247 endpoints and hold -50.5 ps
+on the L2 read inputs (top-signoff-7). Early clocking is off again in the
+committed settings.
 Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
