@@ -88,8 +88,8 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of commit
-3da6c42 passed in 53 minutes at a lowered scheduling priority, beside a
-whole sign-off run of the top and an ECO of 8 threads.
+c192495 passed in 25 minutes at a lowered scheduling priority, beside a
+sign-off run of the top.
 
 ## Build
 
