@@ -117,36 +117,23 @@ proc register_leaves {net} {
 # 55 ps at TT) gets, with the others of its net that are over, a buffer of
 # their own at their centre.  This comes before the trim, which then counts
 # the buffer into their arrival.
-proc slow_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set output [clock_output [$iterm getInst]]
-    if {[is_register $iterm]} {
-      if {[get_property [sta::find_pin [$iterm getName]] slew_max] > 70.0} {
-        lappend pins $iterm
-      }
-    } elseif {$output != "NULL" && [$output getNet] != "NULL"} {
-      lappend pins {*}[slow_clock_pins [$output getNet]]
+set slew_buffers 0
+foreach leaf [register_leaves [[$block findBTerm core_clk] getNet]] {
+  set iterms {}
+  foreach iterm [lindex $leaf 1] {
+    if {[get_property [sta::find_pin [$iterm getName]] slew_max] > 70.0} {
+      lappend iterms $iterm
     }
   }
-  return $pins
-}
-
-set slow_groups [dict create]
-foreach iterm [slow_clock_pins [[$block findBTerm core_clk] getNet]] {
-  dict lappend slow_groups [[$iterm getNet] getName] $iterm
-}
-set slew_buffers 0
-dict for {net_name iterms} $slow_groups {
+  if {![llength $iterms]} {
+    continue
+  }
   set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
   set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
   set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  puts [format "Clock slew: %d registers on %s over 70 ps, the worst %s" \
-    [llength $iterms] $net_name [[lindex $iterms 0] getName]]
+  puts [format "Clock slew: %d registers on %s over 70 ps, the first %s" \
+    [llength $iterms] [[[lindex $iterms 0] getNet] getName] [[lindex $iterms 0] getName]]
   delay_inputs $iterms 1 $centre
   incr slew_buffers
 }
@@ -231,7 +218,7 @@ proc slack_at {inst pins} {
   return $worst
 }
 
-# Strong clock nets above a sink, nearest first: {net arrival location}
+# Strong clock nets above a sink, nearest first: {net arrival}
 proc strong_sources {iterm} {
   set sources {}
   set net [$iterm getNet]
@@ -247,7 +234,7 @@ proc strong_sources {iterm} {
     }
     set inst [$driver getInst]
     if {[regexp {^BUFx(12|16|24)} [[$inst getMaster] getName]]} {
-      lappend sources [list $net [arrival $driver] [$inst getLocation]]
+      lappend sources [list $net [arrival $driver]]
     }
     set input [$inst findITerm A]
     if {$input == "NULL"} {
@@ -317,39 +304,43 @@ proc early_chain {iterm net count} {
   delay_inputs [list $iterm] $count
 }
 
-set early_limit $::env(VBC_CLOCK_EARLY_PS)
+# The step is skipped while it is off, since its candidate search walks the
+# logic around every register that is short of launch slack.
 set candidates {}
-foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
-  if {![is_register $iterm]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  set launch [slack_at $inst {Q QN}]
-  set capture [slack_at $inst {D}]
-  if {$launch < $::env(VBC_CLOCK_EARLY_SLACK_PS) && $capture - $launch > 60.0
-      && ![port_register $inst]} {
-    lappend candidates [list $iterm $launch $capture]
-  }
-}
-
-# The worst launch slack goes first, and the count is bounded, because every
-# early register costs hold buffers on its short paths.
-set candidates [lsort -real -index 1 $candidates]
 set early_count 0
-foreach candidate [lrange $candidates 0 [expr {$::env(VBC_CLOCK_EARLY_COUNT) - 1}]] {
-  lassign $candidate iterm launch capture
-  set inst [$iterm getInst]
-  set shift [expr {min($early_limit, ($capture - $launch) / 2.0)}]
-  set wanted [expr {[arrival $iterm] - $shift}]
-  foreach source [strong_sources $iterm] {
-    lassign $source net source_arrival
-    set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
-    if {$count >= 1} {
-      early_chain $iterm $net $count
-      incr early_count
-      puts [format "Clock early: %s by %.1f ps (launch %.1f ps, capture %.1f ps), %d buffers from %s" \
-        [$inst getName] $shift $launch $capture $count [$net getName]]
-      break
+if {$::env(VBC_CLOCK_EARLY_COUNT) > 0} {
+  set early_limit $::env(VBC_CLOCK_EARLY_PS)
+  foreach iterm [sinks_below [[$block findBTerm core_clk] getNet]] {
+    if {![is_register $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set launch [slack_at $inst {Q QN}]
+    set capture [slack_at $inst {D}]
+    if {$launch < $::env(VBC_CLOCK_EARLY_SLACK_PS) && $capture - $launch > 60.0
+        && ![port_register $inst]} {
+      lappend candidates [list $iterm $launch $capture]
+    }
+  }
+
+  # The worst launch slack goes first, and the count is bounded, because every
+  # early register costs hold buffers on its short paths.
+  set candidates [lsort -real -index 1 $candidates]
+  foreach candidate [lrange $candidates 0 [expr {$::env(VBC_CLOCK_EARLY_COUNT) - 1}]] {
+    lassign $candidate iterm launch capture
+    set inst [$iterm getInst]
+    set shift [expr {min($early_limit, ($capture - $launch) / 2.0)}]
+    set wanted [expr {[arrival $iterm] - $shift}]
+    foreach source [strong_sources $iterm] {
+      lassign $source net source_arrival
+      set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
+      if {$count >= 1} {
+        early_chain $iterm $net $count
+        incr early_count
+        puts [format "Clock early: %s by %.1f ps (launch %.1f ps, capture %.1f ps), %d buffers from %s" \
+          [$inst getName] $shift $launch $capture $count [$net getName]]
+        break
+      }
     }
   }
 }
