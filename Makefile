@@ -149,30 +149,39 @@ check-floorplan-bad: vbc_tile-gplace
 # ------------------------------------------------------------------------------
 # Tile ECO
 # ------------------------------------------------------------------------------
-# Slew and setup repair on the routed tile, in the flow variant eco, then the
-# flow's final report and GDS on the result. The tile is handed off from this
-# variant. It runs again when the routed tile, the script or the SDC change
+# Two rounds of repair on the routed tile, each against the extraction of
+# the route before it, each followed by the flow's final report and GDS: the
+# first in the flow variant eco1 from the base variant, the second in the
+# variant eco from eco1. A round routes every net again, which moves the
+# parasitics that its repair saw, so the second repairs what the first
+# round's routing moved. The tile is handed off from the variant eco. A
+# round runs again when the round before it, the scripts or the SDC change
 # in content.
 
-vbc_tile_ECO_RESULTS = $(vbc_tile_WORK)/results/asap7/vbc_tile/eco
+vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
 
-.PHONY: vbc_tile-eco
-vbc_tile-eco: vbc_tile-final
-	@inputs=$$( cat $(vbc_tile_WORK)/stamps/final flow/common/eco.tcl constraints/vbc_tile_func.sdc \
-	  | sha256sum | cut -c1-64 ); \
-	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/eco 2>/dev/null)" ] && \
-	   [ -f $(vbc_tile_ECO_RESULTS)/6_final.gds ]; then \
-	  echo "vbc_tile eco: inputs unchanged"; \
+# $(1) round's variant, $(2) source variant's stamp, $(3) source results
+define tile_eco_round
+.PHONY: vbc_tile-$(1)
+vbc_tile-$(1): vbc_tile-$(2)
+	@inputs=$$$$( cat $$(vbc_tile_WORK)/stamps/$(2) $$(vbc_tile_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
+	if [ "$$$$inputs" = "$$$$(cat $$(vbc_tile_WORK)/stamps/$(1) 2>/dev/null)" ] && \
+	   [ -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_final.gds ]; then \
+	  echo "vbc_tile $(1): inputs unchanged"; \
 	else \
-	  rm -f $(vbc_tile_WORK)/stamps/eco $(vbc_tile_ECO_RESULTS)/6_1_fill.odb; \
-	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_tile_RESULTS)) \
-	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
-	  test -f $(vbc_tile_ECO_RESULTS)/6_1_fill.odb && \
-	  test -f $(vbc_tile_WORK)/reports/asap7/vbc_tile/eco/6_eco_unrouted.rpt && \
-	  ! grep -q . $(vbc_tile_WORK)/reports/asap7/vbc_tile/eco/6_eco_unrouted.rpt && \
-	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
-	  echo $$inputs > $(vbc_tile_WORK)/stamps/eco; \
+	  rm -f $$(vbc_tile_WORK)/stamps/$(1) $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb; \
+	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) \
+	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	  test -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb && \
+	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
+	  ! grep -q . $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
+	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
+	  echo $$$$inputs > $$(vbc_tile_WORK)/stamps/$(1); \
 	fi
+endef
+
+$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
+$(eval $(call tile_eco_round,eco,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
 
 # ------------------------------------------------------------------------------
 # Tile abstract and timing views

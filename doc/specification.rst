@@ -506,7 +506,16 @@ tile pin that is early against the latest pin, and the registers of each
 leaf that are early
 against the tile registers' insertion, get a chain of small buffers. Slew,
 setup and hold are then repaired on the same extraction, and every signal
-net is routed again.
+net is routed again. A net that the ECO makes has no extraction, so each
+new net is given a wire capacitance from its pins' bounding box at the
+platform's signal wire capacitance (0.173 fF/um, with 15% for detours)
+before the next repair step, and slew and setup are each repaired twice.
+An endpoint that hold repair leaves short gets hold buffers of its own in
+up to three rounds. The tile gets two such rounds of ECO, the second
+against the extraction of the first's routing, with setup repaired to a
+30 ps margin since routing every net again moves its slack; scan flops on
+missing paths with an output slew over 100 ps take the x3 drive, and nets
+on missing paths with more than 48 loads are split by location.
 
 The clock budget at the slow corner is given below. Trunk and tile tree
 together take 545 ps, which leaves 50 ps below the insertion limit for the

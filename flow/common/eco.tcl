@@ -38,6 +38,72 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
 
+# The constraints are written before any estimated load below joins them.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+# -----------------------------------------------------------------------------
+# Wire estimate for new nets
+# -----------------------------------------------------------------------------
+
+# A net that the hooks or the repairs make has no extraction, and OpenSTA
+# then counts no wire on it (EST-0027).  On top-eco-3 slew repair hung a
+# 31 fF net on a BUFx2 repeater that timing repair therefore never saw:
+# -28.2 ps in the session, -151.2 ps once extracted.  Each net that was not
+# there at load gets a wire capacitance from its pins' bounding box, at the
+# platform's signal wire capacitance, with a detour allowance, so that the
+# repairs after it see the load.  Resistance is not estimated.
+set ::eco_known_nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set ::eco_known_nets [$net getName] 1
+}
+set ::eco_wire_cap_per_um 0.173
+set ::eco_wire_detour 1.15
+
+proc eco_estimate_new_nets {step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set total 0.0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $::eco_known_nets $name]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] ok x y
+      if {$ok} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set hpwl [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set cap [expr {$hpwl * $::eco_wire_detour * $::eco_wire_cap_per_um}]
+    set sta_net [get_nets -quiet $name]
+    if {[llength $sta_net] == 1} {
+      set_load $cap $sta_net
+      incr count
+      set total [expr {$total + $cap}]
+    }
+  }
+  utl::info FLW 954 [format "ECO %s: wire estimate on %d new nets, %.1f fF in all." $step $count $total]
+}
+
 # -----------------------------------------------------------------------------
 # Snapshot of every cell
 # -----------------------------------------------------------------------------
@@ -69,6 +135,7 @@ if {[env_var_exists_and_non_empty VBC_ECO_GRID_TCL]} {
 
 if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
   source $::env(VBC_ECO_CLOCK_TCL)
+  eco_estimate_new_nets clock
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_checks -path_delay max -group_path_count 20 -format end
@@ -81,55 +148,106 @@ if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
 # load_design applies no cell restrictions, so the flow's list is set here.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Register drive and fanout split on the missing paths, where a level asks
+# for them (eco_drive.tcl).
+if {[env_var_exists_and_non_empty VBC_ECO_REGISTER_SLEW_PS] ||
+    [env_var_exists_and_non_empty VBC_ECO_SPLIT_FANOUT]} {
+  source [file join [file dirname [info script]] eco_drive.tcl]
+  if {[env_var_exists_and_non_empty VBC_ECO_REGISTER_SLEW_PS]} {
+    eco_register_drive $::env(VBC_ECO_REGISTER_SLEW_PS)
+  }
+  if {[env_var_exists_and_non_empty VBC_ECO_SPLIT_FANOUT]} {
+    eco_split_fanout $::env(VBC_ECO_SPLIT_FANOUT) $::env(VBC_ECO_SPLIT_BUFFER)
+  }
+  eco_estimate_new_nets drive
+  report_worst_slack -max -digits 1
+}
+
+# Setup and hold are repaired with margins (ps) that a level may raise: the
+# ECO routes every net again, which moved the tile's slack by up to 25 ps
+# from what its repair had seen (tile-eco-2).
+set ::eco_setup_margin [expr {[env_var_exists_and_non_empty VBC_ECO_SETUP_MARGIN] ? $::env(VBC_ECO_SETUP_MARGIN) : 10}]
+set ::eco_hold_margin [expr {[env_var_exists_and_non_empty VBC_ECO_HOLD_MARGIN] ? $::env(VBC_ECO_HOLD_MARGIN) : 10}]
+
 # Slew is repaired with a margin, because routed slews read up to 45 ps over
-# the flow's global-route estimate.
+# the flow's global-route estimate.  Each repair is followed by the wire estimate on the nets it made, and
+# slew and setup are repaired a second time against those estimates.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+eco_estimate_new_nets slew
+repair_design -slew_margin 20 -cap_margin 10
+eco_estimate_new_nets slew_again
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+eco_estimate_new_nets setup
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+eco_estimate_new_nets setup_again
+report_worst_slack -max -digits 1
 
 # The flow's list bars every *xp* cell, the hold buffers among them.  They
 # are freed for hold repair only: with them free, slew repair on the top
 # used 59 HB1xp67 as wire repeaters, which read 300 ps each once routed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::eco_hold_margin
+eco_estimate_new_nets hold
 
 # repair_timing -hold can leave an endpoint short (RSZ-0064): top-eco-1 left
 # the L2 read input register's bit 18 at -3.1 ps.  Each endpoint still short
 # of hold gets a hold buffer of its own in front of it, where its setup slack
 # (the worst over the corners loaded) can spare 40 ps; one that can't is
-# listed and left.
+# listed and left.  One HB1xp67 adds about 13 ps at the fast corner, and
+# two L2 read inputs of the top stood 7.9 ps short after one, so the step
+# runs up to three rounds, each on the endpoints still short.
 set hold_buffer [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-# Path ends lose their paths once the timing is searched again, so the
-# endpoint names are taken first.
-set hold_names {}
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
-                    -group_path_count 200 -endpoint_path_count 1] {
-  lappend hold_names [get_full_name [$path_end pin]]
-}
-set hold_left 0
 set hold_added 0
-foreach name $hold_names {
-  set pin [sta::find_pin $name]
-  set hold [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
-  if {![get_property $pin is_port] && $hold < 0 && $setup > 40.0} {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_hold_[incr hold_added] -net_name eco_hold_net_$hold_added
-    puts [format "Hold buffer in front of %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
-  } else {
-    incr hold_left
-    puts [format "Hold left on %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+for {set round 1} {$round <= 3} {incr round} {
+  # Path ends lose their paths once the timing is searched again, so the
+  # endpoint names are taken first.
+  set hold_names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    lappend hold_names [get_full_name [$path_end pin]]
+  }
+  set hold_left 0
+  set round_added 0
+  foreach name $hold_names {
+    set pin [sta::find_pin $name]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {![get_property $pin is_port] && $hold < 0 && $setup > 40.0} {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr hold_added
+      incr round_added
+      insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_hold_$hold_added -net_name eco_hold_net_$hold_added
+      puts [format "Hold buffer in front of %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+    } else {
+      incr hold_left
+      puts [format "Hold left on %s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
+    }
+  }
+  eco_estimate_new_nets hold_buffers_$round
+  utl::info FLW 952 "ECO: hold round $round, $round_added hold buffers added in front of endpoints, $hold_left endpoints left."
+  if {$round_added == 0} {
+    break
   }
 }
-utl::info FLW 952 "ECO: $hold_added hold buffers added in front of endpoints, $hold_left endpoints left."
 
 detailed_placement
 check_placement -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The repaired placement is saved ahead of routing.  A trial run may stop
+# here (VBC_ECO_STOP_BEFORE_ROUTE = 1) to judge the repair before the hour
+# of detailed routing.
+write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+if {[env_var_exists_and_non_empty VBC_ECO_STOP_BEFORE_ROUTE] &&
+    $::env(VBC_ECO_STOP_BEFORE_ROUTE)} {
+  utl::info FLW 957 "ECO: stopped before routing, as VBC_ECO_STOP_BEFORE_ROUTE asks."
+  exit 0
+}
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -188,6 +306,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -63,3 +63,18 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -clk_nets c
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Registers on missing paths whose output slew passes 100 ps at the slow
+# corner get the x3 drive, and nets on missing paths with more than 48
+# loads are split by location (flow/common/eco_drive.tcl). Setup is
+# repaired to 30 ps, since routing every net again moved the tile's slack
+# by up to 25 ps (tile-eco-2). A hold margin of 20 ps in place of 10 took
+# 4.5% more area in a trial and cost 26 ps of setup.
+
+export VBC_ECO_REGISTER_SLEW_PS = 100
+export VBC_ECO_SPLIT_FANOUT     = 48
+export VBC_ECO_SPLIT_BUFFER     = BUFx12f_ASAP7_75t_L
+export VBC_ECO_SETUP_MARGIN     = 30

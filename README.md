@@ -96,7 +96,7 @@ sign-off run of the top.
 | Command                              | Result                                            |
 |--------------------------------------|---------------------------------------------------|
 | `make vbc_tile-synth` ... `-final`   | tile stages: synth, floorplan, gplace, place, repair, cts, route, final |
-| `make vbc_tile-eco`                  | slew, setup and hold repair on the routed tile, routed again, in the flow variant eco |
+| `make vbc_tile-eco1`, `vbc_tile-eco`  | two rounds of slew, setup and hold repair on the routed tile, each against the extraction before it and routed again, in the flow variants eco1 and eco |
 | `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
 | `make vbc-eco`                       | clock trim against the extraction, then slew, setup and hold repair on the routed top, routed again, in the flow variant eco |
