@@ -59,6 +59,7 @@ top-eco-3      86312ea    eco+final     -151.2    -3.36     -4.9             0  
 top-signoff-6  ec0fb42    sign-off      -151.2    -3.35     -5.5             0                   whole run, recorded; lvs: 249 clock trim nets open
 top-eco-4      61c364b    eco+final     -129.0    -5.21     -51.8            0                   early clocks for 64 registers; every net routed
 top-signoff-7  4be58b7    sign-off      -129.0    -5.28     -50.5            0                   nine checks; lvs, drc pass; port skew 60.3 ps
+top-eco-5      9a0cee0    eco           -24.0               +1.4             60                  new-net wire estimate, before routing; DRT killed at 45.8 GB
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

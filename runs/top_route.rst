@@ -619,3 +619,58 @@ chains will need their wire estimated before they are placed, and a buffer
 of their own near the registers rather than a branch of a mid-tree net.
 Early clocking is off in the committed settings (commit 0e1cda6), so that
 the next ECO from top-route-6 is top-eco-3 with every net routed.
+
+11. Wire Estimate on New Nets (top-eco-5, stopped in routing)
+=============================================================
+
+The worst path of top-eco-3 ran through a BUFx2 repeater whose 31 fF net
+had no parasitics in the ECO's session. Commit 9a0cee0 gives every net
+that the ECO makes a wire capacitance from its pins' bounding box at the
+platform's 0.173 fF/um plus 15% (``set_load`` on the net) after each step,
+repairs slew and setup twice, and repeats the leftover-hold step for up to
+three rounds. A trial that stopped before routing had left two L2 read
+input registers 7.9 ps short of hold after one HB1xp67. Their capture
+clock comes through a trim buffer on the registers' column tree, 65 ps
+after the reference register of the port budget at FF::
+
+    u_merge.g_fifo[0].u_fifo.head[102]$_DFFE_PP_/CLK   464.4   (reference)
+    u_read_dist.in_data[506]$_DFF_P_/CLK               529.5
+    eco_hold_154972/Y (HB1xp67_ASAP7_75t_L)             13.4
+                                                        -7.9   slack (VIOLATED)
+
+top-eco-5 ran the ECO of commit 9a0cee0 from top-route-6 with early
+clocking off. Its session read:
+
+========================  ===================  ===================
+Step                      top-eco-4            top-eco-5
+========================  ===================  ===================
+after the clock hook      -55.3 ps, hold -132.7  -70.7 ps, hold -10.4
+new nets estimated        none                 2,317 nets, 3,148 fF
+setup repair              217 resized          682 resized, 9 cloned
+hold repair               838 buffers          834 buffers and 3 in
+                                               two leftover rounds
+before routing            -24.0 ps, hold +0.3  -24.0 ps, hold +1.4
+cells changed             4,834                5,000
+========================  ===================  ===================
+
+The worst setup endpoint in both sessions is a tile bank input pin
+(u_tile4/bank_rd_data[192]) that repair cannot reach. Detailed routing
+then stalled at 60 violations and was killed by the kernel in its 9th
+pass, 65 minutes in, when its memory grew from 20.2 GB to 45.8 GB within
+five minutes. top-eco-4 had kept 22 GB in the same pass::
+
+    [INFO DRT-0199]   Number of violations = 39362.
+    ...
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0195] Start 9th stubborn tiles iteration.
+        Completing 60% with 60 violations.
+        elapsed time = 00:05:19, memory = 45788.45 (MB).
+    bash: line 1: 16172 Killed    openroad ... eco.tcl
+
+The 60 were 44 M3 and 10 M5 spacing markers, 3 shorts and 2 V4 cut
+spacing markers. The ECO had saved its repaired placement
+(6_eco_repaired.odb) but no routed database, so the top stays at
+top-eco-4. The run was not repeated in this round, because detailed
+routing alone takes an hour, and with fewer threads it would not have
+finished in time for a sign-off run. Where the stalled markers lie was
+not found, since the router writes its report only at the end.
