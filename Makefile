@@ -149,18 +149,19 @@ check-floorplan-bad: vbc_tile-gplace
 # ------------------------------------------------------------------------------
 # Tile ECO
 # ------------------------------------------------------------------------------
-# Two rounds of repair on the routed tile, each against the extraction of
-# the route before it, each followed by the flow's final report and GDS: the
-# first in the flow variant eco1 from the base variant, the second in the
-# variant eco from eco1. A round routes every net again, which moves the
-# parasitics that its repair saw, so the second repairs what the first
-# round's routing moved. The tile is handed off from the variant eco. A
-# round runs again when the round before it, the scripts or the SDC change
-# in content.
+# Three rounds of repair on the routed tile, each against the extraction of
+# the route before it, each followed by the flow's final report and GDS, in
+# the flow variants eco1 (from the base variant), eco2 and eco. The first two
+# route every net again, which moves the parasitics that their repair saw.
+# The third routes only the nets that it changed, so that the rest keep the
+# parasitics that it repaired against. The tile is handed off from the
+# variant eco. A round runs again when the round before it, the scripts or
+# the SDC change in content.
 
 vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
 
-# $(1) round's variant, $(2) source variant's stamp, $(3) source results
+# $(1) round's variant, $(2) source variant's stamp, $(3) source results,
+# $(4) settings of the round
 define tile_eco_round
 .PHONY: vbc_tile-$(1)
 vbc_tile-$(1): vbc_tile-$(2)
@@ -170,7 +171,7 @@ vbc_tile-$(1): vbc_tile-$(2)
 	  echo "vbc_tile $(1): inputs unchanged"; \
 	else \
 	  rm -f $$(vbc_tile_WORK)/stamps/$(1) $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb; \
-	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) \
+	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) $(4) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb && \
 	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
@@ -180,8 +181,11 @@ vbc_tile-$(1): vbc_tile-$(2)
 	fi
 endef
 
-$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
-$(eval $(call tile_eco_round,eco,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
+vbc_tile_ECO_WORK = $(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile
+
+$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS)),VBC_ECO_REROUTE=all))
+$(eval $(call tile_eco_round,eco2,eco1,$(vbc_tile_ECO_WORK)/eco1,VBC_ECO_REROUTE=all))
+$(eval $(call tile_eco_round,eco,eco2,$(vbc_tile_ECO_WORK)/eco2,VBC_ECO_REROUTE=changed))
 
 # ------------------------------------------------------------------------------
 # Tile abstract and timing views
