@@ -149,13 +149,14 @@ check-floorplan-bad: vbc_tile-gplace
 # ------------------------------------------------------------------------------
 # Tile ECO
 # ------------------------------------------------------------------------------
-# Three rounds of repair on the routed tile, each against the extraction of
-# the route before it, each followed by the flow's final report and GDS, in
-# the flow variants eco1 (from the base variant), eco2 and eco. The first two
-# route every net again, which moves the parasitics that their repair saw.
-# The third routes only the nets that it changed, so that the rest keep the
-# parasitics that it repaired against. The tile is handed off from the
-# variant eco. A round runs again when the round before it, the scripts or
+# Two rounds of repair on the routed tile, each against the extraction of
+# the route before it, each followed by the flow's final report and GDS: the
+# first in the flow variant eco1 from the base variant, the second in the
+# variant eco from eco1. Both route every net again. A round that routed
+# only the nets it had changed ended with 1,377 markers that the router no
+# longer worked on (VBC_ECO_REROUTE = changed). The tile is handed off from
+# the variant eco. A round fails on a net without a route or a marker left
+# by the router, and runs again when the round before it, the scripts or
 # the SDC change in content.
 
 vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
@@ -176,6 +177,8 @@ vbc_tile-$(1): vbc_tile-$(2)
 	  test -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb && \
 	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
 	  ! grep -q . $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
+	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_drc.rpt && \
+	  ! grep -q . $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_drc.rpt && \
 	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
 	  echo $$$$inputs > $$(vbc_tile_WORK)/stamps/$(1); \
 	fi
@@ -184,8 +187,7 @@ endef
 vbc_tile_ECO_WORK = $(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile
 
 $(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS)),VBC_ECO_REROUTE=all))
-$(eval $(call tile_eco_round,eco2,eco1,$(vbc_tile_ECO_WORK)/eco1,VBC_ECO_REROUTE=all))
-$(eval $(call tile_eco_round,eco,eco2,$(vbc_tile_ECO_WORK)/eco2,VBC_ECO_REROUTE=changed))
+$(eval $(call tile_eco_round,eco,eco1,$(vbc_tile_ECO_WORK)/eco1,VBC_ECO_REROUTE=all))
 
 # ------------------------------------------------------------------------------
 # Tile abstract and timing views

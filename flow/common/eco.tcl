@@ -273,7 +273,10 @@ if {[env_var_exists_and_non_empty VBC_ECO_STOP_BEFORE_ROUTE] &&
 # nets cleared, the router stopped twice at the start of its first pass on
 # a scan-enable pin without an access point (DRT-1231, tile-eco-1), so the
 # nets of each cell that it names are cleared too and the router runs again,
-# at most three times, before every net is cleared.
+# at most three times, before every net is cleared.  On the tile's third
+# round the router started on the third try and then left 1,377 markers
+# that its later passes no longer worked on (shorts on M2 and M3 between
+# cleared and kept nets), so no level uses the changed mode.
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -88,6 +88,8 @@ vbc-eco: vbc-final
 	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
 	  test -f $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_unrouted.rpt && \
 	  ! grep -q . $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_unrouted.rpt && \
+	  test -f $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_drc.rpt && \
+	  ! grep -q . $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_drc.rpt && \
 	  ( $(vbc_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
 	  echo $$inputs > $(vbc_WORK)/stamps/eco; \
 	fi

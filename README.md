@@ -172,11 +172,18 @@ the design review.
   (top-route-3). On top-route-6 they read the head column's feed about 60 ps
   slow and the H-tree's west branch 17 ps fast, so the tree is balanced on
   a wrong picture and the ECO trims it against the extraction afterwards.
-- The ECO's repairs see no parasitics on the nets that they create, so its
-  own slack figures are estimates until the final report's extraction. On
-  top-eco-3 this let slew repair hang a 31 fF net on a BUFx2 repeater of
-  the merge path, which the estimate put at -28.2 ps and the extraction at
-  -151.2 ps.
+- The ECO's new nets have no extraction in its session. Since commit
+  9a0cee0 each gets a wire capacitance from its pins' bounding box
+  (0.173 fF/um plus 15%), but no resistance, so its own slack figures
+  remain estimates until the final report's extraction. Before that, on
+  top-eco-3, slew repair hung a 31 fF net on a BUFx2 repeater of the merge
+  path, which the session put at -28.2 ps and the extraction at -151.2 ps.
+- The top's database is top-eco-4, made by the ECO of commit 61c364b with
+  early clocks for 64 registers. The committed settings turn early clocks
+  off and estimate the wire of new nets. Their run (top-eco-5) stalled in
+  detailed routing at 60 markers and was killed when its memory passed
+  45 GB, so `make vbc-eco` from the committed files has not yet produced a
+  routed top.
 - top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
   incremental routing started after the clock hook; their clock figures
   count those nets without wire. The ECO now starts it first and fails on
@@ -191,6 +198,10 @@ the design review.
 - The flush-rate check of `+test=dec_errors` counts exact cycles and passes
   at the 4-cycle bound with no slack, so any added decoder bubble trips it.
 - Counter wrap at 2^32 is not tested.
+- `make signoff` has not been run end to end from a clean checkout. Each
+  level's stages, ECO rounds and sign-off runs were run one at a time on a
+  kept build folder, and the top's ECO from the committed settings has not
+  finished (top-eco-5).
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
