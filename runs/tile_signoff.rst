@@ -113,3 +113,78 @@ endpoints after extraction are the decoder's chunk registers behind the
 extraction ring and the plane-fit residual summary. A second repair round
 on the ECO's own extraction is the next step. drc ran on 45 of the die's
 221 windows, as the command draws them.
+
+4. Second and Third ECO Rounds (tile-eco-3, tile-eco-4)
+=======================================================
+
+The ECO of commit 9a0cee0 gives the tile two steps ahead of its repair, on
+the paths that miss setup in the session's extraction. A scan flop whose
+output slew exceeds 100 ps takes the x3 size of its cell, since the flow's
+list bars the scan flops from the resizer. A net with more than 48 loads
+has its loads cut into groups by location, each behind a BUFx12f of its
+own. New nets get a wire estimate, and setup is repaired to a 30 ps margin.
+A trial that stopped before routing found that a 20 ps hold margin in
+place of 10 took 4.5% more area and cost 26 ps of setup, so hold stays at
+10 ps.
+
+tile-eco-3 (variant eco2, ECO of commit 9a0cee0 on tile-eco-2's
+extraction) gave extract_ring_hot[79] the x3 drive (its QN had switched in
+238 ps), split one net of 57 loads into 4 groups, resized 631 cells (540 by
+Vt) and inserted 39 hold buffers. The session read setup +23.2 ps and hold
++10.0 ps. It changed 786 cells, routed all 77,139 nets again in 57 minutes
+(28.3 GB) to no violation, and the flow's final report read setup
+-19.4 ps on 7 endpoints (TNS -0.060 ns) and hold +8.1 ps. The sign-off
+command's slack check agreed::
+
+    OPEN  slack        29 of 30 items passed, 317 s
+            fail setup/func/SS: -0.019444 ns (at least 0), u_enc.u_front.depth_slot[3]$_DFF_P_/QN
+            to u_enc.u_front.summary_residual_or[70]$_DFFE_PP_/D; 7 of 23490 endpoints miss
+
+That run was stopped after its first 14 checks, which all passed but
+slack, to free the machine for a third round. Routing every net again had
+cost the worst path 43 ps against the session, much more than the 25 ps
+that the margin allowed for.
+
+The third round (commit fa3386b, on tile-eco-3's extraction) was to route
+only what its repair changed, so that every other net kept the parasitics
+that the repair saw. It split two more nets (99 loads in 7 groups, 71 in
+4), resized 56 cells and inserted 18 hold buffers, read setup +30.0 ps
+and hold +10.0 ps in the session, and cleared the wires of 519 nets. The
+router stopped twice at the start of its first pass on pins without an
+access point, each time on other untouched flops::
+
+    [ERROR DRT-1231] Pin u_enc.u_front.block_rows\[1\]\[612\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0958] ECO: no access point on ..., 10 more nets cleared, routing again.
+    [ERROR DRT-1231] Pin u_enc.u_queue.beat_store\[1\]\[802\]$_DFFE_PP_/D does not have access point
+
+The third try ran, but stalled at 1,377 markers (338 shorts on M2, 165 on
+M3, 396 end-of-line keep-outs on M2) from its 4th pass on, and its later
+passes took no time, so the router no longer worked on them. The
+recipe's test passed that database, since it only checked for unrouted
+nets. Both ECO recipes now also fail on a marker left in the router's
+report; the test failed on this run's report (1,377 markers) and passes
+on tile-eco-3's empty one. The trial was discarded, and the tile is handed
+off from tile-eco-3 with two rounds in the Makefile (commit 9242152).
+
+The whole sign-off run on tile-eco-3 (clean clone of commit fa3386b, 6
+jobs, 26 minutes, recorded) is open on setup only::
+
+    SIGNOFF OPEN vbc_tile (not signed off): 25 passed; open: slack; not applicable: frozen,
+      macros, antenna, rebuilt, levels, goals, faults, record
+
+====================  ==================================  ==================================
+Check                 tile-eco-2                          tile-eco-3
+====================  ==================================  ==================================
+setup at SS           -27.7 ps, 19 endpoints, TNS         -19.4 ps, 7 endpoints, TNS
+                      -0.226 ns                           -0.060 ns
+setup at TT, FF       +102.5 ps, +153.9 ps                +131.0 ps, +170.0 ps
+hold                  -4.2 ps at FF, one scan path        +8.5 ps at FF
+clock skew, slew      45.9 ps, 51.9 ps                    45.7 ps, 52.4 ps
+placed cells          76,800 (56.8%)                      76,857 (56.9%)
+power, ir             27.5 mW, 0.247%                     27.5 mW, 0.245%
+mutants               27 of 30, 18 of 20                  27 of 30, 18 of 20
+====================  ==================================  ==================================
+
+drc ran on 45 of the die's 221 windows, as the command draws them. The
+SLVT share of the tile's logic cells rose from 14.26% to 14.92% (make
+vt-share on tile-eco-3 and top-eco-4), within the 25% limit.
