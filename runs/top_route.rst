@@ -674,3 +674,24 @@ top-eco-4. The run was not repeated in this round, because detailed
 routing alone takes an hour, and with fewer threads it would not have
 finished in time for a sign-off run. Where the stalled markers lie was
 not found, since the router writes its report only at the end.
+
+With top-eco-5 lost, the top was checked again on top-eco-4 with the tile
+views of tile-eco-3, its GDS merged again with that tile's
+(top-signoff-8: slack, electrical and clocks, clean clone of commit
+fa3386b, 6 jobs). The tile's second ECO round changed nothing that the
+top's worst paths see:
+
+=============  ==================================  ==================================
+Check          top-signoff-7 (tile-eco-2 views)    top-signoff-8 (tile-eco-3 views)
+=============  ==================================  ==================================
+setup, SS      -129.0 ps, 247 endpoints, TNS       -129.0 ps, 250 endpoints, TNS
+               -5.28 ns; output setup -13.5 ps     -5.32 ns; output setup -13.5 ps
+hold           -50.5 ps at SS (67), -30.7 ps at    -50.5 ps at SS (67), -30.7 ps at
+               FF (117)                            FF (122)
+slew           21 pins at SS                       21 pins at SS
+=============  ==================================  ==================================
+
+A whole run with --record on top-eco-4 and the views of tile-eco-3 was
+started before it and stopped after its first checks, to free the machine
+for the tile's third round. The top's recorded figures therefore remain
+those of top-signoff-6.

@@ -88,9 +88,9 @@ constraints that match nothing, macros, supplies) and the floorplan and scan
 target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
-placed database and the top's netlist. `.ci/run` from a clean clone of commit
-c192495 passed in 25 minutes at a lowered scheduling priority, beside a
-sign-off run of the top.
+placed database and the top's netlist. `.ci/run` from a clean clone of
+commit 334fbc8 ran through in 31 minutes at a lowered scheduling priority,
+beside the tile's ECO routing.
 
 ## Build
 
