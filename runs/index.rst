@@ -62,7 +62,7 @@ top-signoff-7  4be58b7    sign-off      -129.0    -5.28     -50.5            0  
 top-eco-5      9a0cee0    eco           -24.0               +1.4             60                  new-net wire estimate, before routing; DRT killed at 45.8 GB
 tile-eco-3     9a0cee0    eco+final     -19.4     -0.060    +8.5             0        76,857     second round; sign-off open on slack only
 tile-eco-4     fa3386b    eco                                                1,377               changed nets only; router stalled; discarded
-top-signoff-8  fa3386b    sign-off      -129.0    -5.32     -50.5                                slack, electrical, clocks; tile-eco-3 views
+top-signoff-8  fa3386b    sign-off      -129.0    -5.32     -50.5                                slack, electrical, clocks; tile-eco-3 views; port skew 60.3 ps
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -678,8 +678,8 @@ not found, since the router writes its report only at the end.
 With top-eco-5 lost, the top was checked again on top-eco-4 with the tile
 views of tile-eco-3, its GDS merged again with that tile's
 (top-signoff-8: slack, electrical and clocks, clean clone of commit
-fa3386b, 6 jobs). The tile's second ECO round changed nothing that the
-top's worst paths see:
+fa3386b, 6 jobs, 43 minutes). The tile's second ECO round changed
+nothing that the top's worst paths see:
 
 =============  ==================================  ==================================
 Check          top-signoff-7 (tile-eco-2 views)    top-signoff-8 (tile-eco-3 views)
@@ -689,6 +689,8 @@ setup, SS      -129.0 ps, 247 endpoints, TNS       -129.0 ps, 250 endpoints, TNS
 hold           -50.5 ps at SS (67), -30.7 ps at    -50.5 ps at SS (67), -30.7 ps at
                FF (117)                            FF (122)
 slew           21 pins at SS                       21 pins at SS
+port skew      60.3 ps at SS                       60.3 ps at SS
+clock slew     65.8 ps at TT, 13 pins              65.8 ps at TT, 13 pins
 =============  ==================================  ==================================
 
 A whole run with --record on top-eco-4 and the views of tile-eco-3 was
