@@ -1,24 +1,6 @@
 # =============================================================================
 # eco_drive.tcl : drive strength steps of the ECO, ahead of its timing repair
 # =============================================================================
-# Sourced by eco.tcl when a level sets VBC_ECO_REGISTER_SLEW_PS or
-# VBC_ECO_SPLIT_FANOUT.  Both steps look only at the paths that miss setup
-# in the session's extraction, and both keep the netlist's function.
-#
-# Register drive: the flow bars the scan flops from the resizer (SDF* in its
-# list), so a scan flop keeps its x1 drive however much it carries.  On
-# tile-eco-2 the worst path began at a SDFHx1 whose QN switched in 183 ps
-# into 18 fF.  A register that launches a missing path and whose output slew
-# exceeds VBC_ECO_REGISTER_SLEW_PS at the slow corner gets the x3 size of
-# its own cell; x3 has the same pins and is 0.108 um wider.
-#
-# Fanout split: the resizer's rebuffering failed on the same paths
-# (RSZ-0075), and a BUFx24 was left driving 82 loads over the decoder, whose
-# farthest pin came 145 ps after its driver.  A net on a missing path with
-# more loads than VBC_ECO_SPLIT_FANOUT has its loads cut into groups by
-# location, halving the wider side of the group's box until a group holds
-# at most half that count, and each group gets a buffer of its own at the
-# group's centre.
 
 # Pins of the paths that miss setup, worst first, at most `count` paths.
 proc eco_missing_path_pins {count} {
@@ -42,6 +24,11 @@ proc eco_pin_location {pin} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
+# The flow bars the scan flops from the resizer (SDF* in its list), so a
+# scan flop keeps its x1 drive however much it carries.  On tile-eco-2 the
+# worst path began at a SDFHx1 whose QN switched in 183 ps into 18 fF.  A
+# register that launches a missing path with an output slew over the limit
+# gets the x3 size of its own cell, which has the same pins.
 proc eco_register_drive {slew_limit_ps} {
   set swapped 0
   foreach name [eco_missing_path_pins 1000] {
@@ -91,6 +78,10 @@ proc eco_cut_groups {items size} {
                  [eco_cut_groups [lrange $sorted $half end] $size]]
 }
 
+# The resizer's rebuffering failed on the same paths (RSZ-0075) and left a
+# BUFx24 driving 82 loads over the decoder, whose farthest pin came 145 ps
+# after its driver.  A net on a missing path with more loads than the
+# limit gets a buffer for each group of at most half that many loads.
 proc eco_split_fanout {fanout buffer_name} {
   set buffer [lindex [get_lib_cells */$buffer_name] 0]
   set group_size [expr {max(2, $fanout / 2)}]
