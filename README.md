@@ -89,8 +89,7 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit 334fbc8 ran through in 31 minutes at a lowered scheduling priority,
-beside the tile's ECO routing.
+commit f6e902f passed in 27 minutes on an otherwise idle machine.
 
 ## Build
 
