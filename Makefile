@@ -152,17 +152,18 @@ check-floorplan-bad: vbc_tile-gplace
 # Two rounds of repair on the routed tile, each against the extraction of
 # the route before it, each followed by the flow's final report and GDS: the
 # first in the flow variant eco1 from the base variant, the second in the
-# variant eco from eco1. Both route every net again. A round that routed
-# only the nets it had changed ended with 1,377 markers that the router no
-# longer worked on (VBC_ECO_REROUTE = changed). The tile is handed off from
-# the variant eco. A round fails on a net without a route or a marker left
-# by the router, and runs again when the round before it, the scripts or
-# the SDC change in content.
+# variant eco from eco1. Both route every net again. The tile is handed off
+# from the variant eco. A round fails on a net without a route or a marker
+# left by the router, and runs again when the round before it, the scripts
+# or the SDC change in content.
+
+# An ECO's route is clean when both of its reports exist and are empty.
+eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unrouted.rpt && \
+                  test -f $(1)/6_eco_drc.rpt && ! grep -q . $(1)/6_eco_drc.rpt
 
 vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
 
-# $(1) round's variant, $(2) source variant's stamp, $(3) source results,
-# $(4) settings of the round
+# $(1) round's variant, $(2) source variant's stamp, $(3) source results
 define tile_eco_round
 .PHONY: vbc_tile-$(1)
 vbc_tile-$(1): vbc_tile-$(2)
@@ -172,22 +173,17 @@ vbc_tile-$(1): vbc_tile-$(2)
 	  echo "vbc_tile $(1): inputs unchanged"; \
 	else \
 	  rm -f $$(vbc_tile_WORK)/stamps/$(1) $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb; \
-	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) $(4) \
+	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb && \
-	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
-	  ! grep -q . $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_unrouted.rpt && \
-	  test -f $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_drc.rpt && \
-	  ! grep -q . $$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)/6_eco_drc.rpt && \
+	  $$(call eco_route_clean,$$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)) && \
 	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
 	  echo $$$$inputs > $$(vbc_tile_WORK)/stamps/$(1); \
 	fi
 endef
 
-vbc_tile_ECO_WORK = $(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile
-
-$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS)),VBC_ECO_REROUTE=all))
-$(eval $(call tile_eco_round,eco,eco1,$(vbc_tile_ECO_WORK)/eco1,VBC_ECO_REROUTE=all))
+$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
+$(eval $(call tile_eco_round,eco,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
 
 # ------------------------------------------------------------------------------
 # Tile abstract and timing views

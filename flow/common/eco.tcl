@@ -114,21 +114,9 @@ proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  lsort $pins
-}
-
 set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [inst_state $inst]
-}
-set connected_before [dict create]
-foreach net [$block getNets] {
-  dict set connected_before [$net getName] [net_pins $net]
 }
 
 # -----------------------------------------------------------------------------
@@ -265,110 +253,38 @@ if {[env_var_exists_and_non_empty VBC_ECO_STOP_BEFORE_ROUTE] &&
 # Routing
 # -----------------------------------------------------------------------------
 
-# A level routes either every signal net again along its global route
-# (VBC_ECO_REROUTE = all, the default) or only the nets whose pins changed
-# and the nets of changed cells (changed).  Routing every net moves the
-# parasitics that the repair saw: the tile's worst path went from +23.2 ps
-# in the session to -19.4 ps after its second round.  With only changed
-# nets cleared, the router stopped twice at the start of its first pass on
-# a scan-enable pin without an access point (DRT-1231, tile-eco-1), so the
-# nets of each cell that it names are cleared too and the router runs again,
-# at most three times, before every net is cleared.  On the tile's third
-# round the router started on the third try and then left 1,377 markers
-# that its later passes no longer worked on (shorts on M2 and M3 between
-# cleared and kept nets), so no level uses the changed mode.
-set changed_insts {}
+# Every signal net is routed again along its global route.  With only the
+# changed nets and the neighbours of changed cells cleared, the router
+# stopped twice at the start of its first pass on a scan-enable pin that
+# had no access point left (DRT-1231, tile-eco-1).  With only the changed
+# nets cleared, and the nets of each cell that it named cleared in up to
+# three retries, it started but left 1,377 markers that its later passes
+# no longer worked on (the tile's third round, commit fa3386b).
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed_before $name] ||
       [dict get $placed_before $name] ne [inst_state $inst]} {
-    lappend changed_insts $inst
+    incr changed
   }
 }
 
-proc clear_wire {net} {
+set rerouted 0
+foreach net [$block getNets] {
   if {[$net isSpecial]} {
-    return 0
+    continue
   }
   set wire [$net getWire]
-  if {$wire == "NULL"} {
-    return 0
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
-  odb::dbWire_destroy $wire
-  return 1
 }
-
-proc clear_all_wires {block} {
-  set count 0
-  foreach net [$block getNets] {
-    incr count [clear_wire $net]
-  }
-  return $count
-}
-
-set reroute_mode [expr {[env_var_exists_and_non_empty VBC_ECO_REROUTE] ? $::env(VBC_ECO_REROUTE) : "all"}]
-set rerouted 0
-if {$reroute_mode eq "changed"} {
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $connected_before $name] ||
-        [dict get $connected_before $name] ne [net_pins $net]} {
-      incr rerouted [clear_wire $net]
-    }
-  }
-  foreach inst $changed_insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL"} {
-        incr rerouted [clear_wire $net]
-      }
-    }
-  }
-} else {
-  set rerouted [clear_all_wires $block]
-}
-utl::info FLW 951 "ECO: [llength $changed_insts] cells changed, $rerouted nets to route again ($reroute_mode)."
+utl::info FLW 951 "ECO: $changed cells changed, $rerouted nets to route again."
 
 global_route -end_incremental
 
-set drt_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-set attempt 0
-while {1} {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$drt_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {[llength $pins] == 0 || $attempt > 4} {
-    error "ECO: detailed routing failed: $message"
-  }
-  if {$attempt <= 3} {
-    set cleared 0
-    foreach {line pin} $pins {
-      set inst_name [file dirname $pin]
-      set inst [$block findInst $inst_name]
-      if {$inst == "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst == "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL"} {
-          incr cleared [clear_wire $net]
-        }
-      }
-    }
-    utl::warn FLW 958 "ECO: no access point on [lindex $pins 1], $cleared more nets cleared, routing again."
-  } else {
-    utl::warn FLW 958 "ECO: no access point on [lindex $pins 1] after three tries, every net cleared."
-    clear_all_wires $block
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # Unrouted nets
 set unrouted {}

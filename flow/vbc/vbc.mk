@@ -86,10 +86,7 @@ vbc-eco: vbc-final
 	    VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
 	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
-	  test -f $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_unrouted.rpt && \
-	  ! grep -q . $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_unrouted.rpt && \
-	  test -f $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_drc.rpt && \
-	  ! grep -q . $(vbc_WORK)/reports/asap7/vbc/eco/6_eco_drc.rpt && \
+	  $(call eco_route_clean,$(vbc_WORK)/reports/asap7/vbc/eco) && \
 	  ( $(vbc_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
 	  echo $$inputs > $(vbc_WORK)/stamps/eco; \
 	fi
