@@ -152,10 +152,12 @@ check-floorplan-bad: vbc_tile-gplace
 # Two rounds of repair on the routed tile, each against the extraction of
 # the route before it, each followed by the flow's final report and GDS: the
 # first in the flow variant eco1 from the base variant, the second in the
-# variant eco from eco1. Both route every net again. The tile is handed off
-# from the variant eco. A round fails on a net without a route or a marker
-# left by the router, and runs again when the round before it, the scripts
-# or the SDC change in content.
+# variant eco2 from eco1. Both route every net again. A round fails on a net
+# without a route or a marker left by the router, and runs again when the
+# round before it, the scripts or the SDC change in content. A last step in
+# the variant eco swaps threshold-voltage flavors on eco2's routed tile
+# against its extraction, with no routing (flow/common/eco_vt.tcl), and the
+# tile is handed off from there.
 
 # An ECO's route is clean when both of its reports exist and are empty.
 eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unrouted.rpt && \
@@ -183,7 +185,24 @@ vbc_tile-$(1): vbc_tile-$(2)
 endef
 
 $(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
-$(eval $(call tile_eco_round,eco,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
+$(eval $(call tile_eco_round,eco2,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
+
+vbc_tile_VT_SCRIPTS = flow/common/eco_vt.tcl flow/vbc_tile/config.mk constraints/vbc_tile_func.sdc
+
+.PHONY: vbc_tile-eco
+vbc_tile-eco: vbc_tile-eco2
+	@inputs=$$( cat $(vbc_tile_WORK)/stamps/eco2 $(vbc_tile_VT_SCRIPTS) | sha256sum | cut -c1-64 ); \
+	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/eco 2>/dev/null)" ] && \
+	   [ -f $(vbc_tile_WORK)/results/asap7/vbc_tile/eco/6_final.gds ]; then \
+	  echo "vbc_tile eco: inputs unchanged"; \
+	else \
+	  rm -f $(vbc_tile_WORK)/stamps/eco $(vbc_tile_WORK)/results/asap7/vbc_tile/eco/6_1_fill.odb; \
+	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco2 \
+	    RUN_SCRIPT=$(PROJECT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=6_vt run ) && \
+	  test -f $(vbc_tile_WORK)/results/asap7/vbc_tile/eco/6_1_fill.odb && \
+	  ( $(vbc_tile_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
+	  echo $$inputs > $(vbc_tile_WORK)/stamps/eco; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Tile abstract and timing views

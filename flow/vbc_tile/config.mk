@@ -78,3 +78,11 @@ export VBC_ECO_REGISTER_SLEW_PS = 100
 export VBC_ECO_SPLIT_FANOUT     = 48
 export VBC_ECO_SPLIT_BUFFER     = BUFx12f_ASAP7_75t_L
 export VBC_ECO_SETUP_MARGIN     = 30
+
+# The last step swaps threshold-voltage flavors on the routed tile, with no
+# routing (flow/common/eco_vt.tcl): endpoints under 5 ps of setup slack get
+# a faster capturing register or a later clock, while the worst hold slack
+# may pass down to 3 ps between swaps.  Routing every net again had taken
+# 43 ps from the second round's repaired slack (tile-eco-3).
+export VBC_VT_SETUP_TARGET_PS   = 5
+export VBC_VT_HOLD_FLOOR_PS     = 3
