@@ -163,7 +163,7 @@ check-floorplan-bad: vbc_tile-gplace
 eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unrouted.rpt && \
                   test -f $(1)/6_eco_drc.rpt && ! grep -q . $(1)/6_eco_drc.rpt
 
-vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
+vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
 
 # $(1) round's variant, $(2) source variant's stamp, $(3) source results
 define tile_eco_round
@@ -187,7 +187,7 @@ endef
 $(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
 $(eval $(call tile_eco_round,eco2,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
 
-vbc_tile_VT_SCRIPTS = flow/common/eco_vt.tcl flow/vbc_tile/config.mk constraints/vbc_tile_func.sdc
+vbc_tile_VT_SCRIPTS = flow/common/eco_vt.tcl flow/common/eco_load.tcl flow/vbc_tile/config.mk constraints/vbc_tile_func.sdc
 
 .PHONY: vbc_tile-eco
 vbc_tile-eco: vbc_tile-eco2

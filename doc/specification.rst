@@ -515,7 +515,16 @@ up to three rounds. The tile gets two such rounds of ECO, the second
 against the extraction of the first's routing, with setup repaired to a
 30 ps margin since routing every net again moves its slack; scan flops on
 missing paths with an output slew over 100 ps take the x3 drive, and nets
-on missing paths with more than 48 loads are split by location.
+on missing paths with more than 48 loads are split by location. A last
+step on the tile's routed database swaps only threshold-voltage flavors,
+whose layouts differ in their implant layers alone, so no wire changes:
+an endpoint under 5 ps of setup slack gets a faster capturing register, or
+a slower clock gate or clock buffer up to three levels above it, which
+clocks it later. A swap stays only if the worst setup slack, the total
+negative slack and the worst hold slack (at least 3 ps, with scan enable
+free) hold, and swaps that later ones made needless are taken back. The
+top's router stops after 8 passes, and the nets that its markers name are
+routed again in up to three rounds.
 
 The clock budget at the slow corner is given below. Trunk and tile tree
 together take 545 ps, which leaves 50 ps below the insertion limit for the

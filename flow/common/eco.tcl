@@ -10,29 +10,8 @@
 # signal net is routed again, and the result is the variant's 6_1_fill.odb,
 # from which the flow's final report and GDS steps continue.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-
-# load_design reads below RESULTS_DIR, and the base variant is its sibling.
-set source_dir $::env(VBC_ECO_SOURCE)
-set source_rel [file join .. [file tail $source_dir]]
-load_design [file join $source_rel 6_1_fill.odb] [file join $source_rel 6_1_fill.sdc]
-
-# The port delays count from the built tree, so the project SDC is read
-# again with the tree marked as built.
-set ::clock_tree_built 1
-read_sdc $::env(VBC_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# -----------------------------------------------------------------------------
-# Parasitics
-# -----------------------------------------------------------------------------
-
-# Nets that the clock hook or the repair make have no parasitics until they
-# are routed.  Estimates from the placement can't stand beside the
-# extraction in one session (EST-0104 in repair_design).
-foreach corner [sta::scenes] {
-  read_spef -corner $corner [file join $source_dir 6_final.spef]
-}
+set eco_source_stem 6_1_fill
+source [file join [file dirname [info script]] eco_load.tcl]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

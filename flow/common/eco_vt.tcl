@@ -20,18 +20,8 @@
 # with both corners loaded, and with scan enable free, so that shift paths
 # count too.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-
-set source_dir $::env(VBC_ECO_SOURCE)
-set source_rel [file join .. [file tail $source_dir]]
-load_design [file join $source_rel 6_final.odb] [file join $source_rel 6_final.sdc]
-
-set ::clock_tree_built 1
-read_sdc $::env(VBC_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner [sta::scenes] {
-  read_spef -corner $corner [file join $source_dir 6_final.spef]
-}
+set eco_source_stem 6_final
+source [file join [file dirname [info script]] eco_load.tcl]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 

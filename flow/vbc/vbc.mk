@@ -71,7 +71,7 @@ vbc-ir: vbc-floorplan vbc-bumps
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
 VBC_ECO_THREADS ?= 8
-vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl \
+vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl \
                   constraints/vbc_func.sdc
 
 .PHONY: vbc-eco

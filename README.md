@@ -96,7 +96,8 @@ commit d1fd598 passed in 30 minutes on an otherwise idle machine.
 | Command                              | Result                                            |
 |--------------------------------------|---------------------------------------------------|
 | `make vbc_tile-synth` ... `-final`   | tile stages: synth, floorplan, gplace, place, repair, cts, route, final |
-| `make vbc_tile-eco1`, `vbc_tile-eco`  | two rounds of slew, setup and hold repair on the routed tile, each against the extraction before it and routed again, in the flow variants eco1 and eco |
+| `make vbc_tile-eco1`, `vbc_tile-eco2` | two rounds of slew, setup and hold repair on the routed tile, each against the extraction before it and routed again, in the flow variants eco1 and eco2 |
+| `make vbc_tile-eco`                  | threshold-voltage swaps on eco2's routed tile against its extraction, with no routing, in the flow variant eco |
 | `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
 | `make vbc-eco`                       | clock trim against the extraction, then slew, setup and hold repair on the routed top, routed again, in the flow variant eco |
