@@ -63,6 +63,10 @@ top-eco-5      9a0cee0    eco           -24.0               +1.4             60 
 tile-eco-3     9a0cee0    eco+final     -19.4     -0.060    +8.5             0        76,857     second round; sign-off open on slack only
 tile-eco-4     fa3386b    eco                                                1,377               changed nets only; router stalled; discarded
 top-signoff-8  fa3386b    sign-off      -129.0    -5.32     -50.5                                slack, electrical, clocks; tile-eco-3 views; port skew 60.3 ps
+tile-eco-5     6fc9168    vt+final      +5.2      0         +7.7             0        76,857     21 flavor swaps, no routing
+tile-signoff-5 6fc9168    sign-off      +5.2      0         +7.7             0                   whole; failed on the stale slack pending row
+tile-signoff-6 062cdc8    sign-off      +5.2      0         +7.7             0                   whole, recorded: SIGNOFF PASS
+top-eco-6      d17e279    eco                                                                    killed by the kernel in DRT pass 1 (tile sign-off beside it)
 =============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -23,10 +23,10 @@ vbc_tile,core_area_um2,19848.6
 vbc_tile,die_area_um2,20470.3
 vbc_tile,excepted_endpoints,0
 vbc_tile,exceptions,1
-vbc_tile,hold_slack_ns,0.008515
+vbc_tile,hold_slack_ns,0.007728
 vbc_tile,period_ns,1
-vbc_tile,power_mw,27.5154
-vbc_tile,setup_slack_ns,-0.019444
+vbc_tile,power_mw,27.5055
+vbc_tile,setup_slack_ns,0.005173
 vbc_tile,synth_cells,70615
 vbc_tile,timed_endpoints,60069
 vbc_tile,wire_length_um,507684

@@ -188,3 +188,67 @@ mutants               27 of 30, 18 of 20                  27 of 30, 18 of 20
 drc ran on 45 of the die's 221 windows, as the command draws them. The
 SLVT share of the tile's logic cells rose from 14.26% to 14.92% (make
 vt-share on tile-eco-3 and top-eco-4), within the 25% limit.
+
+5. Threshold-Voltage Step and Sign-off Pass (tile-eco-5)
+========================================================
+
+Routing every net again had taken 43 ps from the second round's repaired
+slack, so the last step changes no wire: it swaps only between the
+flavors SL, L and R, whose LEF views differ in their implant obstructions
+alone (``flow/common/eco_vt.tcl``, commit 6fc9168). The script compares
+every pair's outline, pin shapes and routing and cut obstructions before
+a swap; its first version also compared the implant layers and stopped on
+the first swap (``FLW-0960 ... SDFHx1_ASAP7_75t_L and SDFHx1_ASAP7_75t_SL
+differ in layout``), and a probe of the final version tells SDFHx1 from
+SDFHx2 and BUFx2 from BUFx3 and passes the three flavor pairs used.
+
+Trials on tile-eco-3's extraction, in their own flow variants:
+
+===========================================  ==========  ========  =====
+Settings                                     Setup (ps)  Hold      Swaps
+===========================================  ==========  ========  =====
+clock cells 2 levels up, hold floor 5 ps      -2.9        +5.5      16
+3 levels, floor 5                             -6.6        +7.3      15
+3 levels, floor 3                             +1.8        +3.7      17
+floor 3, needless swaps taken back            +1.8        +7.8      14
+target 3 ps, second pass                      +4.1        +7.1      14
+target 5 ps, second pass (committed)          +5.2        +7.7      21
+===========================================  ==========  ========  =====
+
+The hold floor binds between swaps: a register made SL launches its scan
+path 7 ps sooner (summary_residual_or[69] to block_residual[1][142]/SI,
+hold 3.7 ps), so swaps that later ones made needless are taken back, and
+a second pass then takes up what the floor barred. The committed run
+(tile-eco-5, variant eco from eco2 = tile-eco-3) made 11 capturing
+registers SDFHx1 SL, 4 split clock gates ICGx4 R, 4 clock buffers
+BUFx16f L and 2 of them R. The flow's final report read setup +5.17 ps
+and no hold violation.
+
+The first whole sign-off run on it (tile-signoff-5, clean clone of commit
+6fc9168, 6 jobs, 32 minutes) passed every check but one, which failed on
+the pending row of the setup miss that the step had closed::
+
+    FAIL  slack        30 of 31 items passed, 629 s
+            fail pending/*: nothing fails under the pending row vbc_tile:slack: remove the row
+
+With the row removed (commit 062cdc8), the second (tile-signoff-6, 6
+jobs, 34 minutes, recorded) passed::
+
+    SIGNOFF PASS vbc_tile: 26 passed; not applicable: frozen, macros, antenna,
+      rebuilt, levels, goals, faults, record
+
+====================  ==================================  ==================================
+Check                 tile-eco-3                          tile-eco-5
+====================  ==================================  ==================================
+setup at SS           -19.4 ps, 7 endpoints               +5.2 ps
+setup at TT, FF       +131.0 ps, +170.0 ps                +131.0 ps, +169.8 ps
+hold at SS, TT, FF    +21.1, +15.3, +8.5 ps               +21.1, +14.2, +7.7 ps
+shift setup, hold     +4,141 ps, +8.5 ps                  +4,140 ps, +7.7 ps
+clock skew, slew      45.7 ps, 52.4 ps                    45.7 ps, 52.4 ps
+power, ir             27.5 mW, 0.245%                     27.5 mW, 0.245%
+mutants               27 of 30, 18 of 20                  27 of 30, 18 of 20
+====================  ==================================  ==================================
+
+drc ran on 45 of the die's 221 windows, as the command draws them. The
+step makes 11 cells SL and 4 SL cells L, 7 more SL cells than tile-eco-3's
+14.92% share (make vt-share was not run again).

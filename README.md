@@ -10,12 +10,12 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off**. Both levels have been routed to GDS. The
-tile has had two ECO rounds on its routed database, each against the
-extraction of the route before it. After the second (tile-eco-3) its whole
-sign-off run is open on slack only: setup misses by 19.4 ps on 7
-endpoints of the plane-fit residual summary, and hold passes. The top has
-had four ECO rounds that routed. The third (top-eco-3) and its whole
+The design is **not signed off** as a whole. The codec tile is: its whole
+sign-off run passes (tile-signoff-6, `SIGNOFF PASS vbc_tile`), after two
+ECO rounds on its routed database, each against the extraction of the
+route before it, and a last step that swaps threshold-voltage flavors
+without touching a wire (tile-eco-5: setup +5.2 ps, hold +7.7 ps). The top
+has had four ECO rounds that routed. The third (top-eco-3) and its whole
 sign-off run (top-signoff-6) recorded the top's figures, with 249 clock
 trim nets left without a route. The fourth (top-eco-4) routes every net
 and passes lvs, routing and drc, but its trial of early clocks for the
@@ -23,13 +23,14 @@ merge path loaded the clock tree once routed: setup -129.0 ps on 250
 endpoints, hold -50.5 ps on the L2 read inputs, and port-register skew and
 clock slew miss (top-signoff-7, top-signoff-8). A fifth round from the
 committed settings, which estimate the wire of the nets that the ECO makes,
-was killed in detailed routing when its memory passed 45 GB (top-eco-5).
+was killed in detailed routing when its memory passed 45 GB (top-eco-5),
+and its rerun with a second job beside it (top-eco-6).
 Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
-*Codec tile after its second ECO round (run tile-eco-3), the flow's final
-report picture, resized: M5 power straps every 2.7 um, the bank pins on
+*Codec tile after its second ECO round (run tile-eco-3, whose wires
+tile-eco-5 keeps), the flow's final report picture, resized: M5 power straps every 2.7 um, the bank pins on
 the north and south edges.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
@@ -45,16 +46,17 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | setup -19.4 ps, TNS -0.060 ns, 7 endpoints; hold +8.5 ps at FF | signoff slack, tile-eco-3, 9a0cee0 | open |
-| Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing; signoff drc, lvs and routing pass | tile-eco-3, 9a0cee0 | met |
+| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks                  | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
+| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
+| Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-3: WNS -151.2 ps, TNS -3.36 ns, 146 endpoints, hold -4.9 ps, 19 pins over the slew limit; top-eco-4: WNS -129.0 ps, TNS -5.21 ns, 247 endpoints, hold -51.8 ps | top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-3: setup -151.2 ps at SS (145 endpoints, TNS -3.35 ns; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps at SS on 2 L2 read inputs, shift passes. top-eco-4: setup -129.0 ps (247 endpoints, TNS -5.28 ns), output setup -13.5 ps, hold -50.5 ps at SS on 67 L2 read inputs; the same with tile-eco-3's views (250 endpoints, top-signoff-8) | signoff slack, top-signoff-6 (ec0fb42) and top-signoff-7 (4be58b7) | open |
 | Top routing                     | no DRC marker, no open | 0 violations after each ECO's detailed routing; signoff drc, lvs and routing pass on top-eco-4, after 249 open clock trim nets on top-eco-3 | top-signoff-6, top-signoff-7 | met on top-eco-4 |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-eco-3, 9a0cee0 | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3, 9a0cee0  | met    |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
+| Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-2 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 of 13,350 to 13,359 flops, one lockup latch; shift simulation passes (14,273 cycles, 0 problems) | scan_shift.py on top-route-6 and tile-eco-2 | met |
@@ -67,10 +69,10 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
 | Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
-| SLVT share                      | at most 25% of cells   | tile 14.92%, top 4.39%, unit 13.80% of 688,135 | vt_share.py on top-eco-4 and tile-eco-3, 9242152 | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-3); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-eco-3 (fa3386b) and top-signoff-6 (ec0fb42); ir_total.py on top-signoff-5, 013bd2e | met |
+| SLVT share                      | at most 25% of cells   | tile 14.92%, top 4.39%, unit 13.80% of 688,135 (tile-eco-5 adds 7 SL cells; not measured again) | vt_share.py on top-eco-4 and tile-eco-3, 9242152 | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-6 (ec0fb42); ir_total.py on top-signoff-5, 013bd2e | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
-| Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-eco-3, 9a0cee0 | met |
+| Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | Top slew at SS                  | 0.32 ns                | top-eco-3: 19 pins over (worst 0.41 ns), no capacitance miss; top-eco-4: 21 pins over | signoff electrical, top-signoff-6 and top-signoff-7 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-4: 60.3 ps at SS (one port-open stage), 65.8 ps on 13 pins; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-7 and top-signoff-6 | open |
 
@@ -151,12 +153,15 @@ the design review.
   finder's `summary_valid` load stuck at 1 (the summary registers hold the
   same value), and the merge's `credit_start` guard stuck at 0 (the owed
   count is always 0 when it pulses).
-- The tile's remaining setup misses (7 endpoints, -19.4 ps) lie on the
-  plane-fit residual summary, a path of about 30 SLVT stages. Each ECO
-  round repairs against the parasitics of the route before it and then
-  routes every net again, which took 43 ps of the second round's margin on
-  that path. A round that routed only its changed nets left 1,377 markers
-  that the router no longer worked on (tile-eco-4, discarded).
+- The tile closes setup only by 5.2 ps, through 21 threshold-voltage swaps
+  on the plane-fit residual summary (a path of about 30 SLVT stages):
+  faster capturing registers and later clocks on their split gates. The
+  ECO rounds before it repair against the parasitics of the route before
+  them and then route every net again, which took 43 ps of the second
+  round's margin on that path; a round that routed only its changed nets
+  left 1,377 markers that the router no longer worked on (tile-eco-4,
+  discarded). The swaps hold hold at +7.7 ps at FF, against the 4 to 6 ps
+  that flat timing has read worse inside a block than alone.
 - The top was implemented with the tile views of tile-final-1 (M5 straps
   5.4 um apart) and is signed off with those of tile-eco-2. Pins and size
   are the same; the implant obstructions differ by 8 nm at the tile's edge.
