@@ -160,7 +160,7 @@ the design review.
   them and then route every net again, which took 43 ps of the second
   round's margin on that path; a round that routed only its changed nets
   left 1,377 markers that the router no longer worked on (tile-eco-4,
-  discarded). The swaps hold hold at +7.7 ps at FF, against the 4 to 6 ps
+  discarded). Hold stays at +7.7 ps at FF after the swaps, against the 4 to 6 ps
   that flat timing has read worse inside a block than alone.
 - The top was implemented with the tile views of tile-final-1 (M5 straps
   5.4 um apart) and is signed off with those of tile-eco-2. Pins and size
