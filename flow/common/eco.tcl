@@ -263,69 +263,7 @@ utl::info FLW 951 "ECO: $changed cells changed, $rerouted nets to route again."
 
 global_route -end_incremental
 
-# The router's passes may end early (VBC_ECO_ROUTE_END_ITER): on top-eco-5
-# its first stubborn-tiles pass, with 60 markers left, grew from 20 to 46 GB
-# and was stopped for memory.  Markers
-# that stay are then taken up in up to VBC_ECO_MARKER_ROUNDS rounds: the
-# wires of every signal net that a marker names are destroyed and the router
-# runs again, with all other wires in place.
-proc eco_detailed_route {} {
-  set args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty VBC_ECO_ROUTE_END_ITER]} {
-    lappend args -droute_end_iter $::env(VBC_ECO_ROUTE_END_ITER)
-  }
-  detailed_route {*}$args
-}
-
-# Signal nets named in the router's marker report
-proc eco_marker_nets {report} {
-  set block [ord::get_db_block]
-  set names [dict create]
-  set stream [open $report r]
-  while {[gets $stream line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        dict set names $name 1
-      }
-    }
-  }
-  close $stream
-  set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 958 "ECO: marker net $name is not in the design."
-    }
-    if {![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-eco_detailed_route
-
-set marker_rounds 0
-if {[env_var_exists_and_non_empty VBC_ECO_MARKER_ROUNDS]} {
-  set marker_rounds $::env(VBC_ECO_MARKER_ROUNDS)
-}
-for {set round 1} {$round <= $marker_rounds} {incr round} {
-  set nets [eco_marker_nets $::env(REPORTS_DIR)/6_eco_drc.rpt]
-  if {[llength $nets] == 0} {
-    break
-  }
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 959 "ECO: marker round $round routes [llength $nets] nets again."
-  eco_detailed_route
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # Unrouted nets
 set unrouted {}

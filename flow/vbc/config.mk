@@ -119,12 +119,6 @@ export VBC_CLOCK_EARLY_PS       ?= 160
 export VBC_CLOCK_EARLY_SLACK_PS ?= 100
 export VBC_CLOCK_EARLY_COUNT    ?= 0
 
-# The ECO's router stops after 8 passes, before its first stubborn-tiles
-# pass, which grew to 46 GB on top-eco-5 with 60 markers left, and up to
-# three rounds then route the nets that markers name again.
-export VBC_ECO_ROUTE_END_ITER   ?= 8
-export VBC_ECO_MARKER_ROUNDS    ?= 3
-
 # The trunk and H-tree are placed by script, and the tree builder is given
 # only the register taps (CTS_ARGS is set by that script).  The taps are then
 # delayed to the tile insertion ahead of the shared post-CTS repair.

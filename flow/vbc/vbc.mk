@@ -66,8 +66,10 @@ vbc-ir: vbc-floorplan vbc-bumps
 # net is routed again, in the flow variant eco, followed by the flow's final
 # report and GDS.  The top is handed off from this variant.  It runs again
 # when the routed top, the scripts or the SDC change in content.  Its
-# detailed routing runs on 8 threads, which keeps its memory beside a
-# sign-off run.
+# detailed routing runs on 8 threads; its first stubborn-tiles pass grew to
+# 47 GB with 44 markers left (top-eco-7), so nothing may run beside it on
+# a 47 GB machine. A trial that then routed only the marked nets again, in
+# a second call of the router, reopened the whole die (top-eco-7).
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
 VBC_ECO_THREADS ?= 8
