@@ -697,3 +697,39 @@ A whole run with --record on top-eco-4 and the views of tile-eco-3 was
 started before it and stopped after its first checks, to free the machine
 for the tile's third round. The top's recorded figures therefore remain
 those of top-signoff-6.
+
+12. Router Memory and Marker Rounds (top-eco-6, top-eco-7)
+==========================================================
+
+top-eco-6 ran the committed ECO (commit d17e279) from top-route-6 with the
+views of tile-eco-3. The tile's whole sign-off run was started beside its
+detailed routing and took about 25 GB for a few minutes; the kernel then
+killed the router (23 GB) in its second pass::
+
+    Out of memory: Killed process 28323 (openroad.bin) total-vm:23660288kB, anon-rss:23081392kB
+
+Nothing runs beside the top's detailed routing since.
+
+top-eco-7 (commit 3291371, alone on the machine) repeated the session of
+top-eco-5 to the cell: setup -25.3 ps before routing (the tile bank input
+u_tile4/bank_rd_data[192], out of the repair's reach), hold +1.4 ps, 4,993
+cells changed, 2,313 new nets with 3,149 fF of estimated wire. Its router
+was to stop after its eighth pass and route the nets named by the markers
+left in up to three more calls. The limit of 8 let a ninth pass run, which
+was the first stubborn-tiles pass::
+
+    [INFO DRT-0199]   Number of violations = 44.       (passes 6 and 7)
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0267] cpu time = 01:00:48, elapsed time = 00:08:10, memory = 46203.66 (MB), peak = 47247.39 (MB)
+
+Passes 0 and 1 took 24 and 21 minutes, the nine passes 65. The 11 markers
+were 5 M3 spacing markers between VSS and new repeater nets
+(net41957 and four others, 18 by 14 nm) and 6 rechecks on one net. The
+first marker round cleared the wires of the 6 signal nets and called the
+router again. Its first pass worked over the whole die again and raised
+the count instead (87 markers at 70% of the pass, 10 minutes in), from a
+memory floor of 42 GB that the stubborn pass had left. It was stopped by
+hand, since its own stubborn pass could not fit. The marker rounds and the
+pass limit are removed again (commit af8057b): the router's own later
+passes cleared 7 such M3 markers on top-eco-4.
