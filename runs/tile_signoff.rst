@@ -250,5 +250,6 @@ mutants               27 of 30, 18 of 20                  27 of 30, 18 of 20
 ====================  ==================================  ==================================
 
 drc ran on 45 of the die's 221 windows, as the command draws them. The
-step makes 11 cells SL and 4 SL cells L, 7 more SL cells than tile-eco-3's
-14.92% share (make vt-share was not run again).
+step makes 11 cells SL and 4 SL cells L, and the tile's SLVT share goes
+from 14.92% to 14.93% (scripts/vt_share.py on tile-eco-5's sign-off
+netlist and top-eco-4's netlist; unit 13.80%).
