@@ -58,10 +58,10 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
-| Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, b7aa1bb | met |
+| Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 of 13,350 to 13,359 flops, one lockup latch; shift simulation passes (14,273 cycles, 0 problems) | scan_shift.py on top-route-6 and tile-eco-2 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
-| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (b7aa1bb) and top-route-6 | met |
+| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and top-route-6 | met |
 | Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
