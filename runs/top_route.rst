@@ -733,3 +733,33 @@ memory floor of 42 GB that the stubborn pass had left. It was stopped by
 hand, since its own stubborn pass could not fit. The marker rounds and the
 pass limit are removed again (commit af8057b): the router's own later
 passes cleared 7 such M3 markers on top-eco-4.
+
+top-eco-8 (commit af8057b) ran the same session again, alone, with one
+call of the router and no pass limit. Its ninth pass was the same
+stubborn pass, with the same peak (47,266 MB, the machine's whole memory
+with nothing beside it), and its later passes cleared the rest::
+
+    [INFO DRT-0199]   Number of violations = 11.      (pass 8, stubborn)
+    [INFO DRT-0199]   Number of violations = 6.       (passes 18 to 20)
+    [INFO DRT-0199]   Number of violations = 0.       (pass 23)
+    [INFO DRT-0267] cpu time = 07:55:27, elapsed time = 01:07:01, memory = 44542.60 (MB), peak = 47265.88 (MB)
+
+Every net has a route. The flow's final report on the extraction reads
+setup -131.5 ps on 192 endpoints (TNS -4.39 ns), hold -3.0 ps on 3
+endpoints (the L2 read input l2_rd_data[13], against -51.8 ps on
+top-eco-4) and 22 pins over the slew limit. The session had read
+-25.3 ps before routing. The worst path is again the merge path from a
+FIFO head flag to the L2 write register, now through repeaters that the
+repair made and whose wire the session counted as capacitance alone::
+
+    _46024_/Y (NAND2x2_ASAP7_75t_SL)      23.63 fF  slew 140.24   51.56
+    clone54137/Y (BUFx4_ASAP7_75t_R)      24.56 fF  slew 107.11   90.90
+    wire54050/Y (BUFx2_ASAP7_75t_L)       32.96 fF  slew 164.77   67.81
+    place32733/A (BUFx12f_ASAP7_75t_SL)             wire           60.77
+    place32732/A (BUFx6f_ASAP7_75t_SL)              wire           65.86
+    u_merge.l2_wr_data[369]$_DFF_P_/D                           -131.47 slack
+
+The capacitance estimate caught the 31 fF load of top-eco-3's repeater
+but not the 60 ps of wire resistance behind it, nor the slow R-flavor
+clones. A second round against this extraction, as the tile has, is the
+next step; it was not run in this round.
