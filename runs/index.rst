@@ -12,64 +12,64 @@ stay empty until the stage that measures them has run. Runs marked work
 tree ran on uncommitted scripts, which their record sets against the next
 commit.
 
-=============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
-Run            Commit     Stage         WNS (ps)  TNS (ns)  Hold   Overflow  DRC      Cells      Area (um2)
-=============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
-tile-place-1   164283a    place         -192.0    -69.3                               96,260     11,902 synthesized
-tile-repair-1  164283a    place+repair  -77.3     -1.96                               96,260     (placed, 54% of core)
-tile-repair-2  e0b6b22    place+repair  -4.2      -0.044                              66,109     9,728 placed (53.3%)
-tile-repair-3  a7217ed    place+repair  -2.0      -0.006                              68,912     10,137 placed (52.6%)
-top-place-1    stand-in   place         -282.3    -69.3                               38,141     stand-in tile views
-top-place-2    stand-in   place         -1,313    -2,620                              (regions)  stand-in tile views
-top-place-3    a7217ed    place         -1,266    -3,498                              37,672     tile views before the tree
-tile-cts-1     a7217ed    cts                                                         68,912     stopped in hold repair (RSZ-0060)
-tile-cts-2     a7217ed    cts           -56.5     -0.98     +10.0                     68,912     split gates, BUFx12 L
-tile-route-1   a7217ed    grt+drt                                  0         6,207    68,912     stopped after 2 DRT passes
-tile-cts-3     62291d5    cts           -16.2     -0.046    +9.7                      70,615     10,741 before repair
-tile-route-2   62291d5    grt+drt       -38.7     -0.38     +10.0  0         0        70,615     global route repair; DRT converged
-tile-final-1   62291d5    final         -26.1     -0.343    met                       76,792     11,276 (57%), SLVT 13.97%
-top-place-4    33f518a    place         -1,655    -37.1                                          scan paths; functional -283
-top-cts-1      902551d    cts           -177.8              +7.4                                 173,842 with tiles (57%)
-top-route-1    902551d    grt           -265                       0                             stopped in global route repair
-top-cts-2      8c4cbe9    cts           -173.2              +5.1                                 regional taps; 509 to 602 ps
-top-route-2    8c4cbe9    grt                                                                    stopped in pin access
-top-cts-3      8b4ef9c    cts           -106.8    -0.27     +8.5                                 6 endpoints; 509 to 558 ps
-top-route-3    8b4ef9c    grt+drt       -101.1    -0.20     met    0         1                   10 endpoints at global route
-top-signoff-1  8b4ef9c    sign-off      -242.6    -53.6     -190                                 every check but drc
-tile-route-3   8f1e70d    grt+drt       -27.0               +9.2   0         0        70,615     M5 straps every 2.7 um
-tile-eco-1     62291d5    eco                                                                    stopped twice, DRT-1231
-tile-eco-2     2f259ab    eco+final     -27.7     -0.226    -4.2             0        76,800     sign-off: ir 0.247%, 23 pass
-top-cts-4      work tree  cts           -897                                                     stopped: placement diverged (-950 ideal)
-top-cts-5      work tree  cts           -135                                                     stopped in hold repair, far leaf register
-top-cts-6      work tree  cts                                                                    stopped: 20 ps hold margin, 14,205 endpoints
-top-cts-7      22e3398    cts           -57.9     -3.16     +10.0                                functional; scan_in path -124 (flow only)
-top-route-4    22e3398    grt                                                                    stopped in repair, 20 moves in 30 min
-top-route-5    22e3398    grt+drt       -145.3    -22.6     -27.3  0         0                   experiment, sign-off slack; no repair after grt
-top-cts-8      work tree  cts           -89.6                                                    stopped: scan_en multicycle made a 36 ns hold
-top-cts-9      f7a3706    cts           -81.4               -35.6                                5,885 hold buffers; spread 61.6 ps
-top-route-6    f7a3706    grt           -169.6    -27.4     met    0                             repair did not stall; 910 endpoints
-top-route-6    f7a3706    drt+final     -149.7    -53.8                      0                   flow report and SDC; 108 hold endpoints
-top-signoff-3  ae3792b    sign-off      -149.7    -46.65    -17.5            133,549             first whole run; V6 spacing in the grid
-top-place-5    work tree  gplace        -489.1    -101.1                              24,991     merge region; repair buffers left out
-top-place-6    work tree  gplace        -89.6     -3.20                                          net weight 5; no change
-top-eco-1      fe2477a    eco           -24.0               -3.1             0                   clock trim, grid vias; before routing
-top-eco-2      bcd2990    eco+final     -501.8    -3.73                      0                   59 HB1xp67 wire repeaters; as top-eco-1
-top-signoff-5  2352055    sign-off      -501.8    -3.74     -9.0             0                   slack, clocks, power, ir, drc; drc passes
-top-eco-3      86312ea    eco+final     -151.2    -3.36     -4.9             0                   dont-use list; BUFx2 repeater; 249 nets unrouted
-top-signoff-6  ec0fb42    sign-off      -151.2    -3.35     -5.5             0                   whole run, recorded; lvs: 249 clock trim nets open
-top-eco-4      61c364b    eco+final     -129.0    -5.21     -51.8            0                   early clocks for 64 registers; every net routed
-top-signoff-7  4be58b7    sign-off      -129.0    -5.28     -50.5            0                   nine checks; lvs, drc pass; port skew 60.3 ps
-top-eco-5      9a0cee0    eco           -24.0               +1.4             60                  new-net wire estimate, before routing; DRT killed at 45.8 GB
-tile-eco-3     9a0cee0    eco+final     -19.4     -0.060    +8.5             0        76,857     second round; sign-off open on slack only
-tile-eco-4     fa3386b    eco                                                1,377               changed nets only; router stalled; discarded
-top-signoff-8  fa3386b    sign-off      -129.0    -5.32     -50.5                                slack, electrical, clocks; tile-eco-3 views; port skew 60.3 ps
-tile-eco-5     6fc9168    vt+final      +5.2      0         +7.7             0        76,857     21 flavor swaps, no routing
-tile-signoff-5 6fc9168    sign-off      +5.2      0         +7.7             0                   whole; failed on the stale slack pending row
-tile-signoff-6 062cdc8    sign-off      +5.2      0         +7.7             0                   whole, recorded: SIGNOFF PASS
-top-eco-6      d17e279    eco                                                                    killed by the kernel in DRT pass 1 (tile sign-off beside it)
-top-eco-7      3291371    eco           -25.3               +1.4             11                  before routing; 9 passes, 47.2 GB; marker round reopened the die; stopped
-top-eco-8      af8057b    eco+final     -131.5    -4.39     -3.0             0                   one router call, 24 passes, 47.3 GB peak; merge path wire
-=============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
+==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
+Run             Commit     Stage         WNS (ps)  TNS (ns)  Hold   Overflow  DRC      Cells      Area (um2)
+==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
+tile-place-1    164283a    place         -192.0    -69.3                               96,260     11,902 synthesized
+tile-repair-1   164283a    place+repair  -77.3     -1.96                               96,260     (placed, 54% of core)
+tile-repair-2   e0b6b22    place+repair  -4.2      -0.044                              66,109     9,728 placed (53.3%)
+tile-repair-3   a7217ed    place+repair  -2.0      -0.006                              68,912     10,137 placed (52.6%)
+top-place-1     stand-in   place         -282.3    -69.3                               38,141     stand-in tile views
+top-place-2     stand-in   place         -1,313    -2,620                              (regions)  stand-in tile views
+top-place-3     a7217ed    place         -1,266    -3,498                              37,672     tile views before the tree
+tile-cts-1      a7217ed    cts                                                         68,912     stopped in hold repair (RSZ-0060)
+tile-cts-2      a7217ed    cts           -56.5     -0.98     +10.0                     68,912     split gates, BUFx12 L
+tile-route-1    a7217ed    grt+drt                                  0         6,207    68,912     stopped after 2 DRT passes
+tile-cts-3      62291d5    cts           -16.2     -0.046    +9.7                      70,615     10,741 before repair
+tile-route-2    62291d5    grt+drt       -38.7     -0.38     +10.0  0         0        70,615     global route repair; DRT converged
+tile-final-1    62291d5    final         -26.1     -0.343    met                       76,792     11,276 (57%), SLVT 13.97%
+top-place-4     33f518a    place         -1,655    -37.1                                          scan paths; functional -283
+top-cts-1       902551d    cts           -177.8              +7.4                                 173,842 with tiles (57%)
+top-route-1     902551d    grt           -265                       0                             stopped in global route repair
+top-cts-2       8c4cbe9    cts           -173.2              +5.1                                 regional taps; 509 to 602 ps
+top-route-2     8c4cbe9    grt                                                                    stopped in pin access
+top-cts-3       8b4ef9c    cts           -106.8    -0.27     +8.5                                 6 endpoints; 509 to 558 ps
+top-route-3     8b4ef9c    grt+drt       -101.1    -0.20     met    0         1                   10 endpoints at global route
+top-signoff-1   8b4ef9c    sign-off      -242.6    -53.6     -190                                 every check but drc
+tile-route-3    8f1e70d    grt+drt       -27.0               +9.2   0         0        70,615     M5 straps every 2.7 um
+tile-eco-1      62291d5    eco                                                                    stopped twice, DRT-1231
+tile-eco-2      2f259ab    eco+final     -27.7     -0.226    -4.2             0        76,800     sign-off: ir 0.247%, 23 pass
+top-cts-4       work tree  cts           -897                                                     stopped: placement diverged (-950 ideal)
+top-cts-5       work tree  cts           -135                                                     stopped in hold repair, far leaf register
+top-cts-6       work tree  cts                                                                    stopped: 20 ps hold margin, 14,205 endpoints
+top-cts-7       22e3398    cts           -57.9     -3.16     +10.0                                functional; scan_in path -124 (flow only)
+top-route-4     22e3398    grt                                                                    stopped in repair, 20 moves in 30 min
+top-route-5     22e3398    grt+drt       -145.3    -22.6     -27.3  0         0                   experiment, sign-off slack; no repair after grt
+top-cts-8       work tree  cts           -89.6                                                    stopped: scan_en multicycle made a 36 ns hold
+top-cts-9       f7a3706    cts           -81.4               -35.6                                5,885 hold buffers; spread 61.6 ps
+top-route-6     f7a3706    grt           -169.6    -27.4     met    0                             repair did not stall; 910 endpoints
+top-route-6     f7a3706    drt+final     -149.7    -53.8                      0                   flow report and SDC; 108 hold endpoints
+top-signoff-3   ae3792b    sign-off      -149.7    -46.65    -17.5            133,549             first whole run; V6 spacing in the grid
+top-place-5     work tree  gplace        -489.1    -101.1                              24,991     merge region; repair buffers left out
+top-place-6     work tree  gplace        -89.6     -3.20                                          net weight 5; no change
+top-eco-1       fe2477a    eco           -24.0               -3.1             0                   clock trim, grid vias; before routing
+top-eco-2       bcd2990    eco+final     -501.8    -3.73                      0                   59 HB1xp67 wire repeaters; as top-eco-1
+top-signoff-5   2352055    sign-off      -501.8    -3.74     -9.0             0                   slack, clocks, power, ir, drc; drc passes
+top-eco-3       86312ea    eco+final     -151.2    -3.36     -4.9             0                   dont-use list; BUFx2 repeater; 249 nets unrouted
+top-signoff-6   ec0fb42    sign-off      -151.2    -3.35     -5.5             0                   whole run, recorded; lvs: 249 clock trim nets open
+top-eco-4       61c364b    eco+final     -129.0    -5.21     -51.8            0                   early clocks for 64 registers; every net routed
+top-signoff-7   4be58b7    sign-off      -129.0    -5.28     -50.5            0                   nine checks; lvs, drc pass; port skew 60.3 ps
+top-eco-5       9a0cee0    eco           -24.0               +1.4             60                  new-net wire estimate, before routing; DRT killed at 45.8 GB
+tile-eco-3      9a0cee0    eco+final     -19.4     -0.060    +8.5             0        76,857     second round; sign-off open on slack only
+tile-eco-4      fa3386b    eco                                                1,377               changed nets only; router stalled; discarded
+top-signoff-8   fa3386b    sign-off      -129.0    -5.32     -50.5                                slack, electrical, clocks; tile-eco-3 views; port skew 60.3 ps
+tile-eco-5      6fc9168    vt+final      +5.2      0         +7.7             0        76,857     21 flavor swaps, no routing
+tile-signoff-5  6fc9168    sign-off      +5.2      0         +7.7             0                   whole; failed on the stale slack pending row
+tile-signoff-6  062cdc8    sign-off      +5.2      0         +7.7             0                   whole, recorded: SIGNOFF PASS
+top-eco-6       d17e279    eco                                                                    killed by the kernel in DRT pass 1 (tile sign-off beside it)
+top-eco-7       3291371    eco           -25.3               +1.4             11                  before routing; 9 passes, 47.2 GB; marker round reopened the die; stopped
+top-eco-8       af8057b    eco+final     -131.5    -4.39     -3.0             0                   one router call, 24 passes, 47.3 GB peak; merge path wire
+==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records
 ==========

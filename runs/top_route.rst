@@ -641,17 +641,17 @@ after the reference register of the port budget at FF::
 top-eco-5 ran the ECO of commit 9a0cee0 from top-route-6 with early
 clocking off. Its session read:
 
-========================  ===================  ===================
-Step                      top-eco-4            top-eco-5
-========================  ===================  ===================
-after the clock hook      -55.3 ps, hold -132.7  -70.7 ps, hold -10.4
-new nets estimated        none                 2,317 nets, 3,148 fF
-setup repair              217 resized          682 resized, 9 cloned
-hold repair               838 buffers          834 buffers and 3 in
-                                               two leftover rounds
-before routing            -24.0 ps, hold +0.3  -24.0 ps, hold +1.4
-cells changed             4,834                5,000
-========================  ===================  ===================
+========================  ======================  ===================
+Step                      top-eco-4               top-eco-5
+========================  ======================  ===================
+after the clock hook      -55.3 ps, hold -132.7   -70.7 ps, hold -10.4
+new nets estimated        none                    2,317 nets, 3,148 fF
+setup repair              217 resized             682 resized, 9 cloned
+hold repair               838 buffers             834 buffers and 3 in
+                                                  two leftover rounds
+before routing            -24.0 ps, hold +0.3     -24.0 ps, hold +1.4
+cells changed             4,834                   5,000
+========================  ======================  ===================
 
 The worst setup endpoint in both sessions is a tile bank input pin
 (u_tile4/bank_rd_data[192]) that repair cannot reach. Detailed routing

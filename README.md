@@ -15,16 +15,14 @@ sign-off run passes (tile-signoff-6, `SIGNOFF PASS vbc_tile`), after two
 ECO rounds on its routed database, each against the extraction of the
 route before it, and a last step that swaps threshold-voltage flavors
 without touching a wire (tile-eco-5: setup +5.2 ps, hold +7.7 ps). The top
-has had four ECO rounds that routed. The third (top-eco-3) and its whole
-sign-off run (top-signoff-6) recorded the top's figures, with 249 clock
-trim nets left without a route. The fourth (top-eco-4) routes every net
-and passes lvs, routing and drc, but its trial of early clocks for the
-merge path loaded the clock tree once routed: setup -129.0 ps on 250
-endpoints, hold -50.5 ps on the L2 read inputs, and port-register skew and
-clock slew miss (top-signoff-7, top-signoff-8). A fifth round from the
-committed settings, which estimate the wire of the nets that the ECO makes,
-was killed in detailed routing when its memory passed 45 GB (top-eco-5),
-and its rerun with a second job beside it (top-eco-6).
+is not: its routed database is top-eco-8, the first routed result of the
+committed ECO settings, which estimate the wire capacitance of the nets
+that the ECO makes. It routes clean, but the extraction reads setup
+-131.5 ps at SS on 194 endpoints of the merge path, through repair
+repeaters whose wire resistance the ECO's session did not count (it read
+-25.3 ps), hold -3.7 ps on 5 L2 read inputs, and 22 pins over the slew
+limit (top-signoff-9). The top's recorded figures are still those of its
+whole run on top-eco-3 (top-signoff-6). Its cell count is over the limit.
 Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
@@ -35,7 +33,7 @@ the north and south edges.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
 
-*Top level after its fourth ECO (top-eco-4): the head column on the west
+*Top level after its ECO (top-eco-8): the head column on the west
 edge, the spine between the two rows of tiles, the tiles' bank pins on the
 north and south edges. The image is the flow's final report picture,
 resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6.*
@@ -51,9 +49,9 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-3: WNS -151.2 ps, TNS -3.36 ns, 146 endpoints, hold -4.9 ps, 19 pins over the slew limit; top-eco-4: WNS -129.0 ps, TNS -5.21 ns, 247 endpoints, hold -51.8 ps | top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-3: setup -151.2 ps at SS (145 endpoints, TNS -3.35 ns; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps at SS on 2 L2 read inputs, shift passes. top-eco-4: setup -129.0 ps (247 endpoints, TNS -5.28 ns), output setup -13.5 ps, hold -50.5 ps at SS on 67 L2 read inputs; the same with tile-eco-3's views (250 endpoints, top-signoff-8) | signoff slack, top-signoff-6 (ec0fb42) and top-signoff-7 (4be58b7) | open |
-| Top routing                     | no DRC marker, no open | 0 violations after each ECO's detailed routing; signoff drc, lvs and routing pass on top-eco-4, after 249 open clock trim nets on top-eco-3 | top-signoff-6, top-signoff-7 | met on top-eco-4 |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-8: WNS -131.5 ps, TNS -4.39 ns, 192 endpoints, hold -3.0 ps, 22 pins over the slew limit; top-eco-3: WNS -151.2 ps, hold -4.9 ps; top-eco-4: WNS -129.0 ps, hold -51.8 ps | top-eco-8 (af8057b), top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-8: setup -131.5 ps at SS (194 endpoints, TNS -4.40 ns), hold -3.7 ps at SS on 5 L2 read inputs in func and shift, FF hold passes. top-eco-3: setup -151.2 ps (145 endpoints; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps on 2 L2 read inputs. top-eco-4: setup -129.0 ps, output setup -13.5 ps, hold -50.5 ps | signoff slack, top-signoff-9 (986399e), top-signoff-6 (ec0fb42), top-signoff-7 (4be58b7) | open |
+| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after each ECO's detailed routing (top-eco-8: 24 passes); signoff drc, lvs and routing pass on top-eco-4, not yet run on top-eco-8 | top-eco-8, top-signoff-7 | met on top-eco-4 |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
@@ -73,7 +71,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-6 (ec0fb42); ir_total.py on top-signoff-5, 013bd2e | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
-| Top slew at SS                  | 0.32 ns                | top-eco-3: 19 pins over (worst 0.41 ns), no capacitance miss; top-eco-4: 21 pins over | signoff electrical, top-signoff-6 and top-signoff-7 | open |
+| Top slew at SS                  | 0.32 ns                | top-eco-8: 22 pins over (worst 0.413 ns), no capacitance miss; top-eco-3: 19 pins over; top-eco-4: 21 | signoff electrical, top-signoff-9, top-signoff-6, top-signoff-7 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-4: 60.3 ps at SS (one port-open stage), 65.8 ps on 13 pins; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-7 and top-signoff-6 | open |
 
 ## Test
@@ -186,12 +184,14 @@ the design review.
   remain estimates until the final report's extraction. Before that, on
   top-eco-3, slew repair hung a 31 fF net on a BUFx2 repeater of the merge
   path, which the session put at -28.2 ps and the extraction at -151.2 ps.
-- The top's database is top-eco-4, made by the ECO of commit 61c364b with
-  early clocks for 64 registers. The committed settings turn early clocks
-  off and estimate the wire of new nets. Their run (top-eco-5) stalled in
-  detailed routing at 60 markers and was killed when its memory passed
-  45 GB, so `make vbc-eco` from the committed files has not yet produced a
-  routed top.
+- The top's database is top-eco-8, made by the committed ECO. Its
+  detailed routing peaks at 47.3 GB in its first stubborn-tiles pass, the
+  machine's whole memory: any other job beside it has the kernel kill one
+  of them (top-eco-6). drc, lvs, routing, power and ir have not been run on
+  top-eco-8; they passed on top-eco-4.
+- The top has had one ECO round on its routed database, against
+  top-route-6's extraction; the tile's second round against the first's
+  extraction has no counterpart at the top yet.
 - top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
   incremental routing started after the clock hook; their clock figures
   count those nets without wire. The ECO now starts it first and fails on
@@ -208,8 +208,7 @@ the design review.
 - Counter wrap at 2^32 is not tested.
 - `make signoff` has not been run end to end from a clean checkout. Each
   level's stages, ECO rounds and sign-off runs were run one at a time on a
-  kept build folder, and the top's ECO from the committed settings has not
-  finished (top-eco-5).
+  kept build folder.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
