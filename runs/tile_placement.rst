@@ -66,16 +66,16 @@ while the previous raw block still holds six, so eight entries stalled row 3
 of the next block. The queue was deepened to twelve entries, and the link
 run then passed.
 
-=====================  ============  ============
-Figure                 Second        Third
-=====================  ============  ============
-Synthesized cells      66,109        68,912
-Core (um)              159.3 x 113.9 163.6 x 117.7
-WNS after repair (ps)  -4.2          -2.0
-TNS after repair (ns)  -0.044        -0.006
-SLVT share             11.2%         12.3%
-Chain lengths          1,233-1,234   1,362-1,363
-=====================  ============  ============
+=====================  ==============  ==============
+Figure                 Second          Third
+=====================  ==============  ==============
+Synthesized cells      66,109          68,912
+Core (um)              159.3 x 113.9   163.6 x 117.7
+WNS after repair (ps)  -4.2            -2.0
+TNS after repair (ns)  -0.044          -0.006
+SLVT share             11.2%           12.3%
+Chain lengths          1,233-1,234     1,362-1,363
+=====================  ==============  ==============
 
 The floorplan and scan check passed all 19 targets again.
 
