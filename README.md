@@ -89,7 +89,7 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit d1fd598 passed in 30 minutes on an otherwise idle machine.
+commit 0d7d174 passed in 31 minutes.
 
 ## Build
 
