@@ -69,6 +69,7 @@ tile-signoff-6  062cdc8    sign-off      +5.2      0         +7.7             0 
 top-eco-6       d17e279    eco                                                                    killed by the kernel in DRT pass 1 (tile sign-off beside it)
 top-eco-7       3291371    eco           -25.3               +1.4             11                  before routing; 9 passes, 47.2 GB; marker round reopened the die; stopped
 top-eco-8       af8057b    eco+final     -131.5    -4.39     -3.0             0                   one router call, 24 passes, 47.3 GB peak; merge path wire
+top-signoff-9   986399e    sign-off      -131.5    -4.40     -3.7                                 slack, electrical, clocks, levels; tile-eco-5 views
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

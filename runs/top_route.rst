@@ -763,3 +763,19 @@ The capacitance estimate caught the 31 fF load of top-eco-3's repeater
 but not the 60 ps of wire resistance behind it, nor the slow R-flavor
 clones. A second round against this extraction, as the tile has, is the
 next step; it was not run in this round.
+
+The sign-off command ran slack, electrical, clocks and levels on top-eco-8
+with the views of tile-eco-5, whose whole run passes (top-signoff-9, clean
+clone of commit 986399e, 15 jobs)::
+
+    OPEN  electrical   7 of 13 items passed, 387 s
+            fail slew/func/SS: 22 pins over; worst place33419/A 0.4133 ns (at most 0.32), _60953_/Y 0.37 ns
+    OPEN  slack        33 of 36 items passed, 387 s
+            fail setup/func/SS: -0.13147 ns (at least 0), u_merge.g_fifo[2].u_fifo.head_valid$_SDFFE_PN0P_/QN
+            to u_merge.l2_wr_data[369]$_DFF_P_/D; 194 of 35405 endpoints miss, by 4.401 ns in all
+            fail hold/func/SS: -0.003668 ns (at least 0), l2_rd_data[13] to u_read_dist.in_data[13]$_DFF_P_/D;
+            5 of 35384 endpoints miss
+
+Output setup and hold at FF pass, and the L2 read inputs' hold went from
+-50.5 ps (top-eco-4) to -3.7 ps. At TT and FF two pins stay over the slew
+limit, the port-open stage's SETN (0.369 ns) and place33419/A.
