@@ -779,3 +779,15 @@ clone of commit 986399e, 15 jobs)::
 Output setup and hold at FF pass, and the L2 read inputs' hold went from
 -50.5 ps (top-eco-4) to -3.7 ps. At TT and FF two pins stay over the slew
 limit, the port-open stage's SETN (0.369 ns) and place33419/A.
+
+The clocks check (55 minutes) is open on the reset block's port-open
+stages, as on top-eco-4, so the early clocks of top-eco-4 were not their
+cause::
+
+    OPEN  clocks       13 of 16 items passed, 3293 s
+            fail port_skew/func/SS/core_clk: 0.056165 ns (at most 0.05), u_reset.g_port_open[5].u_port_open.q$_DFF_PN0_/CLK
+            at 0.7603, mean 0.7042; 1 of 1061 port registers over
+            fail slew/func/TT: 67.332 ps (at most 60), u_reset.open_stage[7]$_DFF_P_/CLK; 12 of 15171 pins over
+    PASS  levels       1 of 1 items passed, 0 s
+
+levels passes now that the tile's whole run passes.

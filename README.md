@@ -21,7 +21,8 @@ that the ECO makes. It routes clean, but the extraction reads setup
 -131.5 ps at SS on 194 endpoints of the merge path, through repair
 repeaters whose wire resistance the ECO's session did not count (it read
 -25.3 ps), hold -3.7 ps on 5 L2 read inputs, and 22 pins over the slew
-limit (top-signoff-9). The top's recorded figures are still those of its
+limit; port-register skew (56.2 ps) and clock slew (67.3 ps) miss at
+stages of the reset block (top-signoff-9). The top's recorded figures are still those of its
 whole run on top-eco-3 (top-signoff-6). Its cell count is over the limit.
 Open items are in `signoff/pending`.
 
@@ -72,7 +73,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | Top slew at SS                  | 0.32 ns                | top-eco-8: 22 pins over (worst 0.413 ns), no capacitance miss; top-eco-3: 19 pins over; top-eco-4: 21 | signoff electrical, top-signoff-9, top-signoff-6, top-signoff-7 | open |
-| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-4: 60.3 ps at SS (one port-open stage), 65.8 ps on 13 pins; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-7 and top-signoff-6 | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-8: 56.2 ps at SS (one port-open stage of the reset block), 67.3 ps on 12 pins of the reset block; top-eco-4: 60.3 ps, 65.8 ps; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-9, top-signoff-7, top-signoff-6 | open |
 
 ## Test
 
