@@ -522,9 +522,7 @@ an endpoint under 5 ps of setup slack gets a faster capturing register, or
 a slower clock gate or clock buffer up to three levels above it, which
 clocks it later. A swap stays only if the worst setup slack, the total
 negative slack and the worst hold slack (at least 3 ps, with scan enable
-free) hold, and swaps that later ones made needless are taken back. The
-top's router stops after 8 passes, and the nets that its markers name are
-routed again in up to three rounds.
+free) hold, and swaps that later ones made needless are taken back.
 
 The clock budget at the slow corner is given below. Trunk and tile tree
 together take 545 ps, which leaves 50 ps below the insertion limit for the
