@@ -506,13 +506,24 @@ tile pin that is early against the latest pin, and the registers of each
 leaf that are early
 against the tile registers' insertion, get a chain of small buffers. Slew,
 setup and hold are then repaired on the same extraction, and every signal
-net is routed again. A net that the ECO makes has no extraction, so each
-new net is given a wire capacitance from its pins' bounding box at the
-platform's signal wire capacitance (0.173 fF/um, with 15% for detours)
-before the next repair step, and slew and setup are each repaired twice.
-An endpoint that hold repair leaves short gets hold buffers of its own in
-up to three rounds. The tile gets two such rounds of ECO, the second
-against the extraction of the first's routing, with setup repaired to a
+net is routed again. A net that the ECO makes has no extraction, so before
+each later repair step each new net is given a reduced model of its wire
+from its pins' bounding box (15% added for detours) at the platform's
+signal wire values (0.173 fF/um, 0.0323 kohm/um): a pi model, and for each
+load the Elmore delay of a branch of its own from the driver. Slew and
+setup are each repaired twice. The session's timing repair inserts no
+buffer of its own, so at the top each wire of a path that still misses
+setup whose load lies more than 96 um from its driver then gets repeaters
+every 60 um along a Manhattan route clear of the tiles where one exists,
+and setup is repaired up to four more times. An endpoint that hold repair leaves under
+a floor (5 ps at the top) gets hold buffers of its own in up to three
+rounds. A tie cell more than 10 um from its loads moves to them. Both
+levels get two such rounds of ECO, the second against the extraction of
+the first's routing. No trim chain may take a register's launch slack
+below 10 ps. At the top the second round trims the clock again and then
+moves each port register whose clock comes more than 35 ps after the port
+registers' mean to a chain of its own from an earlier clock net.
+In the tile the rounds repair setup to a
 30 ps margin since routing every net again moves its slack; scan flops on
 missing paths with an output slew over 100 ps take the x3 drive, and nets
 on missing paths with more than 48 loads are split by location. A last

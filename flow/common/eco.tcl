@@ -28,20 +28,40 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 # A net that the hooks or the repairs make has no extraction, and OpenSTA
 # then counts no wire on it (EST-0027).  On top-eco-3 slew repair hung a
 # 31 fF net on a BUFx2 repeater that timing repair therefore never saw:
-# -28.2 ps in the session, -151.2 ps once extracted.  Each net that was not
-# there at load gets a wire capacitance from its pins' bounding box, at the
-# platform's signal wire capacitance, with a detour allowance, so that the
-# repairs after it see the load.  Resistance is not estimated.
+# -28.2 ps in the session, -151.2 ps once extracted.  From commit 9a0cee0
+# each such net got a wire capacitance from its pins' bounding box, but no
+# resistance, and top-eco-8 then read -25.3 ps in the session and -131.5 ps
+# once extracted, on repair repeaters whose wires had 60 to 80 ps of delay.
+# Each net that was not there at load now gets a reduced model of its
+# wire at every corner: a pi model (O'Brien-Savarino reduction of a uniform
+# line, C/6 at the driver, 12R/25, 5C/6 plus the pins' capacitance at the
+# far end) and, for each load, the Elmore delay of a branch of its own from
+# the driver.  Length is the pins' bounding box with a detour allowance,
+# resistance and capacitance per micron are the platform's signal wire
+# values (set_wire_rc -signal).  A net that a port drives keeps only its
+# wire capacitance as a load.
 set ::eco_known_nets [dict create]
 foreach net [[ord::get_db_block] getNets] {
   dict set ::eco_known_nets [$net getName] 1
 }
 set ::eco_wire_cap_per_um 0.173
+set ::eco_wire_res_per_um 0.0323
 set ::eco_wire_detour 1.15
+
+# Pin location in DBU
+proc eco_iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  list $x $y
+}
 
 proc eco_estimate_new_nets {step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set scenes [sta::scenes]
+  set command_scene [sta::cmd_scene]
   set count 0
   set total 0.0
   foreach net [$block getNets] {
@@ -49,37 +69,69 @@ proc eco_estimate_new_nets {step} {
     if {[$net isSpecial] || [dict exists $::eco_known_nets $name]} {
       continue
     }
+    set driver {}
+    set loads {}
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {!$ok} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
+      lassign [eco_iterm_xy $iterm] x y
       lappend xs $x
       lappend ys $y
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend driver [list $iterm $x $y]
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [list $iterm $x $y]
+      }
     }
+    set ports 0
     foreach bterm [$net getBTerms] {
       lassign [$bterm getFirstPinLocation] ok x y
       if {$ok} {
         lappend xs $x
         lappend ys $y
       }
+      incr ports
     }
     if {[llength $xs] < 2} {
       continue
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    set hpwl [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
-    set cap [expr {$hpwl * $::eco_wire_detour * $::eco_wire_cap_per_um}]
+    set length [expr {$::eco_wire_detour * ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set cap [expr {max(1e-3, $length * $::eco_wire_cap_per_um)}]
     set sta_net [get_nets -quiet $name]
-    if {[llength $sta_net] == 1} {
+    if {[llength $sta_net] != 1} {
+      continue
+    }
+    incr count
+    set total [expr {$total + $cap}]
+    if {[llength $driver] != 1 || $ports > 0 || ![llength $loads]} {
       set_load $cap $sta_net
-      incr count
-      set total [expr {$total + $cap}]
+      continue
+    }
+    lassign [lindex $driver 0] driver_iterm dx dy
+    set driver_pin [$driver_iterm getName]
+    set res [expr {max(1e-4, $length * $::eco_wire_res_per_um)}]
+    set pins 0.0
+    set elmores {}
+    foreach load $loads {
+      lassign $load iterm x y
+      set pin [sta::find_pin [$iterm getName]]
+      set pin_cap [expr {[[$pin liberty_port] capacitance NULL max] * 1e15}]
+      set pins [expr {$pins + $pin_cap}]
+      set reach [expr {$::eco_wire_detour * (abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+      set elmore [expr {max(1e-4, $::eco_wire_res_per_um * $reach * ($::eco_wire_cap_per_um * $reach / 2.0 + $pin_cap))}]
+      lappend elmores [$iterm getName] $elmore
+    }
+    foreach scene $scenes {
+      sta::set_cmd_scene [sta::find_scene $scene]
+      sta::set_pi_model $driver_pin [expr {$cap / 6.0}] [expr {12.0 * $res / 25.0}] [expr {5.0 * $cap / 6.0 + $pins}]
+      foreach {load_pin elmore} $elmores {
+        sta::set_elmore $driver_pin $load_pin $elmore
+      }
     }
   }
+  sta::set_cmd_scene [sta::find_scene $command_scene]
   utl::info FLW 954 [format "ECO %s: wire estimate on %d new nets, %.1f fF in all." $step $count $total]
 }
 
@@ -88,6 +140,7 @@ proc eco_estimate_new_nets {step} {
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc inst_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
@@ -119,6 +172,57 @@ if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
   report_worst_slack -min -digits 1
   report_checks -path_delay max -group_path_count 20 -format end
 }
+
+# -----------------------------------------------------------------------------
+# Tie cells
+# -----------------------------------------------------------------------------
+
+# On top-eco-8 the tie-high cell on the set pin of a port-open stage of the
+# reset block stood 125 um from that stage, and the pin read 0.367 ns of
+# slew at TT and FF against 0.32.  A tie cell more than 10 um from the
+# centre of its loads, which lie within 20 um of that centre, moves there;
+# detailed placement below puts it on a legal site.
+set ties_moved 0
+set ties_left 0
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm H]
+  if {$output == "NULL"} {
+    set output [$inst findITerm L]
+  }
+  if {$output == "NULL" || [$output getNet] == "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend points [[$iterm getInst] getLocation]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+  set spread 0
+  foreach p $points {
+    set spread [expr {max($spread, abs([lindex $p 0] - $cx) + abs([lindex $p 1] - $cy))}]
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $cx) + abs($y - $cy) <= 10 * $dbu} {
+    continue
+  }
+  if {$spread > 20 * $dbu} {
+    incr ties_left
+    continue
+  }
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  incr ties_moved
+}
+utl::info FLW 955 "ECO: $ties_moved tie cells moved to their loads, $ties_left left with loads spread over 20 um."
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -161,6 +265,181 @@ repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
 eco_estimate_new_nets setup_again
 report_worst_slack -max -digits 1
 
+# -----------------------------------------------------------------------------
+# Repeaters on long wires of missing paths
+# -----------------------------------------------------------------------------
+
+# repair_timing inserts no buffer in this session: every rebuffering move
+# stops on RSZ-0075 (makeBufferedNet failed), since the session has no
+# placement estimate to build its trees from (top-eco-8, and the trial of
+# its second round).  On the top's merge path a repeater then drove 190 um
+# of wire with 80 ps of wire delay.  Where a level asks for it
+# (VBC_ECO_REPEATER_UM), each wire of a path that still misses setup whose
+# load lies more than 1.6 times that spacing from its driver gets a chain
+# of repeaters of its own, evenly along a Manhattan route that avoids the
+# hard macros where it can, and setup is repaired once more to size them.
+proc eco_over_macro {x y} {
+  foreach box $::eco_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points at fractions k/(count+1) along the route from (x0 y0) to (x1 y1),
+# horizontal first if first is x, in DBU
+proc eco_route_points {x0 y0 x1 y1 count first} {
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set total [expr {abs($dx) + abs($dy)}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set d [expr {$total * $k / double($count + 1)}]
+    if {$first eq "x"} {
+      if {$d <= abs($dx)} {
+        lappend points [list [expr {$x0 + ($dx < 0 ? -$d : $d)}] $y0]
+      } else {
+        lappend points [list $x1 [expr {$y0 + ($dy < 0 ? -1 : 1) * ($d - abs($dx))}]]
+      }
+    } else {
+      if {$d <= abs($dy)} {
+        lappend points [list $x0 [expr {$y0 + ($dy < 0 ? -$d : $d)}]]
+      } else {
+        lappend points [list [expr {$x0 + ($dx < 0 ? -1 : 1) * ($d - abs($dy))}] $y1]
+      }
+    }
+  }
+  return $points
+}
+
+if {[env_var_exists_and_non_empty VBC_ECO_REPEATER_UM]} {
+  set spacing [expr {$::env(VBC_ECO_REPEATER_UM) * $dbu}]
+  set repeater [lindex [get_lib_cells BUFx4f_ASAP7_75t_R] 0]
+  set ::eco_macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  # Wires first, as driver and load pin names, since inserting buffers
+  # invalidates the paths.
+  set wires [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    # The path's pins run from its end back to the clock source.  The data
+    # path starts at a port or at the launching register's output.
+    set previous {}
+    set in_data 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm == "NULL" || $iterm eq ""} {
+        set in_data [expr {[get_full_name $pin] ni $clock_ports}]
+        set previous {}
+        continue
+      }
+      if {!$in_data} {
+        if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getName] in {Q QN}} {
+          set in_data 1
+          set previous $iterm
+        }
+        continue
+      }
+      if {[$iterm getIoType] eq "INPUT" && $previous ne ""
+          && [$previous getIoType] eq "OUTPUT" && [$previous getNet] eq [$iterm getNet]} {
+        lassign [eco_iterm_xy $previous] x0 y0
+        lassign [eco_iterm_xy $iterm] x1 y1
+        set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance > 1.6 * $spacing} {
+          dict set wires [$iterm getName] [list [$previous getName] $x0 $y0 $x1 $y1 $distance]
+        }
+      }
+      set previous $iterm
+    }
+  }
+  set added 0
+  set drivers [dict create]
+  dict for {load_name wire} $wires {
+    lassign $wire driver_name x0 y0 x1 y1 distance
+    set count [expr {int($distance / $spacing)}]
+    set points [eco_route_points $x0 $y0 $x1 $y1 $count x]
+    if {[llength [lmap p $points {if {[eco_over_macro {*}$p]} {set p} else continue}]]} {
+      set other [eco_route_points $x0 $y0 $x1 $y1 $count y]
+      if {![llength [lmap p $other {if {[eco_over_macro {*}$p]} {set p} else continue}]]} {
+        set points $other
+      }
+    }
+    # From the load back towards the driver, each repeater driving the last
+    set load [sta::find_pin $load_name]
+    foreach point [lreverse $points] {
+      lassign $point x y
+      incr added
+      insert_buffer -buffer_cell $repeater -load_pins [list $load] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_repeater_$added -net_name eco_repeater_net_$added
+      set load_iterm [sta::sta_to_db_pin $load]
+      foreach other [[$load_iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set load [sta::find_pin [[[$other getInst] findITerm A] getName]]
+        }
+      }
+    }
+    puts [format "Repeaters: %d on the wire from %s to %s, %.1f um" $count $driver_name $load_name \
+      [expr {$distance / double($dbu)}]]
+    dict set drivers $driver_name 1
+  }
+  # A net that keeps its name keeps its extracted wire, which still ran to
+  # the far load: in the trial the driver of each shortened net still saw
+  # the whole wire, and the worst slack read -223 ps after the repeaters
+  # against -125 ps before.  Each driver's net is therefore moved to a new
+  # net, which gets the wire estimate like any other.
+  set renewed 0
+  set ::eco_net_index 0
+  foreach driver_name [dict keys $drivers] {
+    set net [[sta::sta_to_db_pin [sta::find_pin $driver_name]] getNet]
+    if {[llength [$net getBTerms]]} {
+      continue
+    }
+    incr renewed
+    while {[$block findNet eco_repeater_source_[incr ::eco_net_index]] != "NULL"} {}
+    set fresh [odb::dbNet_create $block eco_repeater_source_$::eco_net_index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+  }
+  utl::info FLW 956 "ECO: $added repeaters on [dict size $wires] long wires of missing paths, $renewed driver nets renewed."
+  eco_estimate_new_nets repeaters
+  report_worst_slack -max -digits 1
+
+  # repair_timing drops the estimate of each new net whose driver it
+  # resizes, and then counts no wire there: in the trial it ended at
+  # -71.6 ps by its own count and at -123.8 ps once the estimates were set
+  # again.  Setup is therefore repaired in up to four calls, each after
+  # the estimates are set again, until the worst slack gains less than 3 ps.
+  set worst [worst_slack -max]
+  for {set call 1} {$call <= 4} {incr call} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+    eco_estimate_new_nets repeaters_sized_$call
+    set now [worst_slack -max]
+    utl::info FLW 958 [format "ECO: setup call %d after the repeaters, worst slack %.1f ps (%.1f ps before)." \
+      $call $now $worst]
+    if {$now < $worst + 3.0} {
+      break
+    }
+    set worst $now
+  }
+}
+
 # The flow's list bars every *xp* cell, the hold buffers among them.  They
 # are freed for hold repair only: with them free, slew repair on the top
 # used 59 HB1xp67 as wire repeaters, which read 300 ps each once routed.
@@ -170,19 +449,20 @@ eco_estimate_new_nets hold
 
 # repair_timing -hold can leave an endpoint short (RSZ-0064): top-eco-1 left
 # the L2 read input register's bit 18 at -3.1 ps.  Each endpoint still short
-# of hold gets a hold buffer of its own in front of it, where its setup slack
+# of a floor (ps; VBC_ECO_HOLD_FLOOR_PS, 0 unless a level sets it) gets a
+# hold buffer of its own in front of it, where its setup slack
 # (the worst over the corners loaded) can spare 40 ps; one that can't is
 # listed and left.  One HB1xp67 adds about 13 ps at the fast corner, and
 # two L2 read inputs of the top stood 7.9 ps short after one, so the step
 # runs up to three rounds, each on the endpoints still short.
 set hold_buffer [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set hold_floor [expr {[env_var_exists_and_non_empty VBC_ECO_HOLD_FLOOR_PS] ? $::env(VBC_ECO_HOLD_FLOOR_PS) : 0}]
 set hold_added 0
 for {set round 1} {$round <= 3} {incr round} {
   # Path ends lose their paths once the timing is searched again, so the
   # endpoint names are taken first.
   set hold_names {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_floor \
                       -group_path_count 200 -endpoint_path_count 1] {
     lappend hold_names [get_full_name [$path_end pin]]
   }
@@ -192,7 +472,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [sta::find_pin $name]
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
-    if {![get_property $pin is_port] && $hold < 0 && $setup > 40.0} {
+    if {![get_property $pin is_port] && $hold < $hold_floor && $setup > 40.0} {
       lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       incr hold_added
       incr round_added

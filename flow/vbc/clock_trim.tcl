@@ -15,9 +15,13 @@
 # their leaf buffer get a buffer of their own first.
 
 source $::env(VBC_CLOCK_GROUPS_TCL)
-set ::clock_delay_prefix clock_trim
 
+# A second round on a trimmed top names its buffers clock_trim2_N, and so on.
 set block [ord::get_db_block]
+set ::clock_delay_prefix clock_trim
+for {set trim_round 2} {[$block findInst ${::clock_delay_prefix}_1] != "NULL"} {incr trim_round} {
+  set ::clock_delay_prefix clock_trim$trim_round
+}
 
 # -----------------------------------------------------------------------------
 # Tile pins
@@ -147,8 +151,29 @@ set leaves [register_leaves [[$block findBTerm core_clk] getNet]]
 
 # A buffer is counted as 20 ps, a little more than a BUFx2 chain stage read
 # in the extraction (17 to 20 ps at SS), so that every leaf approaches the
-# target from below.
+# target from below.  A chain never takes a register's launch slack below
+# 10 ps: the second round's trial trimmed the merge FIFO head flags, which
+# launch the top's worst paths, and took 31 ps of setup from them.
 set buffer_delay 20.0
+
+# Worst setup slack at an instance's pins, in ps
+proc slack_at {inst pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL"} {
+      set worst [expr {min($worst, [get_property [sta::find_pin [$iterm getName]] slack_max])}]
+    }
+  }
+  return $worst
+}
+
+# Buffers that a register's launch slack can pay for
+proc launch_room {iterm} {
+  set slack [slack_at [$iterm getInst] {Q QN}]
+  expr {$slack > 1e6 ? 1000 : int(max(0.0, $slack - 10.0) / $::buffer_delay)}
+}
+
 set requests {}
 set before {}
 foreach leaf $leaves {
@@ -166,13 +191,14 @@ foreach leaf $leaves {
   set values [lmap entry $timed {lindex $entry 1}]
   lappend before {*}$values
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set shared [expr {int(max(0.0, $target - $mean) / $buffer_delay)}]
+  set rooms [lmap entry $timed {launch_room [lindex $entry 0]}]
+  set shared [expr {min(int(max(0.0, $target - $mean) / $buffer_delay), [tcl::mathfunc::min {*}$rooms])}]
   if {$shared > 0} {
     lappend requests [list [lmap entry $timed {lindex $entry 0}] $shared $location]
   }
-  foreach entry $timed {
+  foreach entry $timed room $rooms {
     lassign $entry iterm value
-    set own [expr {int(($target - $shared * $buffer_delay - $value) / $buffer_delay)}]
+    set own [expr {min(int(($target - $shared * $buffer_delay - $value) / $buffer_delay), $room - $shared)}]
     if {$own > 0} {
       lappend requests [list [list $iterm] $own {}]
     }
@@ -207,16 +233,6 @@ utl::info FLW 961 "Clock trim: [llength $leaves] register leaves, $trimmed chain
 # short and whose capture slack is larger is clocked earlier by half the
 # difference, at most VBC_CLOCK_EARLY_PS, from a chain of its own that
 # starts on the nearest strong clock net upstream early enough.
-proc slack_at {inst pins} {
-  set worst 1e9
-  foreach pin $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm != "NULL"} {
-      set worst [expr {min($worst, [get_property [sta::find_pin [$iterm getName]] slack_max])}]
-    }
-  }
-  return $worst
-}
 
 # Strong clock nets above a sink, nearest first: {net arrival}
 proc strong_sources {iterm} {
@@ -345,3 +361,85 @@ if {$::env(VBC_CLOCK_EARLY_COUNT) > 0} {
   }
 }
 utl::info FLW 963 "Clock early: $early_count of [llength $candidates] candidate registers clocked earlier."
+
+# -----------------------------------------------------------------------------
+# Late port registers
+# -----------------------------------------------------------------------------
+
+# Sign-off bounds the spread of the port registers' clock arrivals about
+# their mean (50 ps at SS).  The trim brings every register towards the tile
+# registers' insertion, later than most port registers, and on top-eco-8 a
+# port-open stage of the reset block came 56.2 ps after their mean.  The
+# port registers are those that an input port reaches, or that reach an
+# output port, through logic alone (the scan ports, held by case analysis in
+# functional mode, and the clock ports aside).  One that is more than VBC_PORT_SKEW_PS after their
+# mean at the worst corner loaded is moved to a chain of its own from the
+# nearest strong clock net upstream that is early enough, so as to come
+# 15 ps after the mean.
+if {[info commands eco_estimate_new_nets] ne ""} {
+  eco_estimate_new_nets trim
+}
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend port_inputs $port
+  }
+}
+set port_insts [dict create]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    dict set port_insts [$inst getName] $inst
+  }
+}
+# Registers of the core_clk tree only; reg_clk's have a check of their own.
+set core_registers [dict create]
+foreach leaf $leaves {
+  foreach iterm [lindex $leaf 1] {
+    dict set core_registers [$iterm getName] 1
+  }
+}
+set port_clocks {}
+dict for {name inst} $port_insts {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock != "NULL" && [dict exists $core_registers [$clock getName]]} {
+    lappend port_clocks $clock
+  }
+}
+set port_values [arrivals $port_clocks]
+set port_moved 0
+if {[llength $port_values]} {
+  set port_mean [expr {[tcl::mathop::+ {*}$port_values] / [llength $port_values]}]
+  set port_limit [expr {$port_mean + $::env(VBC_PORT_SKEW_PS)}]
+  puts [format "Port registers: %d, clock arrival %.1f to %.1f ps, mean %.1f ps" [llength $port_values] \
+    [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values] $port_mean]
+  foreach iterm $port_clocks {
+    set value [arrival $iterm]
+    if {abs($value) > 1e6 || $value <= $port_limit} {
+      continue
+    }
+    set wanted [expr {$port_mean + 15.0}]
+    set moved 0
+    foreach source [strong_sources $iterm] {
+      lassign $source net source_arrival
+      set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
+      if {$count >= 1} {
+        early_chain $iterm $net $count
+        incr port_moved
+        set moved 1
+        puts [format "Port register %s: clock at %.1f ps, %d buffers from %s" \
+          [[$iterm getInst] getName] $value $count [$net getName]]
+        break
+      }
+    }
+    if {!$moved} {
+      puts [format "Port register %s: clock at %.1f ps, no strong clock net upstream early enough" \
+        [[$iterm getInst] getName] $value]
+    }
+  }
+}
+utl::info FLW 964 "Clock trim: $port_moved late port registers moved to chains of their own."

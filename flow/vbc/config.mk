@@ -119,6 +119,11 @@ export VBC_CLOCK_EARLY_PS       ?= 160
 export VBC_CLOCK_EARLY_SLACK_PS ?= 100
 export VBC_CLOCK_EARLY_COUNT    ?= 0
 
+# The trim then moves a port register whose clock comes more than this
+# after the port registers' mean (ps, at SS) to a chain of its own.
+# Sign-off allows 50 ps.
+export VBC_PORT_SKEW_PS ?= 35
+
 # The trunk and H-tree are placed by script, and the tree builder is given
 # only the register taps (CTS_ARGS is set by that script).  The taps are then
 # delayed to the tile insertion ahead of the shared post-CTS repair.
@@ -152,3 +157,17 @@ export PRE_GLOBAL_ROUTE_TCL  = $(VBC_FLOW_DIR)/clock_layers.tcl
 # -----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(VBC_FLOW_DIR)/upper_layer_rc.tcl
+
+# -----------------------------------------------------------------------------
+# ECO on the routed top
+# -----------------------------------------------------------------------------
+
+# Endpoints still under this hold slack (ps) after hold repair get a hold
+# buffer of their own.  Five L2 read inputs that the ECO session left at
+# +1.4 ps read -3.7 ps at SS once routed and extracted (top-signoff-9).
+export VBC_ECO_HOLD_FLOOR_PS = 5
+
+# Long wires of paths that still miss setup get repeaters this far apart
+# (um).  The ECO session's rebuffering inserts none (RSZ-0075), and a
+# repeater on the merge path drove 190 um of wire (top-eco-8).
+export VBC_ECO_REPEATER_UM = 60

@@ -60,35 +60,44 @@ vbc-ir: vbc-floorplan vbc-bumps
 # -----------------------------------------------------------------------------
 # ECO on the routed top
 # -----------------------------------------------------------------------------
-# The grid's V6 arrays are respaced (grid_vias.tcl) and the tile clock pins
-# and register clock leaves trimmed against the routed top's extraction
-# (clock_trim.tcl), then slew, setup and hold are repaired and every signal
-# net is routed again, in the flow variant eco, followed by the flow's final
-# report and GDS.  The top is handed off from this variant.  It runs again
-# when the routed top, the scripts or the SDC change in content.  Its
-# detailed routing runs on 8 threads; its first stubborn-tiles pass grew to
-# 47 GB with 44 markers left (top-eco-7), so nothing may run beside it on
-# a 47 GB machine. A trial that then routed only the marked nets again, in
-# a second call of the router, reopened the whole die (top-eco-7).
+# Two rounds, each against the extraction of the route before it, as in the
+# tile.  The first, in the flow variant eco1 from the base variant, respaces
+# the grid's V6 arrays (grid_vias.tcl); both trim the tile clock pins and
+# register clock leaves (clock_trim.tcl), then repair slew, setup and hold
+# and route every signal net again, followed by the flow's final report and
+# GDS.  The second is the flow variant eco, from eco1, and the top is
+# handed off from it.  A round runs again when the round before it, the
+# scripts, the SDC or the flow settings change in content.  Detailed routing
+# runs on 8 threads; its first stubborn-tiles pass grew to 47 GB
+# (top-eco-7), so nothing may run beside it on a 47 GB machine. A trial
+# that then routed only the marked nets again, in a second call of the
+# router, reopened the whole die (top-eco-7).
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
 VBC_ECO_THREADS ?= 8
-vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl \
-                  constraints/vbc_func.sdc
+vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
+                  flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc
 
-.PHONY: vbc-eco
-vbc-eco: vbc-final
-	@inputs=$$( cat $(vbc_WORK)/stamps/final $(vbc_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
-	if [ "$$inputs" = "$$(cat $(vbc_WORK)/stamps/eco 2>/dev/null)" ] && \
-	   [ -f $(vbc_ECO_RESULTS)/6_final.gds ]; then \
-	  echo "vbc eco: inputs unchanged"; \
+# $(1) round's variant, $(2) source stage's stamp, $(3) source results, $(4) hooks
+define top_eco_round
+.PHONY: vbc-$(1)
+vbc-$(1): vbc-$(2)
+	@inputs=$$$$( cat $$(vbc_WORK)/stamps/$(2) $$(vbc_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
+	if [ "$$$$inputs" = "$$$$(cat $$(vbc_WORK)/stamps/$(1) 2>/dev/null)" ] && \
+	   [ -f $$(vbc_WORK)/results/asap7/vbc/$(1)/6_final.gds ]; then \
+	  echo "vbc $(1): inputs unchanged"; \
 	else \
-	  rm -f $(vbc_WORK)/stamps/eco $(vbc_ECO_RESULTS)/6_1_fill.odb; \
-	  ( $(vbc_ORFS) NUM_CORES=$(VBC_ECO_THREADS) FLOW_VARIANT=eco VBC_ECO_SOURCE=$(abspath $(vbc_RESULTS)) \
-	    VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl \
-	    RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
-	  test -f $(vbc_ECO_RESULTS)/6_1_fill.odb && \
-	  $(call eco_route_clean,$(vbc_WORK)/reports/asap7/vbc/eco) && \
-	  ( $(vbc_ORFS) FLOW_VARIANT=eco do-6_report do-gds ) && \
-	  echo $$inputs > $(vbc_WORK)/stamps/eco; \
+	  rm -f $$(vbc_WORK)/stamps/$(1) $$(vbc_WORK)/results/asap7/vbc/$(1)/6_1_fill.odb; \
+	  ( $$(vbc_ORFS) NUM_CORES=$$(VBC_ECO_THREADS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) $(4) \
+	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	  test -f $$(vbc_WORK)/results/asap7/vbc/$(1)/6_1_fill.odb && \
+	  $$(call eco_route_clean,$$(vbc_WORK)/reports/asap7/vbc/$(1)) && \
+	  ( $$(vbc_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
+	  echo $$$$inputs > $$(vbc_WORK)/stamps/$(1); \
 	fi
+endef
+
+$(eval $(call top_eco_round,eco1,final,$(abspath $(vbc_RESULTS)),\
+  VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
+$(eval $(call top_eco_round,eco,eco1,$(abspath $(vbc_WORK))/results/asap7/vbc/eco1,\
+  VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
