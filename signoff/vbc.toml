@@ -15,7 +15,7 @@ patience = 4
 tile_views = "build/vbc_tile/results/asap7/vbc_tile/eco"
 bumps      = "build/vbc/bumps.toml"
 
-# The layout is the routed top after its ECO (flow variant eco).
+# The layout is the routed top after its second ECO round (flow variant eco).
 [files]
 synth = "build/vbc/results/asap7/vbc/base/1_2_yosys.v"
 odb   = "build/vbc/results/asap7/vbc/eco/6_final.odb"
