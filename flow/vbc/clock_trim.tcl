@@ -320,6 +320,21 @@ proc early_chain {iterm net count} {
   delay_inputs [list $iterm] $count
 }
 
+# Moves a clock input to a chain of its own from the nearest strong clock
+# net upstream that is early enough for it to arrive at wanted (ps).
+# Returns {net count}, or nothing if no such net was found.
+proc chain_from_upstream {iterm wanted} {
+  foreach source [strong_sources $iterm] {
+    lassign $source net source_arrival
+    set count [expr {int(round(($wanted - $source_arrival - 10.0) / $::buffer_delay))}]
+    if {$count >= 1} {
+      early_chain $iterm $net $count
+      return [list $net $count]
+    }
+  }
+  return {}
+}
+
 # The step is skipped while it is off, since its candidate search walks the
 # logic around every register that is short of launch slack.
 set candidates {}
@@ -346,17 +361,12 @@ if {$::env(VBC_CLOCK_EARLY_COUNT) > 0} {
     lassign $candidate iterm launch capture
     set inst [$iterm getInst]
     set shift [expr {min($early_limit, ($capture - $launch) / 2.0)}]
-    set wanted [expr {[arrival $iterm] - $shift}]
-    foreach source [strong_sources $iterm] {
-      lassign $source net source_arrival
-      set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
-      if {$count >= 1} {
-        early_chain $iterm $net $count
-        incr early_count
-        puts [format "Clock early: %s by %.1f ps (launch %.1f ps, capture %.1f ps), %d buffers from %s" \
-          [$inst getName] $shift $launch $capture $count [$net getName]]
-        break
-      }
+    set chain [chain_from_upstream $iterm [expr {[arrival $iterm] - $shift}]]
+    if {[llength $chain]} {
+      lassign $chain net count
+      incr early_count
+      puts [format "Clock early: %s by %.1f ps (launch %.1f ps, capture %.1f ps), %d buffers from %s" \
+        [$inst getName] $shift $launch $capture $count [$net getName]]
     }
   }
 }
@@ -422,21 +432,13 @@ if {[llength $port_values]} {
     if {abs($value) > 1e6 || $value <= $port_limit} {
       continue
     }
-    set wanted [expr {$port_mean + 15.0}]
-    set moved 0
-    foreach source [strong_sources $iterm] {
-      lassign $source net source_arrival
-      set count [expr {int(round(($wanted - $source_arrival - 10.0) / $buffer_delay))}]
-      if {$count >= 1} {
-        early_chain $iterm $net $count
-        incr port_moved
-        set moved 1
-        puts [format "Port register %s: clock at %.1f ps, %d buffers from %s" \
-          [[$iterm getInst] getName] $value $count [$net getName]]
-        break
-      }
-    }
-    if {!$moved} {
+    set chain [chain_from_upstream $iterm [expr {$port_mean + 15.0}]]
+    if {[llength $chain]} {
+      lassign $chain net count
+      incr port_moved
+      puts [format "Port register %s: clock at %.1f ps, %d buffers from %s" \
+        [[$iterm getInst] getName] $value $count [$net getName]]
+    } else {
       puts [format "Port register %s: clock at %.1f ps, no strong clock net upstream early enough" \
         [[$iterm getInst] getName] $value]
     }
