@@ -165,27 +165,28 @@ eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unro
 
 vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
 
-# $(1) round's variant, $(2) source variant's stamp, $(3) source results
-define tile_eco_round
-.PHONY: vbc_tile-$(1)
-vbc_tile-$(1): vbc_tile-$(2)
-	@inputs=$$$$( cat $$(vbc_tile_WORK)/stamps/$(2) $$(vbc_tile_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
-	if [ "$$$$inputs" = "$$$$(cat $$(vbc_tile_WORK)/stamps/$(1) 2>/dev/null)" ] && \
-	   [ -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_final.gds ]; then \
-	  echo "vbc_tile $(1): inputs unchanged"; \
+# $(1) level, $(2) round's variant, $(3) source stage's stamp, $(4) source
+# results, $(5) further flow settings
+define eco_round
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(1)-$(3)
+	@inputs=$$$$( cat $$($(1)_WORK)/stamps/$(3) $$($(1)_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
+	if [ "$$$$inputs" = "$$$$(cat $$($(1)_WORK)/stamps/$(2) 2>/dev/null)" ] && \
+	   [ -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_final.gds ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
 	else \
-	  rm -f $$(vbc_tile_WORK)/stamps/$(1) $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb; \
-	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) \
+	  rm -f $$($(1)_WORK)/stamps/$(2) $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb; \
+	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) VBC_ECO_SOURCE=$(4) $(5) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
-	  test -f $$(vbc_tile_WORK)/results/asap7/vbc_tile/$(1)/6_1_fill.odb && \
-	  $$(call eco_route_clean,$$(vbc_tile_WORK)/reports/asap7/vbc_tile/$(1)) && \
-	  ( $$(vbc_tile_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
-	  echo $$$$inputs > $$(vbc_tile_WORK)/stamps/$(1); \
+	  test -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb && \
+	  $$(call eco_route_clean,$$($(1)_WORK)/reports/asap7/$(1)/$(2)) && \
+	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds ) && \
+	  echo $$$$inputs > $$($(1)_WORK)/stamps/$(2); \
 	fi
 endef
 
-$(eval $(call tile_eco_round,eco1,final,$(abspath $(vbc_tile_RESULTS))))
-$(eval $(call tile_eco_round,eco2,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
+$(eval $(call eco_round,vbc_tile,eco1,final,$(abspath $(vbc_tile_RESULTS))))
+$(eval $(call eco_round,vbc_tile,eco2,eco1,$(abspath $(vbc_tile_WORK))/results/asap7/vbc_tile/eco1))
 
 vbc_tile_VT_SCRIPTS = flow/common/eco_vt.tcl flow/common/eco_load.tcl flow/vbc_tile/config.mk constraints/vbc_tile_func.sdc
 

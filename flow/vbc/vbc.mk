@@ -78,26 +78,7 @@ VBC_ECO_THREADS ?= 8
 vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
                   flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc
 
-# $(1) round's variant, $(2) source stage's stamp, $(3) source results, $(4) hooks
-define top_eco_round
-.PHONY: vbc-$(1)
-vbc-$(1): vbc-$(2)
-	@inputs=$$$$( cat $$(vbc_WORK)/stamps/$(2) $$(vbc_ECO_SCRIPTS) | sha256sum | cut -c1-64 ); \
-	if [ "$$$$inputs" = "$$$$(cat $$(vbc_WORK)/stamps/$(1) 2>/dev/null)" ] && \
-	   [ -f $$(vbc_WORK)/results/asap7/vbc/$(1)/6_final.gds ]; then \
-	  echo "vbc $(1): inputs unchanged"; \
-	else \
-	  rm -f $$(vbc_WORK)/stamps/$(1) $$(vbc_WORK)/results/asap7/vbc/$(1)/6_1_fill.odb; \
-	  ( $$(vbc_ORFS) NUM_CORES=$$(VBC_ECO_THREADS) FLOW_VARIANT=$(1) VBC_ECO_SOURCE=$(3) $(4) \
-	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
-	  test -f $$(vbc_WORK)/results/asap7/vbc/$(1)/6_1_fill.odb && \
-	  $$(call eco_route_clean,$$(vbc_WORK)/reports/asap7/vbc/$(1)) && \
-	  ( $$(vbc_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds ) && \
-	  echo $$$$inputs > $$(vbc_WORK)/stamps/$(1); \
-	fi
-endef
-
-$(eval $(call top_eco_round,eco1,final,$(abspath $(vbc_RESULTS)),\
+$(eval $(call eco_round,vbc,eco1,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) \
   VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
-$(eval $(call top_eco_round,eco,eco1,$(abspath $(vbc_WORK))/results/asap7/vbc/eco1,\
+$(eval $(call eco_round,vbc,eco,eco1,$(abspath $(vbc_WORK))/results/asap7/vbc/eco1,NUM_CORES=$(VBC_ECO_THREADS) \
   VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
