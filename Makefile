@@ -163,7 +163,8 @@ check-floorplan-bad: vbc_tile-gplace
 eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unrouted.rpt && \
                   test -f $(1)/6_eco_drc.rpt && ! grep -q . $(1)/6_eco_drc.rpt
 
-vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl constraints/vbc_tile_func.sdc
+vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl \
+                       constraints/vbc_tile_func.sdc
 
 # $(1) level, $(2) round's variant, $(3) source stage's stamp, $(4) source
 # results, $(5) further flow settings
@@ -175,9 +176,13 @@ $(1)-$(2): $(1)-$(3)
 	   [ -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_final.gds ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
-	  rm -f $$($(1)_WORK)/stamps/$(2) $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb; \
+	  rm -f $$($(1)_WORK)/stamps/$(2) $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_eco_grt.odb \
+	    $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb; \
 	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) VBC_ECO_SOURCE=$(4) $(5) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
+	  test -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_eco_grt.odb && \
+	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) $(5) \
+	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run ) && \
 	  test -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb && \
 	  $$(call eco_route_clean,$$($(1)_WORK)/reports/asap7/$(1)/$(2)) && \
 	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds ) && \

@@ -6,9 +6,9 @@
 # variant's final report extracted.  A level may name hooks that edit the
 # power grid's vias (VBC_ECO_GRID_TCL) and the clock tree (VBC_ECO_CLOCK_TCL)
 # first.  Slew, setup and hold are then
-# repaired, only new, resized and moved cells are placed again, every
-# signal net is routed again, and the result is the variant's 6_1_fill.odb,
-# from which the flow's final report and GDS steps continue.
+# repaired, only new, resized and moved cells are placed again, and every
+# signal net is routed again globally.  The result, 6_eco_grt.odb, is
+# routed in detail by eco_route.tcl in a session of its own.
 
 set eco_source_stem 6_1_fill
 source [file join [file dirname [info script]] eco_load.tcl]
@@ -543,29 +543,9 @@ utl::info FLW 951 "ECO: $changed cells changed, $rerouted nets to route again."
 
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-
-# Unrouted nets
-set unrouted {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [$net getWire] == "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-set stream [open $::env(REPORTS_DIR)/6_eco_unrouted.rpt w]
-puts $stream [join $unrouted "\n"]
-close $stream
-if {[llength $unrouted]} {
-  utl::warn FLW 953 "ECO: [llength $unrouted] nets without a route, [lindex $unrouted 0] first."
-}
-
-# -----------------------------------------------------------------------------
-# Fill and write
-# -----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Detailed routing runs in a session of its own (eco_route.tcl), which
+# holds neither the extraction nor the repair's state: the router's
+# stubborn-tiles pass grew past the machine's 48 GB inside this session on
+# the top's second round, on 8 threads and again on 5.
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+utl::info FLW 959 "ECO: repaired and globally routed, written for detailed routing."

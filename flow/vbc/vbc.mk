@@ -68,16 +68,18 @@ vbc-ir: vbc-floorplan vbc-bumps
 # GDS.  The second is the flow variant eco, from eco1, and the top is
 # handed off from it.  A round runs again when the round before it, the
 # scripts, the SDC or the flow settings change in content.  The router's
-# first stubborn-tiles pass peaks far above its other passes, and its memory
-# grows with the thread count: on 8 threads it reached 47.3 GB on
-# top-eco-8 and the kernel killed it at 48 GB on the first run of the
-# second round, so the ECO routes on 5 threads, and nothing may run beside
-# it on a 47 GB machine. A trial that routed only the marked nets again,
-# in a second call of the router, reopened the whole die (top-eco-7).
+# first stubborn-tiles pass peaks far above its other passes: 47.3 GB on
+# top-eco-8, and the kernel killed the second round at 48 GB in that pass
+# on 8 threads and again on 5, with the same memory at the same progress.
+# Detailed routing therefore runs in a session of its own
+# (eco_route.tcl), without the extraction and the repair's state, and
+# nothing may run beside it on a 48 GB machine. A trial that routed only
+# the marked nets again, in a second call of the router, reopened the
+# whole die (top-eco-7).
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
-VBC_ECO_THREADS ?= 5
-vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
+VBC_ECO_THREADS ?= 8
+vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
                   flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc
 
 $(eval $(call eco_round,vbc,eco1,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) \
