@@ -70,6 +70,12 @@ top-eco-6       d17e279    eco                                                  
 top-eco-7       3291371    eco           -25.3               +1.4             11                  before routing; 9 passes, 47.2 GB; marker round reopened the die; stopped
 top-eco-8       af8057b    eco+final     -131.5    -4.39     -3.0             0                   one router call, 24 passes, 47.3 GB peak; merge path wire
 top-signoff-9   986399e    sign-off      -131.5    -4.40     -3.7                                 slack, electrical, clocks, levels; tile-eco-5 views
+top-eco-9a      work tree  eco           -125.1              +5.1                                 second round, before routing; RC estimate; trim took 31 ps
+top-eco-9b      work tree  eco           -112.6                                                   repeaters, shortened nets kept their extraction; stopped
+top-eco-9c      work tree  eco           -123.8              +5.1                                 repeaters on fresh nets; repair drops the estimate
+top-eco-9d      85e51e2    eco           -88.8               +5.1                                 killed by the kernel at 48 GB in DRT pass 8 (8 threads)
+top-eco-9e      ebb0d9e    eco           -88.8               +5.1                                 killed again at 48 GB in pass 8 on 5 threads
+top-eco-9f      ef2e509    eco           -88.8               +5.1                                 router in its own session, 16 GB base; killed at 48 GB in pass 8
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -15,14 +15,18 @@ sign-off run passes (tile-signoff-6, `SIGNOFF PASS vbc_tile`), after two
 ECO rounds on its routed database, each against the extraction of the
 route before it, and a last step that swaps threshold-voltage flavors
 without touching a wire (tile-eco-5: setup +5.2 ps, hold +7.7 ps). The top
-is not: its routed database is top-eco-8, the first routed result of the
-committed ECO settings, which estimate the wire capacitance of the nets
-that the ECO makes. It routes clean, but the extraction reads setup
--131.5 ps at SS on 194 endpoints of the merge path, through repair
-repeaters whose wire resistance the ECO's session did not count (it read
--25.3 ps), hold -3.7 ps on 5 L2 read inputs, and 22 pins over the slew
-limit; port-register skew (56.2 ps) and clock slew (67.3 ps) miss at
-stages of the reset block (top-signoff-9). The top's recorded figures are still those of its
+is not: its routed database is top-eco-8, the result of its first ECO
+round. It routes clean, but the extraction reads setup -131.5 ps at SS on
+194 endpoints of the merge path, through repair repeaters whose wire
+resistance that ECO's session did not count (it read -25.3 ps), hold
+-3.7 ps on 5 L2 read inputs, and 22 pins over the slew limit;
+port-register skew (56.2 ps) and clock slew (67.3 ps) miss at stages of
+the reset block (top-signoff-9). A second round against top-eco-8's
+extraction, with an RC estimate for new nets, repeaters on long wires and
+fixes for the late port register, the far tie cell and the short hold
+endpoints, reads -88.8 ps in its own session before routing, but the
+router's stubborn-tiles pass outgrows the machine's 48 GB, and the kernel
+killed it three times (top-eco-9d to top-eco-9f). The top's recorded figures are still those of its
 whole run on top-eco-3 (top-signoff-6). Its cell count is over the limit.
 Open items are in `signoff/pending`.
 
@@ -52,7 +56,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-8: WNS -131.5 ps, TNS -4.39 ns, 192 endpoints, hold -3.0 ps, 22 pins over the slew limit; top-eco-3: WNS -151.2 ps, hold -4.9 ps; top-eco-4: WNS -129.0 ps, hold -51.8 ps | top-eco-8 (af8057b), top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-8: setup -131.5 ps at SS (194 endpoints, TNS -4.40 ns), hold -3.7 ps at SS on 5 L2 read inputs in func and shift, FF hold passes. top-eco-3: setup -151.2 ps (145 endpoints; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps on 2 L2 read inputs. top-eco-4: setup -129.0 ps, output setup -13.5 ps, hold -50.5 ps | signoff slack, top-signoff-9 (986399e), top-signoff-6 (ec0fb42), top-signoff-7 (4be58b7) | open |
-| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after each ECO's detailed routing (top-eco-8: 24 passes); signoff drc, lvs and routing pass on top-eco-4, not yet run on top-eco-8 | top-eco-8, top-signoff-7 | met on top-eco-4 |
+| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after each first-round ECO's detailed routing (top-eco-8: 24 passes); signoff drc, lvs and routing pass on top-eco-4, not yet run on top-eco-8; the second round's router was killed at 48 GB three times with 54 markers left | top-eco-8, top-signoff-7, top-eco-9d to 9f | met on top-eco-4 |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
@@ -180,19 +184,27 @@ the design review.
   slow and the H-tree's west branch 17 ps fast, so the tree is balanced on
   a wrong picture and the ECO trims it against the extraction afterwards.
 - The ECO's new nets have no extraction in its session. Since commit
-  9a0cee0 each gets a wire capacitance from its pins' bounding box
-  (0.173 fF/um plus 15%), but no resistance, so its own slack figures
-  remain estimates until the final report's extraction. Before that, on
-  top-eco-3, slew repair hung a 31 fF net on a BUFx2 repeater of the merge
-  path, which the session put at -28.2 ps and the extraction at -151.2 ps.
-- The top's database is top-eco-8, made by the committed ECO. Its
-  detailed routing peaks at 47.3 GB in its first stubborn-tiles pass, the
-  machine's whole memory: any other job beside it has the kernel kill one
-  of them (top-eco-6). drc, lvs, routing, power and ir have not been run on
-  top-eco-8; they passed on top-eco-4.
-- The top has had one ECO round on its routed database, against
-  top-route-6's extraction; the tile's second round against the first's
-  extraction has no counterpart at the top yet.
+  85e51e2 each gets a pi model and per-load Elmore delays from its pins'
+  bounding box at the platform's signal wire values, at every corner; a
+  probe on the tile read its 300 worst paths 12 ps worse on that estimate
+  than on the extraction. repair_timing drops the estimate of each new net
+  whose driver it resizes and inserts no buffer in that session
+  (RSZ-0075), so setup is repaired again after each estimate and long
+  wires get repeaters by script (runs/top_route.rst, section 13). The
+  tile's databases were made before these changes; the top's second round
+  is the first to use them, and none of it has been routed.
+- The top's latest routed database is top-eco-8, now the flow variant
+  eco1; the hand-off variant eco (the second round) has no routed result,
+  so `signoff run` on the top finds no layout until it has. The second
+  round's router was killed by the kernel at 48 GB in its stubborn-tiles
+  pass on 8 threads, on 5, and in a session of its own (top-eco-9d to
+  top-eco-9f); the pass grows with its progress, not its threads.
+  top-eco-8's own pass peaked at 47.3 GB. drc, lvs, routing, power and ir
+  have not been run on top-eco-8; they passed on top-eco-4.
+- The top's first ECO round as committed (now with the RC estimate, the
+  repeaters, the trim's launch-slack limit and the hold floor) differs
+  from the scripts that made top-eco-8 (commit af8057b); a clean build
+  would make a different first round.
 - top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
   incremental routing started after the clock hook; their clock figures
   count those nets without wire. The ECO now starts it first and fails on
