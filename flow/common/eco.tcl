@@ -278,11 +278,15 @@ report_worst_slack -max -digits 1
 # load lies more than 1.6 times that spacing from its driver gets a chain
 # of repeaters of its own, evenly along a Manhattan route that avoids the
 # hard macros where it can, and setup is repaired once more to size them.
-proc eco_over_macro {x y} {
-  foreach box $::eco_macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
+# Whether any of the points lies over a hard macro
+proc eco_over_macro {points} {
+  foreach point $points {
+    lassign $point x y
+    foreach box $::eco_macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        return 1
+      }
     }
   }
   return 0
@@ -371,9 +375,9 @@ if {[env_var_exists_and_non_empty VBC_ECO_REPEATER_UM]} {
     lassign $wire driver_name x0 y0 x1 y1 distance
     set count [expr {int($distance / $spacing)}]
     set points [eco_route_points $x0 $y0 $x1 $y1 $count x]
-    if {[llength [lmap p $points {if {[eco_over_macro {*}$p]} {set p} else continue}]]} {
+    if {[eco_over_macro $points]} {
       set other [eco_route_points $x0 $y0 $x1 $y1 $count y]
-      if {![llength [lmap p $other {if {[eco_over_macro {*}$p]} {set p} else continue}]]} {
+      if {![eco_over_macro $other]} {
         set points $other
       }
     }
@@ -546,6 +550,8 @@ global_route -end_incremental
 # Detailed routing runs in a session of its own (eco_route.tcl), which
 # holds neither the extraction nor the repair's state: the router's
 # stubborn-tiles pass grew past the machine's 48 GB inside this session on
-# the top's second round, on 8 threads and again on 5.
+# the top's second round, on 8 threads and again on 5.  Apart, the router
+# held 4 GB less in its first passes, but the same pass still outgrew the
+# machine (top-eco-9f).
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 utl::info FLW 959 "ECO: repaired and globally routed, written for detailed routing."

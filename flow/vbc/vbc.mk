@@ -71,9 +71,10 @@ vbc-ir: vbc-floorplan vbc-bumps
 # first stubborn-tiles pass peaks far above its other passes: 47.3 GB on
 # top-eco-8, and the kernel killed the second round at 48 GB in that pass
 # on 8 threads and again on 5, with the same memory at the same progress.
-# Detailed routing therefore runs in a session of its own
-# (eco_route.tcl), without the extraction and the repair's state, and
-# nothing may run beside it on a 48 GB machine. A trial that routed only
+# Detailed routing runs in a session of its own (eco_route.tcl), without
+# the extraction and the repair's state, which saved 4 GB in its first
+# passes but not enough: the same pass was killed a third time
+# (top-eco-9f). Nothing may run beside it on a 48 GB machine. A trial that routed only
 # the marked nets again, in a second call of the router, reopened the
 # whole die (top-eco-7).
 
