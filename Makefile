@@ -160,6 +160,8 @@ check-floorplan-bad: vbc_tile-gplace
 # tile is handed off from there.
 
 # An ECO's route is clean when both of its reports exist and are empty.
+# Markers that the router leaves get one more session that moves their
+# cells and routes those cells' nets again (eco_route.tcl, VBC_ECO_CLEAR).
 eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unrouted.rpt && \
                   test -f $(1)/6_eco_drc.rpt && ! grep -q . $(1)/6_eco_drc.rpt
 
@@ -167,7 +169,8 @@ vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common
                        constraints/vbc_tile_func.sdc
 
 # $(1) level, $(2) round's variant, $(3) source stage's stamp, $(4) source
-# results, $(5) further flow settings
+# results, $(5) further flow settings, $(6) a check that must pass before
+# the round runs
 define eco_round
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(3)
@@ -178,12 +181,15 @@ $(1)-$(2): $(1)-$(3)
 	else \
 	  rm -f $$($(1)_WORK)/stamps/$(2) $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_eco_grt.odb \
 	    $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb; \
-	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) VBC_ECO_SOURCE=$(4) $(5) \
+	  $(if $(6),$(6) && )( $$($(1)_ORFS) FLOW_VARIANT=$(2) VBC_ECO_SOURCE=$(4) $(5) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco run ) && \
 	  test -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_eco_grt.odb && \
 	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) $(5) \
 	    RUN_SCRIPT=$$(PROJECT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run ) && \
 	  test -f $$($(1)_WORK)/results/asap7/$(1)/$(2)/6_1_fill.odb && \
+	  ( ! grep -q . $$($(1)_WORK)/reports/asap7/$(1)/$(2)/6_eco_drc.rpt || \
+	    ( $$($(1)_ORFS) FLOW_VARIANT=$(2) $(5) VBC_ECO_CLEAR=1 \
+	      RUN_SCRIPT=$$(PROJECT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_clear run ) ) && \
 	  $$(call eco_route_clean,$$($(1)_WORK)/reports/asap7/$(1)/$(2)) && \
 	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds ) && \
 	  echo $$$$inputs > $$($(1)_WORK)/stamps/$(2); \

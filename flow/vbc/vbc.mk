@@ -67,16 +67,20 @@ vbc-ir: vbc-floorplan vbc-bumps
 # and route every signal net again, followed by the flow's final report and
 # GDS.  The second is the flow variant eco, from eco1, and the top is
 # handed off from it.  A round runs again when the round before it, the
-# scripts, the SDC or the flow settings change in content.  The router's
-# first stubborn-tiles pass peaks far above its other passes: 47.3 GB on
-# top-eco-8, and the kernel killed the second round at 48 GB in that pass
-# on 8 threads and again on 5, with the same memory at the same progress.
-# Detailed routing runs in a session of its own (eco_route.tcl), without
-# the extraction and the repair's state, which saved 4 GB in its first
-# passes but not enough: the same pass was killed a third time
-# (top-eco-9f). Nothing may run beside it on a 48 GB machine. A trial that routed only
-# the marked nets again, in a second call of the router, reopened the
-# whole die (top-eco-7).
+# scripts, the SDC or the flow settings change in content.
+#
+# Detailed routing runs in a session of its own (eco_route.tcl).  Its
+# first stubborn-tiles pass keeps every trial worker of a batch until the
+# batch ends, up to 45 for each cluster of markers, and clusters that do
+# not overlap share one batch.  On the second round it peaked at 53 GB of
+# memory and swap together from a base of 16 GB, where the other passes
+# stay under 20 GB (top-eco-10).  The kernel killed the same pass three
+# times on the machine's 48 GB alone (top-eco-9d to 9f), so a round first
+# checks that memory and swap reach VBC_ECO_MEMORY_GB, and nothing may run
+# beside it.
+
+VBC_ECO_MEMORY_GB ?= 60
+vbc_eco_memory_check = sh $(PROJECT)/scripts/memory_check.sh $(VBC_ECO_MEMORY_GB)
 
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/eco
 VBC_ECO_THREADS ?= 8
@@ -84,6 +88,6 @@ vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_
                   flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc
 
 $(eval $(call eco_round,vbc,eco1,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) \
-  VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
+  VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl,$(vbc_eco_memory_check)))
 $(eval $(call eco_round,vbc,eco,eco1,$(abspath $(vbc_WORK))/results/asap7/vbc/eco1,NUM_CORES=$(VBC_ECO_THREADS) \
-  VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl))
+  VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl,$(vbc_eco_memory_check)))
