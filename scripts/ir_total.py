@@ -65,7 +65,9 @@ def main():
         macro_mw = power_mw(args.top, "macro_power_mw")
         if tile_mw is None or macro_mw is None:
             raise ValueError("the reports give no tile power or no macro power of the top")
-        if macro_mw < args.tiles * tile_mw:
+        # The top's run sums the same per-tile figure eight times, so the two
+        # agree only to rounding.
+        if macro_mw < args.tiles * tile_mw * (1.0 - 1e-9):
             top_mw = power_mw(args.top, "power_mw") or 0.0
             raise ValueError(f"the top's ir check carries {macro_mw:.1f} mW of macro power, less than "
                              f"{args.tiles} x {tile_mw:.2f} mW of its tiles (top logic {top_mw:.2f} mW), "
