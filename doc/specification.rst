@@ -526,7 +526,12 @@ registers' mean to a chain of its own from an earlier clock net.
 In the tile the rounds repair setup to a
 30 ps margin since routing every net again moves its slack; scan flops on
 missing paths with an output slew over 100 ps take the x3 drive, and nets
-on missing paths with more than 48 loads are split by location. A last
+on missing paths with more than 48 loads are split by location. Each
+round's detailed routing runs in a session of its own. Where the router
+leaves a marker between a supply pad of a grid via stack and the access
+via of a pin, the pin's cell moves by whole sites until the pin is 50 nm
+clear of the pad, and the nets of every cell that moved are routed again
+while the other nets keep their wires. A last
 step on the tile's routed database swaps only threshold-voltage flavors,
 whose layouts differ in their implant layers alone, so no wire changes:
 an endpoint under 5 ps of setup slack gets a faster capturing register, or

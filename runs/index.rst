@@ -76,6 +76,8 @@ top-eco-9c      work tree  eco           -123.8              +5.1               
 top-eco-9d      85e51e2    eco           -88.8               +5.1                                 killed by the kernel at 48 GB in DRT pass 8 (8 threads)
 top-eco-9e      ebb0d9e    eco           -88.8               +5.1                                 killed again at 48 GB in pass 8 on 5 threads
 top-eco-9f      ef2e509    eco           -88.8               +5.1                                 router in its own session, 16 GB base; killed at 48 GB in pass 8
+top-eco-10      7cd1cd4    route+final   -90.3     -1.52     +0.8             0                   top-eco-9f routed with 20 GB of swap (53 GB peak); last marker cleared by a move
+top-signoff-10  7cd1cd4    sign-off      -90.3     -1.63     +0.5             0                   whole, recorded; port skew 30.9 ps passes; clock slew 63.4 ps on 1 pin
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

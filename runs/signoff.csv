@@ -2,19 +2,19 @@ name,figure,value
 vbc,bench_dec_samples_per_cycle,32
 vbc,bench_enc_latency_cycles,15
 vbc,bench_enc_samples_per_cycle,32
-vbc,cell_area_um2,12755.2
+vbc,cell_area_um2,12872.9
 vbc,core_area_um2,307433
 vbc,die_area_um2,308065
 vbc,excepted_endpoints,160
 vbc,exceptions,10
-vbc,hold_slack_ns,-0.005475
+vbc,hold_slack_ns,0.000486
 vbc,max_delays_ns,1
 vbc,period_ns,1
-vbc,power_mw,270.829
-vbc,setup_slack_ns,-0.151209
+vbc,power_mw,271.606
+vbc,setup_slack_ns,-0.090287
 vbc,synth_cells,42483
 vbc,timed_endpoints,92196
-vbc,wire_length_um,1.71793e+06
+vbc,wire_length_um,1.72291e+06
 vbc_tile,bench_dec_samples_per_cycle,32
 vbc_tile,bench_enc_latency_cycles,15
 vbc_tile,bench_enc_samples_per_cycle,32

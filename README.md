@@ -15,20 +15,15 @@ sign-off run passes (tile-signoff-6, `SIGNOFF PASS vbc_tile`), after two
 ECO rounds on its routed database, each against the extraction of the
 route before it, and a last step that swaps threshold-voltage flavors
 without touching a wire (tile-eco-5: setup +5.2 ps, hold +7.7 ps). The top
-is not: its routed database is top-eco-8, the result of its first ECO
-round. It routes clean, but the extraction reads setup -131.5 ps at SS on
-194 endpoints of the merge path, through repair repeaters whose wire
-resistance that ECO's session did not count (it read -25.3 ps), hold
--3.7 ps on 5 L2 read inputs, and 22 pins over the slew limit;
-port-register skew (56.2 ps) and clock slew (67.3 ps) miss at stages of
-the reset block (top-signoff-9). A second round against top-eco-8's
-extraction, with an RC estimate for new nets, repeaters on long wires and
-fixes for the late port register, the far tie cell and the short hold
-endpoints, reads -88.8 ps in its own session before routing, but the
-router's stubborn-tiles pass outgrows the machine's 48 GB, and the kernel
-killed it three times (top-eco-9d to top-eco-9f). The top's recorded figures are still those of its
-whole run on top-eco-3 (top-signoff-6). Its cell count is over the limit.
-Open items are in `signoff/pending`.
+is not. Its routed database is top-eco-10, the result of its second ECO
+round, and its whole run (top-signoff-10, recorded) passes 25 checks,
+among them drc, lvs, routing, power and ir, hold at every corner and the
+port-register skew (30.9 ps). It misses setup by 90.3 ps at SS on 107
+endpoints of the merge path from a FIFO head flag to the L2 write
+register, by 5.3 ps on one L2 write output, the slew limit on 4 pins and
+the clock slew limit on 1 pin (63.4 ps), and its cell count is over the
+limit. That round's router needed 53 GB and was routed with swap beside
+the machine's 48 GB, after three kernel kills without it. Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -38,7 +33,7 @@ the north and south edges.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
 
-*Top level after its ECO (top-eco-8): the head column on the west
+*Top level after its second ECO round (top-eco-10): the head column on the west
 edge, the spine between the two rows of tiles, the tiles' bank pins on the
 north and south edges. The image is the flow's final report picture,
 resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6.*
@@ -54,9 +49,9 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-8: WNS -131.5 ps, TNS -4.39 ns, 192 endpoints, hold -3.0 ps, 22 pins over the slew limit; top-eco-3: WNS -151.2 ps, hold -4.9 ps; top-eco-4: WNS -129.0 ps, hold -51.8 ps | top-eco-8 (af8057b), top-eco-3 (86312ea), top-eco-4 (61c364b) | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-8: setup -131.5 ps at SS (194 endpoints, TNS -4.40 ns), hold -3.7 ps at SS on 5 L2 read inputs in func and shift, FF hold passes. top-eco-3: setup -151.2 ps (145 endpoints; TT +94.2 ps, FF +130.8 ps), hold -5.5 ps on 2 L2 read inputs. top-eco-4: setup -129.0 ps, output setup -13.5 ps, hold -50.5 ps | signoff slack, top-signoff-9 (986399e), top-signoff-6 (ec0fb42), top-signoff-7 (4be58b7) | open |
-| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after each first-round ECO's detailed routing (top-eco-8: 24 passes); signoff drc, lvs and routing pass on top-eco-4, not yet run on top-eco-8; the second round's router was killed at 48 GB three times with 54 markers left | top-eco-8, top-signoff-7, top-eco-9d to 9f | met on top-eco-4 |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-10: WNS -90.3 ps, TNS -1.52 ns, 96 endpoints, no hold endpoint (worst +0.8 ps), 4 pins over the slew limit; top-eco-8: WNS -131.5 ps, TNS -4.39 ns, hold -3.0 ps, 22 pins; top-eco-3: WNS -151.2 ps | top-eco-10 (7cd1cd4), top-eco-8 (af8057b), top-eco-3 (86312ea) | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-10: setup -90.3 ps at SS (107 endpoints, TNS -1.63 ns; TT +93.5 ps, FF +126.9 ps), output setup -5.3 ps on l2_wr_valid[0]; hold +5.6 ps at SS and +0.5 ps at FF in func and shift. top-eco-8: setup -131.5 ps, hold -3.7 ps on 5 L2 read inputs. top-eco-3: setup -151.2 ps, hold -5.5 ps | signoff slack, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
+| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after the second round's router (1 marker left after 64 passes) and one session that moved the marker's register and routed its 29 nets again; signoff drc, lvs and routing pass | top-eco-10, top-signoff-10 (7cd1cd4) | met |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
@@ -72,12 +67,12 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
 | Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
-| SLVT share                      | at most 25% of cells   | tile 14.93%, top 4.39%, unit 13.80% of 688,135 | vt_share.py on top-eco-4 and tile-eco-5, 646d42f | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.695%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-6 (ec0fb42); ir_total.py on top-signoff-5, 013bd2e | met |
+| SLVT share                      | at most 25% of cells   | tile 14.93%, top 5.17%, unit 13.88% of 688,890 | vt_share.py on top-eco-10 and tile-eco-5, 7cd1cd4 | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
-| Top slew at SS                  | 0.32 ns                | top-eco-8: 22 pins over (worst 0.413 ns), no capacitance miss; top-eco-3: 19 pins over; top-eco-4: 21 | signoff electrical, top-signoff-9, top-signoff-6, top-signoff-7 | open |
-| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-8: 56.2 ps at SS (one port-open stage of the reset block), 67.3 ps on 12 pins of the reset block; top-eco-4: 60.3 ps, 65.8 ps; top-eco-3: 42.8 ps, 51.3 ps, with 249 trim nets unrouted | signoff clocks, top-signoff-9, top-signoff-7, top-signoff-6 | open |
+| Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10, top-signoff-9, top-signoff-6 | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10, top-signoff-9 | open |
 
 ## Test
 
@@ -122,6 +117,10 @@ The project needs the installed `signoff` command (version 1.6d), which is its
 sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
 Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout's Python
 module (`$PYTHON_EXE`) for the layout picture, GNU make, Tcl and Python 3.
+The top's ECO rounds need 60 GB of memory and swap together, since the
+router's stubborn-tiles pass peaked at 53 GB (top-eco-10); each round
+checks this first (`VBC_ECO_MEMORY_GB`). On a 48 GB machine a swap file
+makes up the rest, and nothing else may run beside that routing.
 
 ## Documents
 
@@ -187,24 +186,27 @@ the design review.
   85e51e2 each gets a pi model and per-load Elmore delays from its pins'
   bounding box at the platform's signal wire values, at every corner; a
   probe on the tile read its 300 worst paths 12 ps worse on that estimate
-  than on the extraction. repair_timing drops the estimate of each new net
-  whose driver it resizes and inserts no buffer in that session
-  (RSZ-0075), so setup is repaired again after each estimate and long
-  wires get repeaters by script (runs/top_route.rst, section 13). The
-  tile's databases were made before these changes; the top's second round
-  is the first to use them, and none of it has been routed.
-- The top's latest routed database is top-eco-8, now the flow variant
-  eco1; the hand-off variant eco (the second round) has no routed result,
-  so `signoff run` on the top finds no layout until it has. The second
-  round's router was killed by the kernel at 48 GB in its stubborn-tiles
-  pass on 8 threads, on 5, and in a session of its own (top-eco-9d to
-  top-eco-9f); the pass grows with its progress, not its threads.
-  top-eco-8's own pass peaked at 47.3 GB. drc, lvs, routing, power and ir
-  have not been run on top-eco-8; they passed on top-eco-4.
-- The top's first ECO round as committed (now with the RC estimate, the
-  repeaters, the trim's launch-slack limit and the hold floor) differs
-  from the scripts that made top-eco-8 (commit af8057b); a clean build
-  would make a different first round.
+  than on the extraction, and the top's second round read -88.8 ps in its
+  session against -90.3 ps once routed (top-eco-10). repair_timing drops
+  the estimate of each new net whose driver it resizes and inserts no
+  buffer in that session (RSZ-0075), so setup is repaired again after each
+  estimate and long wires get repeaters by script (runs/top_route.rst,
+  section 13). The tile's databases were made before these changes.
+- The router's stubborn-tiles pass keeps up to 45 trial workers for each
+  cluster of markers until its batch ends, and on the top's second round
+  it needed 53 GB, so that round was routed with a 20 GB swap file beside
+  the machine's 48 GB (top-eco-10) after three kernel kills without it
+  (top-eco-9d to 9f). The router also left one M3 marker between a scan
+  enable pin's access via and a VSS grid pad, which a session of its own
+  cleared by moving the register 0.486 um (runs/top_route.rst, section 14).
+  Scan enable pins beside VSS pads made most of the router's late markers
+  in the base route too; the placement does not keep them apart.
+- The build folder's top variant eco1 is top-eco-8, made by the scripts of
+  commit af8057b, and has no stamp; the top's second round ran the ECO
+  session of commit ef2e509. A clean build would make both rounds again
+  with the current scripts (now with the RC estimate, the repeaters, the
+  trim's launch-slack limit, the hold floor and the marker session), and
+  their results would differ.
 - top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
   incremental routing started after the clock hook; their clock figures
   count those nets without wire. The ECO now starts it first and fails on
