@@ -78,6 +78,7 @@ top-eco-9e      ebb0d9e    eco           -88.8               +5.1               
 top-eco-9f      ef2e509    eco           -88.8               +5.1                                 router in its own session, 16 GB base; killed at 48 GB in pass 8
 top-eco-10      7cd1cd4    route+final   -90.3     -1.52     +0.8             0                   top-eco-9f routed with 20 GB of swap (53 GB peak); last marker cleared by a move
 top-signoff-10  7cd1cd4    sign-off      -90.3     -1.63     +0.5             0                   whole, recorded; port skew 30.9 ps passes; clock slew 63.4 ps on 1 pin
+top-eco-11t     2ca0a60    eco           -329.5              +4.9                                 third-round trial before routing; repeaters took -42.7 to -70.0 ps; not routed
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -62,3 +62,17 @@ or less power that does not follow the data (clock gating of held
 registers), and neither has been tried. Combinational activity in the
 script is propagated from the annotated registers by the timer, not
 simulated, so its share is an estimate.
+
+4. Second ECO Round of the Top (power-ratio-3)
+==============================================
+
+On the final netlists and typical extraction of top-eco-10 and tile-eco-5
+(commit 5d0dbc7), with the same benches, ``make power-ratio`` read::
+
+    virus          432.83     106874        99.98
+    workload       386.33     106874        99.98
+    power_ratio: FAIL (ratio): virus 432.83 mW / workload 386.33 mW = 1.120 (min 1.3), registers annotated 100.0% (min 95%)
+
+Both runs rose by about 3 mW with the ECO rounds' buffers, and the ratio
+is unchanged. Neither a harder virus nor clock gating of held registers
+has been tried since.

@@ -65,11 +65,11 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
-| Clock insertion at SS           | 595 ps                 | 737.3 ps at the latest register: tile registers 592.7 to 684.5 ps, top registers 601.0 to 737.3 ps (flat timing on the sign-off extraction) | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 144.6 ps at SS (108.5 at TT, 134.3 at FF); within a tile at most 45.9 ps | flat_timing.tcl on top-route-6 and tile-eco-2, 013bd2e | open |
+| Clock insertion at SS           | 595 ps                 | 760.4 ps at the latest register: tile registers 637.5 to 715.7 ps, top registers 686.4 to 760.4 ps (614.1 ps at TT, 533.4 ps at FF; flat timing on the sign-off extraction); top-route-6 read 737.3 ps, so the ECO rounds' clock trim added delay | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 122.9 ps at SS (111.1 at TT, 142.7 at FF); within a tile at most 45.7 ps | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 5.17%, unit 13.88% of 688,890 | vt_share.py on top-eco-10 and tile-eco-5, 7cd1cd4 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
-| Virus to workload power         | at least 1.3           | 1.120 (virus 429.67 mW, workload 383.60 mW, 99.98% of registers annotated; 1.046 before the workload streamed neighbouring blocks) | power_ratio.py on top-route-6 and tile-eco-2, 3da6c42 | open |
+| Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10, top-signoff-9, top-signoff-6 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10, top-signoff-9 | open |
@@ -211,6 +211,13 @@ the design review.
   incremental routing started after the clock hook; their clock figures
   count those nets without wire. The ECO now starts it first and fails on
   any net without a route.
+- The ECO rounds' clock trim delays early leaves and tile pins toward the
+  latest ones. It narrowed the unit's skew from 144.6 to 122.9 ps at SS
+  but raised the latest insertion from 737.3 to 760.4 ps (flat timing on
+  top-route-6 and on top-eco-10). A trial third round chained 1,803 of
+  1,943 leaves again, and its repeater step kept 17 repeaters that took
+  the session's worst slack from -42.7 to -70.0 ps (top-eco-11t), so a
+  third round was not routed.
 - The trunk reaches the tile pins in about 500 ps against the budget's
   310 ps, so the tile registers sit near 734 ps in the estimate, over the
   595 ps insertion limit. Wider wires bought little in the extraction
