@@ -89,7 +89,7 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit 0d7d174 passed in 31 minutes.
+commit 126eee0 passed in 20 minutes, beside a tile build.
 
 ## Build
 
@@ -212,9 +212,11 @@ the design review.
   count those nets without wire. The ECO now starts it first and fails on
   any net without a route.
 - The ECO rounds' clock trim delays early leaves and tile pins toward the
-  latest ones. It narrowed the unit's skew from 144.6 to 122.9 ps at SS
-  but raised the latest insertion from 737.3 to 760.4 ps (flat timing on
-  top-route-6 and on top-eco-10). A trial third round chained 1,803 of
+  latest ones, and each round starts from a later latest pin, so the tree
+  moves later by about 15 ps a round. It narrowed the unit's skew from
+  144.6 to 122.9 ps at SS but raised the latest insertion from 737.3 to
+  760.4 ps (flat timing on top-route-6 and on top-eco-10; runs/top_route.rst,
+  section 15). A trial third round chained 1,803 of
   1,943 leaves again, and its repeater step kept 17 repeaters that took
   the session's worst slack from -42.7 to -70.0 ps (top-eco-11t), so a
   third round was not routed.
