@@ -165,8 +165,10 @@ the design review.
   discarded). Hold stays at +7.7 ps at FF after the swaps, against the 4 to 6 ps
   that flat timing has read worse inside a block than alone.
 - The top was implemented with the tile views of tile-final-1 (M5 straps
-  5.4 um apart) and is signed off with those of tile-eco-2. Pins and size
-  are the same; the implant obstructions differ by 8 nm at the tile's edge.
+  5.4 um apart) and is signed off with those of tile-eco-5. Pins and size
+  are the same; tile-eco-2's abstract differed from tile-final-1's by 8 nm
+  in the implant obstructions at the tile's edge, and tile-eco-5's has not
+  been compared.
 - The placement of the top's output registers is left to the placer, which
   draws the L2 write registers toward the merge, up to 300 um from their
   ports, and the merge FIFOs toward the tiles that write them. A placement
@@ -199,8 +201,9 @@ the design review.
   (top-eco-9d to 9f). The router also left one M3 marker between a scan
   enable pin's access via and a VSS grid pad, which a session of its own
   cleared by moving the register 0.486 um (runs/top_route.rst, section 14).
-  Scan enable pins beside VSS pads made most of the router's late markers
-  in the base route too; the placement does not keep them apart.
+  M3 markers against VSS pads made 34 of the base route's 52 markers after
+  its fifth pass, on scan enable nets wherever they were looked up; the
+  placement does not keep such pins clear of the pads.
 - The build folder's top variant eco1 is top-eco-8, made by the scripts of
   commit af8057b, and has no stamp; the top's second round ran the ECO
   session of commit ef2e509. A clean build would make both rounds again
@@ -216,10 +219,10 @@ the design review.
   moves later by about 15 ps a round. It narrowed the unit's skew from
   144.6 to 122.9 ps at SS but raised the latest insertion from 737.3 to
   760.4 ps (flat timing on top-route-6 and on top-eco-10; runs/top_route.rst,
-  section 15). A trial third round chained 1,803 of
-  1,943 leaves again, and its repeater step kept 17 repeaters that took
-  the session's worst slack from -42.7 to -70.0 ps (top-eco-11t), so a
-  third round was not routed.
+  section 15). A trial third round chained 1,803 of 1,943 leaves again,
+  and its repeater step kept 17 repeaters that took the session's worst
+  slack from -42.7 to -70.0 ps (top-eco-11t), so a third round was not
+  routed.
 - The trunk reaches the tile pins in about 500 ps against the budget's
   310 ps, so the tile registers sit near 734 ps in the estimate, over the
   595 ps insertion limit. Wider wires bought little in the extraction
