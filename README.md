@@ -235,7 +235,11 @@ the design review.
 - Counter wrap at 2^32 is not tested.
 - `make signoff` has not been run end to end from a clean checkout. Each
   level's stages, ECO rounds and sign-off runs were run one at a time on a
-  kept build folder.
+  kept build folder. A run from a clean clone of commit 126eee0 in a build
+  folder of its own got through the tile's stages to its final stage,
+  with router passes that repeated the kept build's counts to the marker
+  (37,564 to 0 in 9 passes), and was stopped in the tile's first ECO
+  round; it resumes from its stamps.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
