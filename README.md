@@ -71,8 +71,8 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
 | Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
-| Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10, top-signoff-9, top-signoff-6 | open |
-| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10, top-signoff-9 | open |
+| Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e) | open |
 
 ## Test
 
