@@ -283,6 +283,9 @@ each row.
        the far tiles' enc_credit pins (top-cts-1).
      - medium
      - A plain return register per tile carries the credit. The credit loop
-       grows to 5 cycles, so the top grants 5 enc credits and each merge
-       FIFO holds 5 entries. The tile's credit counter already holds 7.
-     - All bench runs, +test=workload at 32.00
+       grows to 4 cycles, so the top grants 4 enc credits and each merge
+       FIFO holds 4 entries (5 until the loop was counted again: the tile
+       spends a credit in the cycle it arrives). The tile's credit counter
+       holds 7.
+     - All bench runs, +test=workload at 32.00, +test=link (a lone tile
+       sends at least 23 L2 beats in 24 cycles)

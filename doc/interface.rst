@@ -159,7 +159,7 @@ is returned when the decoder releases a beat from the store.
 ====  ==========  ========  ============  =======================================
 Link  Sender      Receiver  Credits       Returned
 ====  ==========  ========  ============  =======================================
-enc   tile        top       5 per tile    one per merge FIFO entry released
+enc   tile        top       4 per tile    one per merge FIFO entry released
 dec   top         tile      6 per tile    one per decoder store entry released
 ====  ==========  ========  ============  =======================================
 

@@ -325,7 +325,7 @@ Unit                  Function
 Spine                 One 256-bit enc link per tile carried west in one cycle,
                       the 522-bit read bus carried east in one cycle, the
                       configuration fan-out and the status pulses.
-Merge                 One 5-entry FIFO per tile at the west end, an 8-way
+Merge                 One 4-entry FIFO per tile at the west end, an 8-way
                       round-robin arbiter granting up to two different tiles
                       per cycle, and the L2 output register.
 Read distribution     L2 read input register, steering of each half to its
@@ -336,9 +336,15 @@ Reset and clock       Reset synchronizers, the registered reset fan-out, the
                       port-open flop and the clock entry.
 ====================  ========================================================
 
-Each merge FIFO is as deep as its tile's enc credit loop, which is at most
-5 cycles (a plain register carries each credit back east), so one tile
-alone streams one beat per cycle. A common westward bus
+Each merge FIFO is as deep as its tile's enc credit loop of 4 cycles, so
+one tile alone streams one beat per cycle. A beat at the tile port in cycle
+0 is granted in cycle 1, its credit passes a plain register on the way east
+in cycle 2, and in cycle 3 the tile's queue spends the credit as it arrives
+and loads its next enc_valid, which is at the port in cycle 4. The merge
+first held 5 entries, from a count of this loop that had the tile register
+the credit before spending it; the 4-entry FIFOs took 2,056 flops out of the
+top and brought its synthesized count from 39,502 to 34,518 cells, buffers
+and ties aside. A common westward bus
 was not used, because its grant round trip alone would exceed the latency
 target. The link protocols are given in the VBC Interface Specification.
 
@@ -490,7 +496,13 @@ under each gate and balanced them coarsely, which spread the flops' clock
 arrival over 127 ps.
 The top's registers are balanced to the tile registers, and the reg_clk tree
 is balanced to the same insertion so that shift mode has no hold race
-between the two clocks. Trunk buffers are spread over the head column and
+between the two clocks. The merge arbiter's state (the eight FIFO head
+flags, the round-robin mask and the L2 credit flag, 17 registers) is the
+exception: it launches the top's longest paths, through the grants and the
+beat select to the L2 write register, while the paths into it have slack to
+spare, so it hangs on a tap of its own that is balanced 100 ps before the
+common target. The L2 write register is a port register and keeps the
+common target. Trunk buffers are spread over the head column and
 the spine and kept out of the densest area of the merge, because they draw
 current where the grid is already loaded.
 

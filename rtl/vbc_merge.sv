@@ -21,7 +21,7 @@ module vbc_merge (
   input  logic          l2_wr_credit
 );
 
-  localparam int ENC_CREDITS = 5;
+  localparam int ENC_CREDITS = 4;
 
   logic [7:0]   head_valid;
   logic [256:0] head [8];
@@ -56,10 +56,10 @@ module vbc_merge (
   //   cycle 0  enc_valid at the tile port, head register loaded at its end
   //   cycle 1  head valid, beat granted into the L2 register, credit set
   //   cycle 2  credit in the return register on the way east
-  //   cycle 3  enc_credit at the tile port
-  //   cycle 4  tile spends the credit and sets enc_valid
-  //   cycle 5  next beat at the tile port
-  // Five credits and five entries therefore let one tile alone send a beat
+  //   cycle 3  enc_credit at the tile port, where the tile's queue spends it
+  //            in the same cycle and loads enc_valid at the cycle's end
+  //   cycle 4  next beat at the tile port
+  // Four credits and four entries therefore let one tile alone send a beat
   // every cycle.
   for (genvar t = 0; t < 8; t++) begin : g_fifo
     vbc_merge_fifo #(

@@ -1415,11 +1415,13 @@ module vbc_tb;
       bit [31:0] value;
       wait_cycles(rng_range(20, 120));
       value = {23'h0, rng_percent(50), 8'(rng())};
-      if (k == 6) begin
+      if (k == 6)
         value = 32'h0000_0100;
+      // Decoder traffic is loaded ahead of every write that disables all
+      // encoders, so that the check below always has beats to see written.
+      if (value[7:0] == 8'h00)
         for (int t = 0; t < TILES; t++)
           load_dec(t, KIND_SCENE, 40, 2, 10, 60);
-      end
       reg_write(ADDR_CTRL, value);
       rows_before = dec_rows_total;
       wait_ctrl_settled();

@@ -52,7 +52,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-10: WNS -90.3 ps, TNS -1.52 ns, 96 endpoints, no hold endpoint (worst +0.8 ps), 4 pins over the slew limit; top-eco-8: WNS -131.5 ps, TNS -4.39 ns, hold -3.0 ps, 22 pins; top-eco-3: WNS -151.2 ps | top-eco-10 (7cd1cd4), top-eco-8 (af8057b), top-eco-3 (86312ea) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-10: setup -90.3 ps at SS (107 endpoints, TNS -1.63 ns; TT +93.5 ps, FF +126.9 ps), output setup -5.3 ps on l2_wr_valid[0]; hold +5.6 ps at SS and +0.5 ps at FF in func and shift. top-eco-8: setup -131.5 ps, hold -3.7 ps on 5 L2 read inputs. top-eco-3: setup -151.2 ps, hold -5.5 ps | signoff slack, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
 | Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after the second round's router (1 marker left after 64 passes) and one session that moved the marker's register and routed its 29 nets again; signoff drc, lvs and routing pass | top-eco-10, top-signoff-10 (7cd1cd4) | met |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 39,502, buffers and ties aside   | signoff size, top-route-6, f7a3706 | open |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,518, buffers and ties aside, with 4-entry merge FIFOs (39,502 with 5 entries on top-route-6, f7a3706) | signoff size on the synthesized top of this commit's RTL, top-synth-7 | met |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
@@ -63,8 +63,8 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
-| Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels        | signoff --only coverage, 45ec30d | met |
-| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 17 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, 45ec30d | met |
+| Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels (top: 1,135 lines, 383 branches) | signoff --only coverage, top-bench-7 and 45ec30d (tile) | met |
+| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
 | Clock insertion at SS           | 595 ps                 | 760.4 ps at the latest register: tile registers 637.5 to 715.7 ps, top registers 686.4 to 760.4 ps (614.1 ps at TT, 533.4 ps at FF; flat timing on the sign-off extraction); top-route-6 read 737.3 ps, so the ECO rounds' clock trim added delay | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 122.9 ps at SS (111.1 at TT, 142.7 at FF); within a tile at most 45.7 ps | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 5.17%, unit 13.88% of 688,890 | vt_share.py on top-eco-10 and tile-eco-5, 7cd1cd4 | met |
@@ -149,12 +149,13 @@ the design review.
   the packer's input never runs empty while the bank is never empty. Flush
   timing is checked through latency, padding and that count, not cycle by
   cycle.
-- Three control mutants of the top's draw (commit 18fa262) survive, and each
-  is equivalent in specified behaviour: the register block's command capture
-  enable stuck at 1 (a capture outside an access is never read), the width
-  finder's `summary_valid` load stuck at 1 (the summary registers hold the
-  same value), and the merge's `credit_start` guard stuck at 0 (the owed
-  count is always 0 when it pulses).
+- Two control mutants of the top's draw with the 4-entry merge FIFOs
+  (top-bench-7) survive, and each is equivalent in specified behaviour: the
+  register block's command capture enable stuck at 1 (a capture outside an
+  access is never read) and the width finder's `summary_valid` stuck at 1
+  as the condition of its load (the summary registers hold the same value).
+  The draw before (commit 18fa262) had a third, the merge's `credit_start`
+  guard stuck at 0 (the owed count is always 0 when it pulses).
 - The tile closes setup only by 5.2 ps, through 21 threshold-voltage swaps
   on the plane-fit residual summary (a path of about 30 SLVT stages):
   faster capturing registers and later clocks on their split gates. The
