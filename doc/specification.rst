@@ -463,6 +463,12 @@ to the placer, which puts them beside the first and second tile columns
 L2 write register in the head column carries the long wire. A placement
 region that held them at the spine's west end made timing worse
 (top-place-5), because the placer's repair buffers stayed outside it.
+After global placement, each register whose data input comes from an input
+port moves beside its port, and so do the L2 write tile number and valid
+registers, with the buffers and inverters between them and their output
+ports: their data inputs are a few gates after the arbiter's grants and
+carry the wire, where the placer had left the registers beside the arbiter
+and their outputs missed the port budget.
 
 The tiles route signals on M1 to M5 and take power on M6. The top routes
 signals up to M7, and M8 and M9 carry power only.
@@ -502,7 +508,10 @@ exception: it launches the top's longest paths, through the grants and the
 beat select to the L2 write register, while the paths into it have slack to
 spare, so it hangs on a tap of its own that is balanced 100 ps before the
 common target. The L2 write register is a port register and keeps the
-common target. Trunk buffers are spread over the head column and
+common target. Each of those 17 registers drives its scan successor through
+a buffer of its own, and their output nets are kept from the repair after
+the tree, so that hold buffers for the scan and short paths go further
+along and not onto the arbiter's inputs. Trunk buffers are spread over the head column and
 the spine and kept out of the densest area of the merge, because they draw
 current where the grid is already loaded.
 

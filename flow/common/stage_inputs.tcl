@@ -24,6 +24,7 @@ set project_stages {
   SCAN_CHAINS             place
   VBC_STRIP_GUARD_TCL     place
   VBC_IO_REGISTERS_TCL    place
+  VBC_OUTPUT_REGISTER_PORTS place
   VBC_SCAN_THREAD_TCL     place
   VBC_SDC_FILE            cts
   ICG_GROUP_SIZE          cts
@@ -32,6 +33,8 @@ set project_stages {
   TILE_CLOCK_INSERTION_PS cts
   VBC_CTS_REPAIR_TCL      cts
   VBC_CLOCK_GROUPS_TCL    cts
+  VBC_EARLY_TAP_REGISTERS cts
+  VBC_EARLY_TAP_PS        cts
 }
 
 # A stage may name several flow stages joined by +.  A setting is left out

@@ -23,8 +23,10 @@ proc center_dbu {inst} {
 }
 
 set leaves {}
+# The early tap's leaves (clock_tree.tcl) take part in neither direction.
 foreach inst [$block getInsts] {
-  if {![string match "clkbuf_*core_clk_registers_*" [$inst getName]]} {
+  if {![string match "clkbuf_*core_clk_registers_*" [$inst getName]]
+      || [string match "*core_clk_registers_early*" [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
@@ -150,6 +152,9 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach entry $taps {
     lassign $entry clock input sinks
     set goal $target
+    if {[string match "*core_clk_registers_early*" [[$input getInst] getName]]} {
+      set goal [expr {$target - $::env(VBC_EARLY_TAP_PS)}]
+    }
     set mean [mean_arrival $sinks]
     if {$mean eq ""} {
       continue
@@ -257,4 +262,48 @@ report_clock_skew
 # such an enable).  Slew and capacitance are repaired here before timing.
 repair_design_helper
 
+# -----------------------------------------------------------------------------
+# Outputs of the early tap
+# -----------------------------------------------------------------------------
+
+# The early tap's registers launch about 115 ps before the registers around
+# them, so the scan input that each one drives in its chain, and a few short
+# functional paths, miss hold.  In the first run with the tap (top-cts-10),
+# hold repair put an HB4xp67 of about 150 ps on the output net of every head
+# flag and moved the arbiter's loads behind six of them, so that the merge
+# path read -79.2 ps, against +9.7 ps with the hold buffers taken out.  Each
+# early register's scan output now gets a buffer of its own, and its output
+# net is kept from the repair, which must then mend hold further along.
+set early_nets {}
+set scan_buffers 0
+foreach inst [$block getInsts] {
+  if {![early_register [$inst getName]]} {
+    continue
+  }
+  foreach pin {Q QN} {
+    set output [$inst findITerm $pin]
+    if {$output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set scan_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_loads [sta::find_pin [$iterm getName]]
+      }
+    }
+    if {[llength $scan_loads]} {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells BUFx2_ASAP7_75t_L] 0] -load_pins $scan_loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name early_scan_[incr scan_buffers] -net_name early_scan_net_$scan_buffers
+    }
+    lappend early_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $early_nets
+utl::info FLW 944 "Early tap: $scan_buffers scan outputs buffered, [llength $early_nets] output nets kept from repair."
+
 source $::env(VBC_CTS_REPAIR_TCL)
+
+unset_dont_touch $early_nets

@@ -11,6 +11,23 @@ if {![info exists ::clock_delay_prefix]} {
   set ::clock_delay_prefix clock_delay
 }
 
+# The merge arbiter's state (the FIFO head flags, the round-robin mask and
+# the L2 credit flag) launches the top's longest paths, through the grants
+# and the beat select to the L2 write register, which as a port register
+# keeps the common target.  On top-eco-10 those paths missed setup by
+# 90.3 ps at SS (top-signoff-10), while the paths into the same registers
+# had 165 ps and more to spare.  The tree gives these registers a tap of
+# their own (clock_tree.tcl), balanced to VBC_EARLY_TAP_PS before the
+# common target (clock_balance.tcl).
+proc early_register {name} {
+  foreach pattern $::env(VBC_EARLY_TAP_REGISTERS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Late clock arrival at a pin, in ps
 proc arrival {iterm} {
   get_property [sta::find_pin [$iterm getName]] arrival_max_rise

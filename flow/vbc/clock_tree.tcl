@@ -217,6 +217,11 @@ foreach column {0 1 2 3} {
   dict set region_feeds column$column [lindex [dict get $column_feeds $column] 1]
 }
 
+# The merge arbiter's state hangs on a tap of its own (early_register in
+# clock_groups.tcl), fed from the feed of the region of its centroid, which
+# the balance brings to VBC_EARLY_TAP_PS before the common target.
+source $::env(VBC_CLOCK_GROUPS_TCL)
+
 set gated_nets {}
 set tap_nets {}
 foreach clock {core_clk reg_clk} {
@@ -236,7 +241,9 @@ foreach clock {core_clk reg_clk} {
     } else {
       set kind registers
     }
-    if {$clock eq "core_clk"} {
+    if {$clock eq "core_clk" && [early_register [$inst getName]]} {
+      set region early
+    } elseif {$clock eq "core_clk"} {
       set x [lindex [center_of [$inst getBBox]] 0]
       set region [sink_region $x $head_east $column_edges]
     } else {
@@ -251,7 +258,11 @@ foreach clock {core_clk reg_clk} {
       set points [lmap iterm $members {center_of [[$iterm getInst] getBBox]}]
       set tap_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
       set tap_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-      set source [dict get $region_feeds $region]
+      if {$region eq "early"} {
+        set source [dict get $region_feeds [sink_region $tap_x $head_east $column_edges]]
+      } else {
+        set source [dict get $region_feeds $region]
+      }
       set name ${clock}_${kind}_$region
     } else {
       lassign [center_of [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]] tap_x tap_y

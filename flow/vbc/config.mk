@@ -93,6 +93,8 @@ export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(VBC_FLOW_DIR)/place_post.tcl
 export VBC_STRIP_GUARD_TCL   = $(VBC_FLOW_DIR)/strip_guard.tcl
 export VBC_IO_REGISTERS_TCL  = $(VBC_FLOW_DIR)/io_registers.tcl
+# Output ports whose registers io_registers.tcl moves beside them
+export VBC_OUTPUT_REGISTER_PORTS = l2_wr_tile* l2_wr_valid*
 export VBC_SCAN_THREAD_TCL   = $(VBC_FLOW_DIR)/scan_thread.tcl
 
 # Repair buffers on the spine wires can land over a tile, further from the
@@ -109,6 +111,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 # before the tile's tree clock its registers at the pin, and the top's hold
 # repair then chases paths out of the tiles that are short by this value.
 export TILE_CLOCK_INSERTION_PS ?= 235
+
+# Registers on a tap of their own, balanced to this much (ps) before the
+# common target (clock_tree.tcl): the merge arbiter's state, which launches
+# the paths through the grants to the L2 write register.
+export VBC_EARLY_TAP_REGISTERS = u_merge.g_fifo*.u_fifo.head_valid* u_merge.u_arbiter.upper_mask* \
+                                 u_merge.l2_credit_ok*
+export VBC_EARLY_TAP_PS ?= 100
 
 # The ECO's clock trim can clock early up to COUNT registers whose launch
 # slack is below SLACK and whose capture slack can pay, by at most EARLY.

@@ -1,5 +1,5 @@
 # =============================================================================
-# io_registers.tcl : input registers moved beside their ports
+# io_registers.tcl : port registers moved beside their ports
 # =============================================================================
 # A register whose data input comes straight from an input port, through the
 # port's buffer at most, is moved next to that port after global placement.
@@ -73,3 +73,75 @@ foreach bterm [$block getBTerms] {
 }
 
 utl::info FLW 961 "Input registers: $moved moved beside their ports."
+
+# -----------------------------------------------------------------------------
+# Output registers
+# -----------------------------------------------------------------------------
+
+# The L2 write tile numbers and valid flags are registered from a few gates
+# after the arbiter's grants, and the placer left their registers beside
+# the arbiter, up to 400 um from their ports: after the tree of top-cts-10
+# the output l2_wr_tile[4] missed its 550 ps budget by 98.9 ps, while the
+# beat select into the L2 write data registers, a longer path from the same
+# grants, had 9.7 ps to spare.  A register on the ports of
+# VBC_OUTPUT_REGISTER_PORTS that reaches its port through buffers and
+# inverters alone moves beside the port with those cells, and its data path
+# carries the wire.  A cell of that chain that also drives other logic, such
+# as the hold loop of a register with an enable, moves too, and that branch
+# carries the wire instead.  The L2 write data and last flags are left to
+# the placer, since their beat select has no room.
+set output_moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set wanted 0
+  foreach pattern $::env(VBC_OUTPUT_REGISTER_PORTS) {
+    if {[string match $pattern [$bterm getName]]} {
+      set wanted 1
+    }
+  }
+  set net [$bterm getNet]
+  if {!$wanted || $net == "NULL"} {
+    continue
+  }
+  set chain {}
+  set register {}
+  while {$net != "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "SDFH*" $master]} {
+      set register $inst
+      break
+    }
+    if {![regexp {^(BUF|INV)} $master] || [llength $chain] > 12} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$register eq ""} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] != 0} {
+    continue
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst [concat $chain [list $register]] {
+    $inst setLocation $inset $y
+    $inst setPlacementStatus PLACED
+  }
+  incr output_moved
+}
+
+utl::info FLW 965 "Output registers: $output_moved moved beside their ports."
