@@ -79,6 +79,10 @@ top-eco-9f      ef2e509    eco           -88.8               +5.1               
 top-eco-10      7cd1cd4    route+final   -90.3     -1.52     +0.8             0                   top-eco-9f routed with 20 GB of swap (53 GB peak); last marker cleared by a move
 top-signoff-10  7cd1cd4    sign-off      -90.3     -1.63     +0.5             0                   whole, recorded; port skew 30.9 ps passes; clock slew 63.4 ps on 1 pin
 top-eco-11t     2ca0a60    eco           -329.5              +4.9                                 third-round trial before routing; repeaters took -42.7 to -70.0 ps; not routed
+top-bench-7     e531555    bench                                                                  16 of 16 runs; coverage 100%; mutants 30 of 30, 18 of 20
+top-synth-7     e531555    synth                                                         34,518     4-entry merge FIFOs; 37,243 with buffers and ties
+top-cts-10      work tree  cts           -98.9     -3.90     -35.3                                  early tap; merge -79.2 behind hold buffers, +9.7 without
+top-cts-11      work tree  cts           -98.9     -0.36     -35.3                                  early outputs kept from repair; merge +14.4; 5,811 hold buffers
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

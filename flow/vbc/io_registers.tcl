@@ -136,6 +136,29 @@ foreach bterm [$block getBTerms] {
   if {[$box xMin] != 0} {
     continue
   }
+  # The cells in front of the data input that drive it alone (the hold
+  # multiplexer of a register with an enable, and its buffers) move too, so
+  # that the hold loop stays short: left beside the arbiter, that loop ran
+  # 700 um there and back and missed setup by 62.0 ps (top-cts-12).
+  set net [[$register findITerm D] getNet]
+  while {$net != "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "NULL" || [[[$driver getInst] getMaster] isBlock]
+        || [$driver getInst] == $register || [llength $chain] > 24} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend chain $inst
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach inst [concat $chain [list $register]] {
     $inst setLocation $inset $y
