@@ -32,12 +32,19 @@ for {set trim_round 2} {[$block findInst ${::clock_delay_prefix}_1] != "NULL"} {
 # 502 to 516 ps at SS, and an east tile's bank input missed setup by 35 ps
 # against the port budget.  Each pin that is a buffer early against the
 # latest gets a chain beside its H-tree buffer.
+#
+# Only the first round does this.  The first round's session put the pins
+# at 502.2 to 528.8 ps, and the second round's extraction read them spread
+# by about as much again (501.3 to 531.3 ps, top-eco-10).  Bringing them
+# to the latest once more raised their mean, and with it the registers'
+# target, by about 15 ps a round with no gain in spread.
 set tile_pins [tile_clock_pins]
 set pin_arrivals [lmap iterm $tile_pins {arrival $iterm}]
 set latest_pin [tcl::mathfunc::max {*}$pin_arrivals]
 set pin_buffers 0
+set first_round [expr {$::clock_delay_prefix eq "clock_trim"}]
 foreach iterm $tile_pins pin_arrival $pin_arrivals {
-  set count [expr {int(($latest_pin - $pin_arrival) / 20.0)}]
+  set count [expr {$first_round ? int(($latest_pin - $pin_arrival) / 20.0) : 0}]
   if {$count > 0} {
     set location {}
     foreach other [[$iterm getNet] getITerms] {
