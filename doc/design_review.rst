@@ -225,7 +225,8 @@ fix is in the design.
 The cases below were found in the clock tree and routing runs of both
 levels. The fixes of P1 to P3 keep the design's behaviour cycle for cycle.
 Those of P4 to P6 add register stages at the top, with the cycles given in
-each row.
+each row. P7 changes the number of enc credits and merge FIFO entries, and
+a lone tile still streams a beat per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +284,19 @@ each row.
        the far tiles' enc_credit pins (top-cts-1).
      - medium
      - A plain return register per tile carries the credit. The credit loop
-       grows to 4 cycles, so the top grants 4 enc credits and each merge
-       FIFO holds 4 entries (5 until the loop was counted again: the tile
-       spends a credit in the cycle it arrives). The tile's credit counter
-       holds 7.
-     - All bench runs, +test=workload at 32.00, +test=link (a lone tile
-       sends at least 23 L2 beats in 24 cycles)
+       grows to 5 cycles, so the top grants 5 enc credits and each merge
+       FIFO holds 5 entries. The tile's credit counter already holds 7.
+       (P7 counts the loop again.)
+     - All bench runs, +test=workload at 32.00
+   * - P7
+     - The top's synthesized count was 39,502 cells, buffers and ties aside,
+       against the limit of 36,000 (sign-off size check, top-signoff-10),
+       with 10,280 flops in the five-entry merge FIFOs.
+     - medium
+     - The count of P6 had the tile register a returned credit before
+       spending it. The tile's queue spends it in the cycle it arrives, so
+       the loop is 4 cycles (VBC Compression Unit Specification, section
+       6). The top grants 4 enc credits and each merge FIFO holds 4
+       entries (commit e531555): 34,518 cells, 13,090 registers.
+     - All bench runs, +test=link (a lone tile sends at least 23 L2 beats
+       in 24 cycles), top-synth-7

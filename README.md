@@ -133,7 +133,9 @@ The RTL is frozen at commit 88cea38, whose change only packs the credit
 counter arrays so that synthesis keeps their registers under their own
 names. The changes before it came from the top's placed timing and are
 recorded in the design review (P4 to P6). A later change needs an entry in
-the design review.
+the design review. One change has come since: commit e531555 gives each
+merge FIFO 4 entries and the top 4 enc credits per tile (design review P7),
+from the sign-off size check (39,502 cells against 36,000).
 
 ## Known weaknesses
 
