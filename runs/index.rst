@@ -85,6 +85,7 @@ top-cts-10      work tree  cts           -98.9     -3.90     -35.3              
 top-cts-11      work tree  cts           -98.9     -0.36     -35.3                                  early outputs kept from repair; merge +14.4; 5,811 hold buffers
 top-cts-12      e84feee    cts           -62.0     -0.16     -40.3                                  output registers at their ports; l2_wr_tile[5] hold loop; stopped in grt
 top-cts-13      3796afd    cts           -48.6     -0.17     -46.8                                  tree of top-route-7; merge +6.7; output l2_wr_last[0]; 6,767 hold buffers
+tile-clean-1    e84feee    eco+vt+views  -7.2      -0.020    +3.6             0        76,914     clean-clone rebuild; signoff slack fails on 5 endpoints
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -253,3 +253,36 @@ drc ran on 45 of the die's 221 windows, as the command draws them. The
 step makes 11 cells SL and 4 SL cells L, and the tile's SLVT share goes
 from 14.92% to 14.93% (scripts/vt_share.py on tile-eco-5's sign-off
 netlist and top-eco-4's netlist; unit 13.80%).
+
+6. Clean-Checkout Rebuild of the Tile (tile-clean-1)
+====================================================
+
+``make vbc_tile-abstract`` ran from a clean clone (commits 126eee0, then
+e84feee, whose changes leave every tile stage hash as it was) in a build
+folder of its own, outside the repository: the tile's stages to the final
+one, its two ECO rounds, the threshold-voltage step and the three timing
+views, 133 minutes for the ECO rounds onward on 8 threads, with the top's
+runs beside it. Its stages up to the route repeated the kept build's
+router counts, but its ECO result is not tile-eco-5::
+
+    tile-clean-1  6_final.v  76,914 cells   flow's final report: worst slack max -7.21, tns max -20.21
+    tile-eco-5    6_final.v  76,857 cells   flow's final report: worst slack max 5.17,  tns max 0.00
+
+``signoff run --only slack`` on the clean build::
+
+    FAIL  slack        29 of 30 items passed, 226 s
+            fail setup/func/SS: -0.007211 ns (at least 0), u_enc.u_front.depth_slot[3]$_DFF_P_/QN to u_enc.u_front.summary_residual_or[70]$_DFFE_PP_/D; 5 of 23490 endpoints miss, by 0.02021 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.007211 hold_slack_ns=0.003589
+
+The abstract LEF is the same file; the netlist, SPEF, GDS and the three
+Liberty views differ. tile-eco-5 came from ECO rounds run with the scripts
+of commits 2f259ab (first round, tile-eco-2) and 9a0cee0 (second round,
+tile-eco-3), and the threshold-voltage step of commit 6fc9168; the ECO
+scripts changed afterwards for the top (a routing session of its own,
+new-net estimates, repeaters, tie cells, the marker-clearing session),
+and those changes also act on the tile. So the committed scripts rebuild a
+tile that misses setup by 7.2 ps at SS on the path that the threshold-voltage
+step closed in tile-eco-5, where that step left 6 endpoints under its
+5 ps target with no swap left. Which change moves the tile was not traced.
+The signed-off tile stays the kept tile-eco-5, which no longer rebuilds
+from the repository.

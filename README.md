@@ -10,20 +10,29 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. The codec tile is: its whole
-sign-off run passes (tile-signoff-6, `SIGNOFF PASS vbc_tile`), after two
-ECO rounds on its routed database, each against the extraction of the
-route before it, and a last step that swaps threshold-voltage flavors
-without touching a wire (tile-eco-5: setup +5.2 ps, hold +7.7 ps). The top
-is not. Its routed database is top-eco-10, the result of its second ECO
-round, and its whole run (top-signoff-10, recorded) passes 25 checks,
-among them drc, lvs, routing, power and ir, hold at every corner and the
-port-register skew (30.9 ps). It misses setup by 90.3 ps at SS on 107
-endpoints of the merge path from a FIFO head flag to the L2 write
-register, by 5.3 ps on one L2 write output, the slew limit on 4 pins and
-the clock slew limit on 1 pin (63.4 ps), and its cell count is over the
-limit. That round's router needed 53 GB and was routed with swap beside
-the machine's 48 GB, after three kernel kills without it. Open items are in `signoff/pending`.
+The design is **not signed off** as a whole. The codec tile's kept
+database (tile-eco-5) passes its whole sign-off run (tile-signoff-6,
+`SIGNOFF PASS vbc_tile`), after two ECO rounds on its routed database and
+a last step that swaps threshold-voltage flavors without touching a wire
+(setup +5.2 ps, hold +7.7 ps). It no longer rebuilds from the repository:
+the committed scripts, run from a clean checkout, make a tile that misses
+setup by 7.2 ps at SS on 5 endpoints (tile-clean-1), so the tile's
+sign-off is open again.
+
+The top is not signed off. Its RTL now has four-entry merge FIFOs, since
+the tile spends an enc credit in the cycle it arrives and the credit loop
+is four cycles: the synthesized top has 34,518 cells, buffers and ties
+aside, under the limit of 36,000. Its tree puts the merge arbiter's state
+on a tap of its own, about 115 ps before the common target, and its L2
+write tile and valid registers sit beside their ports. That top is routed
+once (top-route-7, see the table): at global route, timed in the
+sign-off form, it missed setup by 29.4 ps at SS (TNS -0.34 ns), where the
+previous top (top-route-6) had missed by 169.6 ps (TNS -27.4 ns). It has
+had no ECO round and no whole sign-off run yet. The last top with a whole
+sign-off run is top-eco-10, built from the RTL with five-entry FIFOs
+(top-signoff-10: 25 checks pass, among them drc, lvs, routing, power, ir
+and hold; setup -90.3 ps on the merge path, 4 slew pins, 1 clock slew pin,
+and the cell count over the limit). Open items are in `signoff/pending`.
 
 <img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
 
@@ -44,11 +53,11 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks                  | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
-| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
+| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks, on the kept tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild fails slack | tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-1, e84feee | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-5: setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same; clean-checkout rebuild: setup -7.2 ps at SS on 5 endpoints, hold +3.6 ps | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8; signoff slack, tile-clean-1, e84feee | open |
 | Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
-| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | functional WNS -68.6 ps, TNS -0.48 ns (L2 read input registers; merge FIFO heads to the L2 write register -28.2 ps); the flow's form -81.4 ps on a scan input path; 5,885 hold buffers | top-cts-9, f7a3706 | open |
-| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | WNS -169.6 ps, TNS -27.4 ns, 910 endpoints (merge FIFO heads to the L2 write register), no hold endpoint, 17 pins over the slew limit; no overflow | top-route-6, f7a3706 | open |
+| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-13 (sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
+| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-10: WNS -90.3 ps, TNS -1.52 ns, 96 endpoints, no hold endpoint (worst +0.8 ps), 4 pins over the slew limit; top-eco-8: WNS -131.5 ps, TNS -4.39 ns, hold -3.0 ps, 22 pins; top-eco-3: WNS -151.2 ps | top-eco-10 (7cd1cd4), top-eco-8 (af8057b), top-eco-3 (86312ea) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-10: setup -90.3 ps at SS (107 endpoints, TNS -1.63 ns; TT +93.5 ps, FF +126.9 ps), output setup -5.3 ps on l2_wr_valid[0]; hold +5.6 ps at SS and +0.5 ps at FF in func and shift. top-eco-8: setup -131.5 ps, hold -3.7 ps on 5 L2 read inputs. top-eco-3: setup -151.2 ps, hold -5.5 ps | signoff slack, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
 | Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after the second round's router (1 marker left after 64 passes) and one session that moved the marker's register and routed its 29 nets again; signoff drc, lvs and routing pass | top-eco-10, top-signoff-10 (7cd1cd4) | met |
@@ -238,11 +247,18 @@ from the sign-off size check (39,502 cells against 36,000).
 - Counter wrap at 2^32 is not tested.
 - `make signoff` has not been run end to end from a clean checkout. Each
   level's stages, ECO rounds and sign-off runs were run one at a time on a
-  kept build folder. A run from a clean clone of commit 126eee0 in a build
-  folder of its own got through the tile's stages to its final stage,
-  with router passes that repeated the kept build's counts to the marker
-  (37,564 to 0 in 9 passes), and was stopped in the tile's first ECO
-  round; it resumes from its stamps.
+  kept build folder. From a clean clone in a build folder of its own,
+  `make vbc_tile-abstract` ran the tile's stages, both ECO rounds, the
+  threshold-voltage step and the views (tile-clean-1, commits 126eee0 and
+  e84feee). The stages to the route repeated the kept build's router
+  counts (37,564 to 0 in 9 passes), but the ECO result differs from the
+  signed-off tile-eco-5: 76,914 cells against 76,857, and setup -7.2 ps at
+  SS on 5 endpoints in signoff's slack check (hold +3.6 ps). tile-eco-5
+  was made with the ECO scripts of commits 2f259ab and 9a0cee0, and the
+  ECO scripts changed afterwards for the top in ways that also act on the
+  tile; which change moves it was not traced (runs/tile_signoff.rst,
+  section 6). The tile's sign-off is therefore open again
+  (`signoff/pending`).
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
