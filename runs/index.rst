@@ -86,6 +86,9 @@ top-cts-11      work tree  cts           -98.9     -0.36     -35.3              
 top-cts-12      e84feee    cts           -62.0     -0.16     -40.3                                  output registers at their ports; l2_wr_tile[5] hold loop; stopped in grt
 top-cts-13      3796afd    cts           -48.6     -0.17     -46.8                                  tree of top-route-7; merge +6.7; output l2_wr_last[0]; 6,767 hold buffers
 tile-clean-1    e84feee    eco+vt+views  -7.2      -0.020    +3.6             0        76,914     clean-clone rebuild; signoff slack fails on 5 endpoints
+top-route-7     3796afd    grt           -41.3     -0.77     met    0                             flow's report; sign-off form -29.4; 1,117 hold buffers
+top-route-7     3796afd    drt+final     -114.0    -14.9     -                 0                   flow's report; 934 hold endpoints; 47.7 GB peak
+top-signoff-11  6647ba0    sign-off      -114.0    -27.7     -45.9             0                   slack, electrical, parasitics, clocks on top-route-7; 17 slew pins
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -42,10 +42,11 @@ the north and south edges.*
 
 <img src="runs/vbc_route.png" width="640" alt="routed top level">
 
-*Top level after its second ECO round (top-eco-10): the head column on the west
+*Top level after its second ECO round (top-eco-10, five-entry merge FIFOs): the head column on the west
 edge, the spine between the two rows of tiles, the tiles' bank pins on the
 north and south edges. The image is the flow's final report picture,
-resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6.*
+resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6, and
+`runs/vbc_route7.png` the route of the four-entry top (top-route-7).*
 
 ## Targets and results
 
