@@ -89,6 +89,7 @@ tile-clean-1    e84feee    eco+vt+views  -7.2      -0.020    +3.6             0 
 top-route-7     3796afd    grt           -41.3     -0.77     met    0                             flow's report; sign-off form -29.4; 1,117 hold buffers
 top-route-7     3796afd    drt+final     -114.0    -14.9     -                 0                   flow's report; 934 hold endpoints; 47.7 GB peak
 top-signoff-11  6647ba0    sign-off      -114.0    -27.7     -45.9             0                   slack, electrical, parasitics, clocks on top-route-7; 17 slew pins
+top-eco-12t     da807a4    eco           -42.9               +5.8                                 first-round trial on top-route-7, before routing; 2,303 trim buffers
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records
