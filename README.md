@@ -182,11 +182,26 @@ from the sign-off size check (39,502 cells against 36,000).
   are the same; tile-eco-2's abstract differed from tile-final-1's by 8 nm
   in the implant obstructions at the tile's edge, and tile-eco-5's has not
   been compared.
-- The placement of the top's output registers is left to the placer, which
-  draws the L2 write registers toward the merge, up to 300 um from their
-  ports, and the merge FIFOs toward the tiles that write them. A placement
-  region that held the merge at the spine's west end made timing worse
-  (top-place-5), and a stronger timing weight changed nothing (top-place-6).
+- The placement of the top's L2 write data and last registers is left to
+  the placer, which draws them toward the merge, and the merge FIFOs toward
+  the tiles that write them; on top-route-7 the output l2_wr_last[1] missed
+  its budget by 29.4 ps at global route. The tile number and valid
+  registers are moved beside their ports with their hold multiplexers. A
+  placement region that held the merge at the spine's west end made timing
+  worse (top-place-5), and a stronger timing weight changed nothing
+  (top-place-6).
+- The tree is balanced on estimated wires, and on top-route-7's extraction
+  the head column's tree came about 100 ps earlier than the early tap of
+  the arbiter's state, against 100 ps later in the estimate, so the merge
+  path read -114.0 ps after routing and the port-register skew 82.4 ps.
+  Only the ECO rounds' clock trim corrects this, and no round has run on
+  top-route-7 yet; a first-round trial stopped before routing estimated
+  -42.9 ps (top-eco-12t).
+- The ECO's hold repair may again put hold buffers on the output nets of
+  the early tap's registers, which the tree stage keeps from its repair
+  (dont-touch): the ECO session's repeater step cannot work on a
+  dont-touch net (RSZ-3017), so those nets are not kept there. The
+  first-round trial (top-eco-12t) was not inspected for this.
 - The virus to workload power ratio is 1.120 against 1.3. Clock and
   sequential internal power (about 165 mW) are the same in both runs, and
   the logic behind the compressed stream toggles only 1.1 to 1.3 times as
