@@ -99,7 +99,8 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit 126eee0 passed in 20 minutes, beside a tile build.
+commit 1bcdeb1 passed in 20.4 minutes with an empty HOME, with nothing
+else running.
 
 ## Build
 
