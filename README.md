@@ -201,8 +201,10 @@ from the sign-off size check (39,502 cells against 36,000).
 - The ECO's hold repair may again put hold buffers on the output nets of
   the early tap's registers, which the tree stage keeps from its repair
   (dont-touch): the ECO session's repeater step cannot work on a
-  dont-touch net (RSZ-3017), so those nets are not kept there. The
-  first-round trial (top-eco-12t) was not inspected for this.
+  dont-touch net (RSZ-3017), so those nets are not kept there. In the
+  first-round trial (top-eco-12t) hold repair put a BUFx2 on the output
+  nets of 7 of the 17 registers, and every load of one head flag sits
+  behind it.
 - The virus to workload power ratio is 1.120 against 1.3. Clock and
   sequential internal power (about 165 mW) are the same in both runs, and
   the logic behind the compressed stream toggles only 1.1 to 1.3 times as
