@@ -62,7 +62,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-10: WNS -90.3 ps, TNS -1.52 ns, 96 endpoints, no hold endpoint (worst +0.8 ps), 4 pins over the slew limit; top-eco-8: WNS -131.5 ps, TNS -4.39 ns, hold -3.0 ps, 22 pins; top-eco-3: WNS -151.2 ps | top-eco-10 (7cd1cd4), top-eco-8 (af8057b), top-eco-3 (86312ea) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-10: setup -90.3 ps at SS (107 endpoints, TNS -1.63 ns; TT +93.5 ps, FF +126.9 ps), output setup -5.3 ps on l2_wr_valid[0]; hold +5.6 ps at SS and +0.5 ps at FF in func and shift. top-eco-8: setup -131.5 ps, hold -3.7 ps on 5 L2 read inputs. top-eco-3: setup -151.2 ps, hold -5.5 ps | signoff slack, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
 | Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after the second round's router (1 marker left after 64 passes) and one session that moved the marker's register and routed its 29 nets again; signoff drc, lvs and routing pass | top-eco-10, top-signoff-10 (7cd1cd4) | met |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,518, buffers and ties aside, with 4-entry merge FIFOs (39,502 with 5 entries on top-route-6, f7a3706) | signoff size on the synthesized top of this commit's RTL, top-synth-7 | met |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,518, buffers and ties aside, with 4-entry merge FIFOs (39,502 with 5 entries on top-route-6, f7a3706) | signoff size, top-synth-7, e531555 | met |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
