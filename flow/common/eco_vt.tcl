@@ -13,7 +13,10 @@
 # rounds, worst first.  The capturing register goes one flavor faster; if
 # it is already SL, the cells of its clock path (the clock gate or buffer
 # that drives it, then the one above) go one flavor slower, which clocks it
-# later.  A swap stays only when the endpoint gains, the worst setup slack
+# later.  If neither gains, the cells of the endpoint's worst path go one
+# flavor faster, the launching register first: on the clean rebuild of the
+# tile (tile-clean-1) the five endpoints that this step left, at -7.2 ps,
+# were SL registers behind an R clock gate, launched by one LVT register.  A swap stays only when the endpoint gains, the worst setup slack
 # stays at or above the lower of its value before and the target, the total
 # negative slack does not grow, and the worst hold slack stays at or above
 # the lower of its value before and VBC_VT_HOLD_FLOOR_PS.  Hold is judged
@@ -147,6 +150,37 @@ proc vt_clock_cells {inst depth} {
   return $cells
 }
 
+# The cells of an endpoint's worst setup path, the launching register first
+# and then the data path in order, each once; the clock network and the
+# capturing register aside.  A path's pins run from its end back to the
+# clock source, through the launching register's clock pin (its startpoint).
+proc vt_path_cells {endpoint} {
+  set cells {}
+  set capture [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+  foreach path_end [find_timing_paths -path_delay max -to [get_pins $endpoint] \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set in_data 0
+    foreach pin [lreverse [[$path_end path] pins]] {
+      if {!$in_data} {
+        set in_data [expr {[get_full_name $pin] eq $start}]
+        if {!$in_data} {
+          continue
+        }
+      }
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {$name ne $capture && $name ni [lmap c $cells {get_full_name $c}]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
 # -----------------------------------------------------------------------------
 # Rounds
 # -----------------------------------------------------------------------------
@@ -177,12 +211,22 @@ proc vt_rounds {pass} {
         incr progress
         continue
       }
+      set swapped 0
       foreach cell [vt_clock_cells $inst $::vt_clock_depth] {
         if {[vt_try $cell slower $endpoint]} {
-          incr progress
+          set swapped 1
           break
         }
       }
+      if {!$swapped} {
+        foreach cell [vt_path_cells $endpoint] {
+          if {[vt_try $cell faster $endpoint]} {
+            set swapped 1
+            break
+          }
+        }
+      }
+      incr progress $swapped
     }
     utl::info FLW 962 "ECO Vt: pass $pass round $round, [llength $endpoints] endpoints under the target, $progress swaps."
     if {$progress == 0} {
