@@ -271,12 +271,94 @@ foreach pass {1 2} {
   vt_recover
 }
 
+# -----------------------------------------------------------------------------
+# Slew
+# -----------------------------------------------------------------------------
+
+# The routed tile can keep a few pins over the Liberty's slew limit: the
+# clean rebuild's sign-off read 13 loads of one 67-load net, driven by an
+# LVT BUFx10, at up to 0.326 ns at FF against 0.32 (tile-clean-2).  The
+# driver of each pin within a margin of the limit or over it
+# goes one flavor faster, and stays so where fewer pins are then near the
+# limit, the worst setup slack stays at or above the lower of its value and
+# the target, and the worst hold slack at or above the lower of its value
+# and the floor.  The limit is tightened by the margin for this step only;
+# the SDC was written before it.
+proc vt_slew_pins {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> pin]
+        && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A margin of 10 ps, since sign-off's extraction need not read the routed
+# wires as the flow's does.  It is not a setting of the level: every flow
+# setting enters the hash of every stage.
+set slew_margin 10.0
+# The limit is read from the report of the pin with the least slew slack,
+# whose Limit column gives the Liberty's value (320 ps on every pin here).
+with_output_to_variable text { report_check_types -max_slew }
+if {![regexp {\n\s*\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)} $text -> slew_limit]} {
+  utl::error FLW 972 "ECO Vt: no slew limit in the report: $text"
+}
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set slew_pins [vt_slew_pins]
+utl::info FLW 970 [format "ECO Vt: %d pins within %s ps of the %.1f ps slew limit or over it." \
+                     [llength $slew_pins] $slew_margin $slew_limit]
+set slew_swaps {}
+set drivers {}
+foreach name $slew_pins {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 1} {
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {$cell ni $drivers} {
+      lappend drivers $cell
+    }
+  }
+}
+foreach cell $drivers {
+  set inst [get_cells $cell]
+  set from [get_property $inst ref_name]
+  set to [vt_neighbour $from faster]
+  if {$to eq ""} {
+    continue
+  }
+  if {[vt_layout $from] ne [vt_layout $to]} {
+    utl::error FLW 960 "ECO: $from and $to differ in layout; $cell is not swapped."
+  }
+  set count [llength [vt_slew_pins]]
+  lassign [vt_figures] wns tns hold
+  replace_cell $inst [lindex [get_lib_cells */$to] 0]
+  set count_after [llength [vt_slew_pins]]
+  lassign [vt_figures] wns_after tns_after hold_after
+  if {$count_after < $count && $wns_after >= min($wns, $::vt_setup_target)
+      && $hold_after >= min($hold, $::vt_hold_floor)} {
+    lappend slew_swaps [format "%s %s %s slew: %d pins near the limit to %d, worst setup %.1f hold %.1f ps" \
+                          $cell $from $to $count $count_after $wns_after $hold_after]
+  } else {
+    replace_cell $inst [lindex [get_lib_cells */$from] 0]
+  }
+}
+set slew_left [llength [vt_slew_pins]]
+set_max_transition $slew_limit [current_design]
+utl::info FLW 971 [format "ECO Vt: %d drivers swapped for slew, %d pins within the margin or over after." \
+                     [llength $slew_swaps] $slew_left]
+
 lassign [vt_figures] wns tns hold
 utl::info FLW 963 [format "ECO Vt: %d swaps; setup %.1f ps (TNS %.1f ps), hold %.1f ps after." \
                      [llength $::vt_swaps] $wns $tns $hold]
 set stream [open $::env(REPORTS_DIR)/6_vt_swaps.rpt w]
 foreach entry $::vt_swaps {
   puts $stream [lindex $entry 3]
+}
+foreach entry $slew_swaps {
+  puts $stream $entry
 }
 close $stream
 
