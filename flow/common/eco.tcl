@@ -136,6 +136,46 @@ proc eco_estimate_new_nets {step} {
 }
 
 # -----------------------------------------------------------------------------
+# Buffer removal
+# -----------------------------------------------------------------------------
+
+# remove_buffers stops in this session with GRT-0703, since the incremental
+# global route is open, so a buffer is taken out in the database: the other
+# pins and ports of its input and output nets join one new net, which gets
+# the wire estimate like any other, and both nets and the buffer go.
+set ::eco_removed_nets 0
+proc eco_remove_buffer {inst} {
+  set block [ord::get_db_block]
+  set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
+  set iterms {}
+  set bterms {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend iterms $iterm
+      }
+    }
+    lappend bterms {*}[$net getBTerms]
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  while {[$block findNet eco_removed_net_[incr ::eco_removed_nets]] != "NULL"} {}
+  set fresh [odb::dbNet_create $block eco_removed_net_$::eco_removed_nets]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $inst
+}
+
+# -----------------------------------------------------------------------------
 # Snapshot of every cell
 # -----------------------------------------------------------------------------
 
@@ -164,6 +204,10 @@ global_route -start_incremental
 if {[env_var_exists_and_non_empty VBC_ECO_GRID_TCL]} {
   source $::env(VBC_ECO_GRID_TCL)
 }
+
+# A level's clock hook may name register outputs whose nets the hold repair
+# below leaves alone (::eco_hold_kept_pins, instance/pin names).
+set ::eco_hold_kept_pins {}
 
 if {[env_var_exists_and_non_empty VBC_ECO_CLOCK_TCL]} {
   source $::env(VBC_ECO_CLOCK_TCL)
@@ -319,6 +363,11 @@ proc eco_route_points {x0 y0 x1 y1 count first} {
 }
 
 if {[env_var_exists_and_non_empty VBC_ECO_REPEATER_UM]} {
+  set worst_before_repeaters [worst_slack -max]
+  set repeaters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set repeaters_before [$inst getName] 1
+  }
   set spacing [expr {$::env(VBC_ECO_REPEATER_UM) * $dbu}]
   set repeater [lindex [get_lib_cells BUFx4f_ASAP7_75t_R] 0]
   set ::eco_macro_boxes {}
@@ -442,14 +491,96 @@ if {[env_var_exists_and_non_empty VBC_ECO_REPEATER_UM]} {
     }
     set worst $now
   }
+
+  # In the trials of the top's first round on top-route-7 the repeaters
+  # and four setup calls ended at -27.5 ps, against -23.3 ps before the
+  # repeaters.  Where they end below the worst slack from before them, the
+  # repeaters come out again and setup is repaired once more.
+  if {$added && [worst_slack -max] < $worst_before_repeaters} {
+    # insert_buffer appends a number to the name that it is given.
+    foreach inst [$block getInsts] {
+      if {[string match eco_repeater_* [$inst getName]] && ![dict exists $repeaters_before [$inst getName]]} {
+        eco_remove_buffer $inst
+      }
+    }
+    eco_estimate_new_nets repeaters_removed
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100
+    eco_estimate_new_nets repeaters_removed_sized
+    utl::info FLW 973 [format "ECO: the repeaters cost slack (%.1f ps before them) and were removed, worst slack %.1f ps." \
+                         $worst_before_repeaters [worst_slack -max]]
+  }
 }
 
 # The flow's list bars every *xp* cell, the hold buffers among them.  They
 # are freed for hold repair only: with them free, slew repair on the top
 # used 59 HB1xp67 as wire repeaters, which read 300 ps each once routed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# The nets of the kept register outputs are dont-touch for this call only:
+# the repeater step above refuses a dont-touch net (RSZ-3017), and the
+# buffers in front of single endpoints below move one load each.  They are
+# looked up here, since the repeater step may have moved a driver to a new
+# net.
+set hold_kept_nets {}
+foreach name $::eco_hold_kept_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 968 "ECO: kept register output $name not found."
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1} {
+    lappend hold_kept_nets $net
+  }
+}
+if {[llength $hold_kept_nets]} {
+  set_dont_touch $hold_kept_nets
+}
+utl::info FLW 966 "ECO: [llength $hold_kept_nets] register output nets kept from hold repair."
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin $::eco_hold_margin
+if {[llength $hold_kept_nets]} {
+  unset_dont_touch $hold_kept_nets
+}
 eco_estimate_new_nets hold
+report_worst_slack -max -digits 1
+
+# repair_timing -hold counts no wire on the nets that it makes.  In the
+# trial of the top's first round on top-route-7 it put an HB4xp67 between
+# an L2 read input port and its register to gain 1.4 ps of hold at SS; once
+# its wire was estimated the buffer took 187 ps, and that input went from
+# +178.4 to -42.9 ps of setup, the worst of the session.  A buffer of that
+# call on the worst path of an endpoint that now misses setup comes out
+# again, in up to two passes, and the buffers in front of single endpoints
+# below mend hold where setup can spare 40 ps.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set costly {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm == "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![dict exists $before_hold [$inst getName]] && [$inst findITerm A] != "NULL"
+          && [$inst findITerm Y] != "NULL" && [$inst getName] ni $costly} {
+        lappend costly [$inst getName]
+      }
+    }
+  }
+  foreach name $costly {
+    eco_remove_buffer [$block findInst $name]
+  }
+  eco_estimate_new_nets hold_removed_$pass
+  utl::info FLW 969 [format "ECO: pass %d, %d hold buffers on paths that miss setup removed, worst setup %.1f ps." \
+                       $pass [llength $costly] [worst_slack -max]]
+  if {![llength $costly]} {
+    break
+  }
+}
 
 # repair_timing -hold can leave an endpoint short (RSZ-0064): top-eco-1 left
 # the L2 read input register's bit 18 at -3.1 ps.  Each endpoint still short
@@ -501,6 +632,9 @@ check_placement -verbose
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end
 
 # The repaired placement is saved ahead of routing.  A trial run may stop
 # here (VBC_ECO_STOP_BEFORE_ROUTE = 1) to judge the repair before the hour

@@ -452,3 +452,67 @@ if {[llength $port_values]} {
   }
 }
 utl::info FLW 964 "Clock trim: $port_moved late port registers moved to chains of their own."
+
+# -----------------------------------------------------------------------------
+# Early tap registers
+# -----------------------------------------------------------------------------
+
+# The registers on the early tap (VBC_EARLY_TAP_REGISTERS) launch the merge
+# path and have short paths that miss hold.  The tree stage keeps their
+# output nets from its repair (clock_balance.tcl), but the flow's repair
+# after global routing has no such guard: on top-route-7 it put hold
+# buffers on 6 of the 17 output nets, two in a row behind head flag 5
+# (hold56129, hold56130, about 60 ps at SS), and that flag launched the
+# top's second worst path at -102.9 ps (top-signoff-11).  Hold buffers named
+# by that repair (holdN) within four buffers of an early register's output
+# are removed here, the nets that each joined become one new net, which
+# gets the ECO's wire estimate, and eco.tcl keeps the registers' output
+# nets from its own hold repair, which must then mend hold further along.
+proc hold_buffers_below {net depth} {
+  set found {}
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output == "NULL" || [$output getNet] == "NULL"} {
+      continue
+    }
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend found $inst
+    }
+    lappend found {*}[hold_buffers_below [$output getNet] [expr {$depth - 1}]]
+  }
+  return $found
+}
+
+set early_outputs {}
+foreach inst [$block getInsts] {
+  if {![early_register [$inst getName]]} {
+    continue
+  }
+  foreach pin {Q QN} {
+    set output [$inst findITerm $pin]
+    if {$output != "NULL" && [$output getNet] != "NULL"} {
+      lappend early_outputs $output
+    }
+  }
+}
+# eco.tcl's eco_remove_buffer takes each out.
+set removed_names {}
+foreach output $early_outputs {
+  foreach buffer [hold_buffers_below [$output getNet] 4] {
+    set name [$buffer getName]
+    if {$name ni $removed_names} {
+      lappend removed_names $name
+      eco_remove_buffer $buffer
+    }
+  }
+}
+
+set ::eco_hold_kept_pins [lmap output $early_outputs {$output getName}]
+utl::info FLW 967 "Early tap: [llength $removed_names] hold buffers removed below the early registers ([join $removed_names {, }]), [llength $::eco_hold_kept_pins] register outputs kept from the ECO's hold repair."
