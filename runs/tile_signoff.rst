@@ -286,3 +286,60 @@ step closed in tile-eco-5, where that step left 6 endpoints under its
 5 ps target with no swap left. Which change moves the tile was not traced.
 The signed-off tile stays the kept tile-eco-5, which no longer rebuilds
 from the repository.
+
+7. Threshold-Voltage Step on the Clean Rebuild (tile-clean-2, tile-clean-3)
+===========================================================================
+
+tile-clean-1's five missing endpoints were SL registers behind an R clock
+gate, so the step had nothing left to swap at the capture side, and all
+five were launched by one LVT register::
+
+    u_enc.u_front.depth_slot[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   0.0688 ns clock to output
+    ...
+    u_enc.u_front.summary_residual_or[70]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+    _125837__split62/GCLK (ICGx4_ASAP7_75t_R)                       capture clock gate
+                                                                    -0.0072 slack (VIOLATED)
+
+Commit cbd5438 lets the step, where neither the capturing register nor its
+clock path gains, make the cells of the endpoint's worst path one flavor
+faster, the launching register first. ``make vbc_tile-eco
+vbc_tile-abstract`` in the clean build (only the step, the final report,
+the GDS and the views ran again, 9 minutes) then read::
+
+    [INFO FLW-0961] ECO Vt: setup -35.9 ps (TNS -249.9 ps), hold 9.1 ps before.
+    [INFO FLW-0962] ECO Vt: pass 1 round 4, 1 endpoints under the target, 1 swaps.
+    [INFO FLW-0963] ECO Vt: 39 swaps; setup 6.3 ps (TNS 0.0 ps), hold 6.0 ps after.
+
+The whole sign-off run on it (tile-clean-2, the clean clone at cbd5438, 6
+jobs, 22 minutes) passed 23 checks and failed two: slack only on the
+pending row of the miss that the step had closed, and electrical::
+
+    FAIL  electrical   11 of 13 items passed, 281 s
+            fail slew/func/FF: 13 pins over; worst _103401_/A 0.3261 ns (at most 0.32), _103883_/A 0.326 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed, 282 s
+            fail pending/*: nothing fails under the pending row vbc_tile:slack: remove the row
+    figures: ... power_mw=27.514 period_ns=1 setup_slack_ns=0.006254 hold_slack_ns=0.005984
+
+The 13 pins are loads of one net of 67 loads, driven by place14877, an LVT
+BUFx10, which the step had not touched. Commit 700fd10 adds a slew step:
+the driver of a pin within 10 ps of the limit goes one flavor faster where
+setup and hold allow. In the clean build (tile-clean-3, 9 minutes)::
+
+    [INFO FLW-0970] ECO Vt: 16 pins within 10.0 ps of the 320.0 ps slew limit or over it.
+    [INFO FLW-0971] ECO Vt: 1 drivers swapped for slew, 15 pins within the margin or over after.
+    place14877 BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_SL slew: 16 pins near the limit to 15, worst setup 6.3 hold 6.0 ps
+
+and ``signoff run --only electrical,slack``::
+
+    FAIL  electrical   11 of 13 items passed, 233 s
+            fail slew/func/FF: 11 pins over; worst _103401_/A 0.3246 ns (at most 0.32), _103883_/A 0.3244 ns (at most 0.32)
+
+The net's wire sets the slew, so a faster driver gains 1.5 ps; splitting
+the net needs an ECO round with routing. The pending row vbc_tile:slack
+is replaced by vbc_tile:electrical with tile-clean-3's figure. The
+clean-build figures stay out of runs/signoff.csv, which keeps
+tile-signoff-6's figures for tile-eco-5, the tile whose views the top
+uses. Commit 5fec662 later changed the ECO session (flow/common/eco.tcl),
+and one of its steps, which takes out hold buffers that lie on paths that
+miss setup, acts on the tile's rounds too; the tile's rounds were not run
+again with it.

@@ -14,10 +14,12 @@ The design is **not signed off** as a whole. The codec tile's kept
 database (tile-eco-5) passes its whole sign-off run (tile-signoff-6,
 `SIGNOFF PASS vbc_tile`), after two ECO rounds on its routed database and
 a last step that swaps threshold-voltage flavors without touching a wire
-(setup +5.2 ps, hold +7.7 ps). It no longer rebuilds from the repository:
-the committed scripts, run from a clean checkout, make a tile that misses
-setup by 7.2 ps at SS on 5 endpoints (tile-clean-1), so the tile's
-sign-off is open again.
+(setup +5.2 ps, hold +7.7 ps). It no longer rebuilds from the repository.
+The committed scripts, run from a clean checkout, make a tile whose
+threshold-voltage step now closes setup (+6.3 ps, hold +6.0 ps), and
+whose whole sign-off run fails only electrical: 11 loads of one net at up
+to 0.3246 ns at FF against 0.32 (tile-clean-2, tile-clean-3). The tile's
+sign-off is therefore open.
 
 The top is not signed off. Its RTL now has four-entry merge FIFOs, since
 the tile spends an enc credit in the cycle it arrives and the credit loop
@@ -54,8 +56,8 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks, on the kept tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild fails slack | tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-1, e84feee | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-5: setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same; clean-checkout rebuild: setup -7.2 ps at SS on 5 endpoints, hold +3.6 ps | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8; signoff slack, tile-clean-1, e84feee | open |
+| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks, on the kept tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild passes 23 checks and fails electrical (and slack on the pending row it had closed) | tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-2, cbd5438 | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-5: setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same; clean-checkout rebuild: setup +6.3 ps, hold +6.0 ps | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8; signoff slack, tile-clean-3, 700fd10 | met |
 | Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-13 (sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
@@ -80,7 +82,7 @@ Figures name the run in `runs/index.rst` and the commit that made them.
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 5.17%, unit 13.88% of 688,890 | vt_share.py on top-eco-10 and tile-eco-5, 7cd1cd4 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | no pin over                      | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8 | met |
+| Tile slew at SS                 | 0.32 ns                | tile-eco-5: no pin over; clean-checkout rebuild: 11 pins at FF, worst 0.3246 ns, loads of one 67-load net | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-3, 700fd10 | open |
 | Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e) | open |
 
@@ -198,13 +200,13 @@ from the sign-off size check (39,502 cells against 36,000).
   Only the ECO rounds' clock trim corrects this, and no round has run on
   top-route-7 yet; a first-round trial stopped before routing estimated
   -42.9 ps (top-eco-12t).
-- The ECO's hold repair may again put hold buffers on the output nets of
-  the early tap's registers, which the tree stage keeps from its repair
-  (dont-touch): the ECO session's repeater step cannot work on a
-  dont-touch net (RSZ-3017), so those nets are not kept there. In the
-  first-round trial (top-eco-12t) hold repair put a BUFx2 on the output
-  nets of 7 of the 17 registers, and every load of one head flag sits
-  behind it.
+- The flow's repair after global routing has no guard for the early
+  tap's registers, which the tree stage keeps from its repair: on
+  top-route-7 it put hold buffers on 6 of their 17 output nets (two in a
+  row behind head flag 5). The ECO round takes out every route-stage hold
+  buffer within four buffers of those outputs and keeps the output nets
+  from its own hold repair (commit 5fec662); the guard belongs in the
+  route stage, whose change reruns the top from global routing.
 - The virus to workload power ratio is 1.120 against 1.3. Clock and
   sequential internal power (about 165 mW) are the same in both runs, and
   the logic behind the compressed stream toggles only 1.1 to 1.3 times as
@@ -276,8 +278,13 @@ from the sign-off size check (39,502 cells against 36,000).
   was made with the ECO scripts of commits 2f259ab and 9a0cee0, and the
   ECO scripts changed afterwards for the top in ways that also act on the
   tile; which change moves it was not traced (runs/tile_signoff.rst,
-  section 6). The tile's sign-off is therefore open again
-  (`signoff/pending`).
+  section 6). The threshold-voltage step of commits cbd5438 and 700fd10
+  closes that rebuild's setup (+6.3 ps), and its whole run then fails
+  electrical on 11 loads of one net (tile-clean-2, tile-clean-3,
+  section 7), so the tile's sign-off is open (`signoff/pending`). Commit
+  5fec662 changed the ECO session in a step that acts on the tile's
+  rounds too (hold buffers on paths that miss setup come out), and the
+  tile's rounds have not run with it.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
