@@ -140,39 +140,58 @@ proc eco_estimate_new_nets {step} {
 # -----------------------------------------------------------------------------
 
 # remove_buffers stops in this session with GRT-0703, since the incremental
-# global route is open, so a buffer is taken out in the database: the other
-# pins and ports of its input and output nets join one new net, which gets
-# the wire estimate like any other, and both nets and the buffer go.
+# global route is open, so a buffer is taken out in the database.  The
+# other pins of its input and output nets join one new net, which gets the
+# wire estimate like any other, and both nets and the buffer go.  A net with
+# a port keeps its name, since the netlist joins a port only to the net of
+# its own name: on the first run of top-eco-12 two L2 read inputs, whose
+# hold buffers this took out, moved to new nets and read as unread inputs
+# in sign-off's structure check.  Such a net takes the other net's pins
+# instead and gets the estimate too.  A buffer between two ports' nets
+# stays.  Returns 1 if the buffer went.
 set ::eco_removed_nets 0
 proc eco_remove_buffer {inst} {
   set block [ord::get_db_block]
-  set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
-  set iterms {}
-  set bterms {}
-  foreach net $nets {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set input_port [llength [$input getBTerms]]
+  set output_port [llength [$output getBTerms]]
+  if {$input_port && $output_port} {
+    return 0
+  }
+  if {$input_port || $output_port} {
+    set keep [expr {$input_port ? $input : $output}]
+    set drop [expr {$input_port ? $output : $input}]
+    dict unset ::eco_known_nets [$keep getName]
+  } else {
+    while {[$block findNet eco_removed_net_[incr ::eco_removed_nets]] != "NULL"} {}
+    set keep [odb::dbNet_create $block eco_removed_net_$::eco_removed_nets]
+    set drop {}
+  }
+  set moving {}
+  foreach net [list $input $output] {
+    if {$net eq $keep} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getInst] ne $inst} {
-        lappend iterms $iterm
+        lappend moving $iterm
       }
     }
-    lappend bterms {*}[$net getBTerms]
   }
   [$inst findITerm A] disconnect
   [$inst findITerm Y] disconnect
-  while {[$block findNet eco_removed_net_[incr ::eco_removed_nets]] != "NULL"} {}
-  set fresh [odb::dbNet_create $block eco_removed_net_$::eco_removed_nets]
-  foreach iterm $iterms {
+  foreach iterm $moving {
     $iterm disconnect
-    $iterm connect $fresh
+    $iterm connect $keep
   }
-  foreach bterm $bterms {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
+  foreach net [list $input $output] {
+    if {$net ne $keep} {
+      odb::dbNet_destroy $net
+    }
   }
   odb::dbInst_destroy $inst
+  return 1
 }
 
 # -----------------------------------------------------------------------------
@@ -571,13 +590,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       }
     }
   }
+  set removed 0
   foreach name $costly {
-    eco_remove_buffer [$block findInst $name]
+    incr removed [eco_remove_buffer [$block findInst $name]]
   }
   eco_estimate_new_nets hold_removed_$pass
   utl::info FLW 969 [format "ECO: pass %d, %d hold buffers on paths that miss setup removed, worst setup %.1f ps." \
-                       $pass [llength $costly] [worst_slack -max]]
-  if {![llength $costly]} {
+                       $pass $removed [worst_slack -max]]
+  if {!$removed} {
     break
   }
 }

@@ -479,7 +479,8 @@ proc hold_buffers_below {net depth} {
     }
     set inst [$iterm getInst]
     set output [$inst findITerm Y]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output == "NULL" || [$output getNet] == "NULL"} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output == "NULL" || [$output getNet] == "NULL"
+        || [string match early_scan_* [$inst getName]]} {
       continue
     }
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
@@ -502,14 +503,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# eco.tcl's eco_remove_buffer takes each out.
+# eco.tcl's eco_remove_buffer takes each out.  The walk stops at the scan
+# output buffers that the tree stage gave these registers (early_scan_N):
+# the hold buffers behind them are on scan paths, which do not reach the
+# merge.  On the first run of top-eco-12 the walk passed them and took out
+# 15 such buffers, which the ECO's hold repair then put back.
 set removed_names {}
 foreach output $early_outputs {
   foreach buffer [hold_buffers_below [$output getNet] 4] {
     set name [$buffer getName]
-    if {$name ni $removed_names} {
+    if {$name ni $removed_names && [eco_remove_buffer $buffer]} {
       lappend removed_names $name
-      eco_remove_buffer $buffer
     }
   }
 }
