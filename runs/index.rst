@@ -90,6 +90,15 @@ top-route-7     3796afd    grt           -41.3     -0.77     met    0           
 top-route-7     3796afd    drt+final     -114.0    -14.9     -                 0                   flow's report; 934 hold endpoints; 47.7 GB peak
 top-signoff-11  6647ba0    sign-off      -114.0    -27.7     -45.9             0                   slack, electrical, parasitics, clocks on top-route-7; 17 slew pins
 top-eco-12t     da807a4    eco           -42.9               +5.8                                 first-round trial on top-route-7, before routing; 2,303 trim buffers
+top-eco-12t4    work tree  eco           -12.3               +5.8                                 trials 2-4: route-stage hold buffers, costly hold buffers, repeaters out
+tile-clean-2    cbd5438    vt+views      +6.3      0.0       +6.0             0                   Vt step on path cells; whole run fails electrical (13 pins 0.326 ns FF)
+tile-clean-3    700fd10    vt+views      +6.3      0.0       +6.0                                 slew step swaps 1 driver; 11 pins at 0.3246 ns FF
+top-eco-12a     5fec662    eco1+final    -18.7     -0.31     -7.9              0                   signoff slack; structure fails: two L2 read ports on renamed nets
+top-eco-13t     5fec662    eco           -29.8               +10.0                                second round from 12a, stopped in routing; bank inputs of tiles 0, 4
+tile-eco1t      b476806    eco           +8.5                +10.0                                tile first-round trial; new step removes nothing
+top-eco-12      b476806    eco1+final    -23.7     -0.09     -                 0                   flow's report; 49 min router, 42.9 GB
+top-signoff-12  b476806    sign-off      -23.7     -0.32     -4.6              0                   whole run: 24 pass; slack, clocks, electrical open; levels fails
+tile-signoff-7  work tree  sign-off      +5.2                +7.7              0                   whole run on tile-eco-5 with the current RTL
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

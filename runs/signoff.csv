@@ -25,7 +25,7 @@ vbc_tile,excepted_endpoints,0
 vbc_tile,exceptions,1
 vbc_tile,hold_slack_ns,0.007728
 vbc_tile,period_ns,1
-vbc_tile,power_mw,27.5055
+vbc_tile,power_mw,27.5039
 vbc_tile,setup_slack_ns,0.005173
 vbc_tile,synth_cells,70615
 vbc_tile,timed_endpoints,60069

@@ -343,3 +343,35 @@ uses. Commit 5fec662 later changed the ECO session (flow/common/eco.tcl),
 and one of its steps, which takes out hold buffers that lie on paths that
 miss setup, acts on the tile's rounds too; the tile's rounds were not run
 again with it.
+
+A trial of the tile's first round with the ECO session of commit b476806
+in the clean build (tile-eco1t, stopped before routing, 4 minutes on 4
+threads) read::
+
+    worst slack max -48.9         (at load)
+    worst slack max 8.5           (after the slew and setup repairs)
+    [INFO FLW-0969] ECO: pass 1, 0 hold buffers on paths that miss setup removed, worst setup 8.5 ps.
+    worst slack min 10.0
+
+The step that 5fec662 added has nothing to take out where setup is met,
+and tile-clean-1's second-round session had ended at +9.1 ps. The tile's
+rounds were not run again with these scripts.
+
+8. Whole Run on the Current RTL (tile-signoff-7)
+================================================
+
+The top's levels check takes a tile run only if it judged the same GDS and
+RTL, and tile-signoff-6 predates the four-entry merge FIFOs (commit
+e531555): ``fail vbc_tile: build/signoff/vbc_tile/report.json says PASS,
+but changed since: rtl/vbc_merge.sv``. ``signoff/pending`` now describes
+the hand-off databases and holds no tile row, the clean rebuild's
+electrical miss being listed in README's known weaknesses. The whole run
+on tile-eco-5 (kept build, 10 jobs, recorded) then read::
+
+    SIGNOFF PASS vbc_tile: 26 passed; not applicable: frozen, macros, antenna,
+      rebuilt, levels, goals, faults, record
+    figures: ... power_mw=27.504 period_ns=1 setup_slack_ns=0.005173 hold_slack_ns=0.007728
+
+in 14 minutes. Its figures match tile-signoff-6's but for power (27.504
+against 27.5055 mW). With this run in build/signoff/vbc_tile, the top's
+``signoff run --only levels`` on top-eco-12 passes (1 of 1 items).

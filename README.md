@@ -10,81 +10,68 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. The codec tile's kept
-database (tile-eco-5) passes its whole sign-off run (tile-signoff-6,
-`SIGNOFF PASS vbc_tile`), after two ECO rounds on its routed database and
-a last step that swaps threshold-voltage flavors without touching a wire
-(setup +5.2 ps, hold +7.7 ps). It no longer rebuilds from the repository.
-The committed scripts, run from a clean checkout, make a tile whose
-threshold-voltage step now closes setup (+6.3 ps, hold +6.0 ps), and
-whose whole sign-off run fails only electrical: 11 loads of one net at up
-to 0.3246 ns at FF against 0.32 (tile-clean-2, tile-clean-3). The tile's
-sign-off is therefore open.
+The design is **not signed off** as a whole. The codec tile's hand-off
+database (tile-eco-5), whose views the top uses, passes its whole
+sign-off run on the current RTL (tile-signoff-7, `SIGNOFF PASS vbc_tile`),
+after two ECO rounds on its routed database and a last step that swaps
+threshold-voltage flavors without touching a wire (setup +5.2 ps, hold
++7.7 ps). It no longer rebuilds from the repository: the committed
+scripts, run from a clean checkout, make a tile whose threshold-voltage
+step now closes setup (+6.3 ps, hold +6.0 ps) and whose whole sign-off run
+fails electrical, on 11 loads of one net at up to 0.3246 ns at FF against
+0.32 (tile-clean-2, tile-clean-3).
 
-The top is not signed off. Its RTL now has four-entry merge FIFOs, since
-the tile spends an enc credit in the cycle it arrives and the credit loop
-is four cycles: the synthesized top has 34,518 cells, buffers and ties
-aside, under the limit of 36,000. Its tree puts the merge arbiter's state
-on a tap of its own, about 115 ps before the common target, and its L2
-write tile and valid registers sit beside their ports. That top is routed
-once (top-route-7, see the table): at global route, timed in the
-sign-off form, it missed setup by 29.4 ps at SS (TNS -0.34 ns), where the
-previous top (top-route-6) had missed by 169.6 ps (TNS -27.4 ns). It has
-had no ECO round and no whole sign-off run yet. The last top with a whole
-sign-off run is top-eco-10, built from the RTL with five-entry FIFOs
-(top-signoff-10: 25 checks pass, among them drc, lvs, routing, power, ir
-and hold; setup -90.3 ps on the merge path, 4 slew pins, 1 clock slew pin,
-and the cell count over the limit). Open items are in `signoff/pending`.
-
-<img src="runs/vbc_tile_route.png" width="320" alt="routed codec tile">
-
-*Codec tile after its second ECO round (run tile-eco-3, whose wires
-tile-eco-5 keeps), the flow's final report picture, resized: M5 power straps every 2.7 um, the bank pins on
-the north and south edges.*
-
-<img src="runs/vbc_route.png" width="640" alt="routed top level">
-
-*Top level after its second ECO round (top-eco-10, five-entry merge FIFOs): the head column on the west
-edge, the spine between the two rows of tiles, the tiles' bank pins on the
-north and south edges. The image is the flow's final report picture,
-resized. `runs/vbc_clocks.png` shows the clock nets of top-route-6, and
-`runs/vbc_route7.png` the route of the four-entry top (top-route-7).*
-
-## Targets and results
-
+The top is not signed off. Its RTL has four-entry merge FIFOs, since the
+tile spends an enc credit in the cycle it arrives and the credit loop is
+four cycles: the synthesized top has 34,518 cells, buffers and ties aside,
+under the limit of 36,000. Its tree puts the merge arbiter's state on a tap
+of its own, about 100 ps before the common target, and its L2 write tile
+and valid registers sit beside their ports. Routed (top-route-7) and
+through its first ECO round (top-eco-12), its whole sign-off run with the
+views of tile-eco-5 (top-signoff-12) passed 24 checks, among them drc,
+lvs, routing, structure, power, ir and the port-register skew; slack
+(setup -23.7 ps at SS on 66 endpoints, hold -4.6 ps at FF on 2), electrical
+(1 slew pin at 0.3206 ns) and clock slew (66.0 ps at TT on 4 pins) stay
+open, and levels failed because the clone held no tile run on the current
+RTL; with the tile's new whole run (tile-signoff-7) linked, `--only
+levels` passes (see `runs/top_route.rst`, section 18). The Makefile's hand-off variant,
+the second round, was stopped in its routing (top-eco-13t), since its
+session read -29.8 ps on bank inputs that no repair reaches. Power and IR
+in that run count no tile power, since levels failed. Open items are in
+`signoff/pending`.
 Figures name the run in `runs/index.rst` and the commit that made them.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | PASS, 26 checks, on the kept tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild passes 23 checks and fails electrical (and slack on the pending row it had closed) | tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-2, cbd5438 | open |
+| Tile sign-off                   | SIGNOFF PASS           | PASS on the hand-off tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild passes 23 checks and fails electrical | tile-signoff-7 on tile-eco-5 (work tree of the commit that records it); tile-clean-2, cbd5438 | open |
 | core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-5: setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same; clean-checkout rebuild: setup +6.3 ps, hold +6.0 ps | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8; signoff slack, tile-clean-3, 700fd10 | met |
 | Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-13 (sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-10: WNS -90.3 ps, TNS -1.52 ns, 96 endpoints, no hold endpoint (worst +0.8 ps), 4 pins over the slew limit; top-eco-8: WNS -131.5 ps, TNS -4.39 ns, hold -3.0 ps, 22 pins; top-eco-3: WNS -151.2 ps | top-eco-10 (7cd1cd4), top-eco-8 (af8057b), top-eco-3 (86312ea) | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-10: setup -90.3 ps at SS (107 endpoints, TNS -1.63 ns; TT +93.5 ps, FF +126.9 ps), output setup -5.3 ps on l2_wr_valid[0]; hold +5.6 ps at SS and +0.5 ps at FF in func and shift. top-eco-8: setup -131.5 ps, hold -3.7 ps on 5 L2 read inputs. top-eco-3: setup -151.2 ps, hold -5.5 ps | signoff slack, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
-| Top routing                     | no DRC marker, no open | 0 violations and no unrouted net after the second round's router (1 marker left after 64 passes) and one session that moved the marker's register and routed its 29 nets again; signoff drc, lvs and routing pass | top-eco-10, top-signoff-10 (7cd1cd4) | met |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-12: WNS -23.7 ps, TNS -0.09 ns, 11 endpoints, 3 hold endpoints, 1 pin over the slew limit; top-eco-10 (five-entry FIFOs): WNS -90.3 ps, TNS -1.52 ns | flow final report, top-eco-12 (b476806); top-eco-10 | open |
+| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
+| Top routing                     | no DRC marker, no open | top-eco-12: 0 violations and no unrouted net after the first round's router (28 stubborn-tiles passes); signoff drc, lvs, routing and structure pass | top-signoff-12, b476806 | met |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,518, buffers and ties aside, with 4-entry merge FIFOs (39,502 with 5 entries on top-route-6, f7a3706) | signoff size, top-synth-7, e531555 | met |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
-| Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 of 13,350 to 13,359 flops, one lockup latch; shift simulation passes (14,273 cycles, 0 problems) | scan_shift.py on top-route-6 and tile-eco-2 | met |
+| Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 chains of 13,090 to 13,099 flops; shift simulation passes (14,013 cycles, 0 problems) | scan_shift.py on top-eco-12 (top-signoff-12 netlist) and tile-eco-5, b476806 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
-| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and top-route-6 | met |
+| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
 | Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels (top: 1,135 lines, 383 branches) | signoff --only coverage, top-bench-7 and 45ec30d (tile) | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
-| Clock insertion at SS           | 595 ps                 | 760.4 ps at the latest register: tile registers 637.5 to 715.7 ps, top registers 686.4 to 760.4 ps (614.1 ps at TT, 533.4 ps at FF; flat timing on the sign-off extraction); top-route-6 read 737.3 ps, so the ECO rounds' clock trim added delay | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 122.9 ps at SS (111.1 at TT, 142.7 at FF); within a tile at most 45.7 ps | flat_timing.tcl on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| SLVT share                      | at most 25% of cells   | tile 14.93%, top 5.17%, unit 13.88% of 688,890 | vt_share.py on top-eco-10 and tile-eco-5, 7cd1cd4 | met |
+| Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
+| SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | tile-eco-5: no pin over; clean-checkout rebuild: 11 pins at FF, worst 0.3246 ns, loads of one 67-load net | signoff electrical, tile-signoff-6 on tile-eco-5, 062cdc8; tile-clean-3, 700fd10 | open |
-| Top slew at SS                  | 0.32 ns                | top-eco-10: 4 pins over (worst _46496_/A1 at 0.377 ns), no capacitance miss; top-eco-8: 22 pins over; top-eco-3: 19 | signoff electrical, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e), top-signoff-6 (ec0fb42) | open |
-| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-10: port skew 30.9 ps at SS (met), clock slew 63.4 ps at TT on 1 of 15,171 pins (u_read_dist.credit_tile_end[5]); top-eco-8: 56.2 ps, 67.3 ps on 12 pins | signoff clocks, top-signoff-10 (7cd1cd4), top-signoff-9 (986399e) | open |
+| Tile slew at SS                 | 0.32 ns                | tile-eco-5: no pin over; clean-checkout rebuild: 11 pins at FF, worst 0.3246 ns, loads of one 67-load net | signoff electrical, tile-signoff-7 on tile-eco-5; tile-clean-3, 700fd10 | open |
+| Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
 
 ## Test
 
@@ -101,8 +88,10 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit 1bcdeb1 passed in 20.4 minutes with an empty HOME, with nothing
-else running.
+commit 6e6ba75 ran to its end in 25.1 minutes with an empty HOME, beside
+the top's detailed routing, with no make error in its log but the
+expected one of the bad floorplan setting (its exit status was not
+kept); from 1bcdeb1 it passed in 20.4 minutes with nothing else running.
 
 ## Build
 
@@ -197,9 +186,32 @@ from the sign-off size check (39,502 cells against 36,000).
   the head column's tree came about 100 ps earlier than the early tap of
   the arbiter's state, against 100 ps later in the estimate, so the merge
   path read -114.0 ps after routing and the port-register skew 82.4 ps.
-  Only the ECO rounds' clock trim corrects this, and no round has run on
-  top-route-7 yet; a first-round trial stopped before routing estimated
-  -42.9 ps (top-eco-12t).
+  The first ECO round's clock trim corrects this: on top-eco-12 the merge
+  path is no longer among the worst and the port-register skew passes.
+- The top's registers are balanced to the tile pins plus
+  TILE_CLOCK_INSERTION_PS (235 ps), while the tile views carry 147 to
+  209 ps from the pin to the registers, and flat timing reads the tile
+  registers 125 to 175 ps after their pins. The top's registers stand 60
+  to 90 ps after the tiles' at SS, which the unit skew (193.5 ps), the
+  insertion (751.7 ps) and the bank inputs of the earliest tiles carry.
+  The setting is a tree-stage input, so changing it reruns the top from
+  its tree (runs/top_route.rst, section 18).
+- The hand-off top is the first ECO round (top-eco-12), not the
+  Makefile's variant eco: the second round's session read -29.8 ps on the
+  bank inputs of tiles 0 and 4, which no repair reaches (a port, one
+  buffer, the tile pin), and was stopped in its routing (top-eco-13t). The
+  first round's pin trim leaves the tile pins 27 ps apart, since it adds
+  buffers of about 20 ps.
+- The worst setup path of top-eco-12 (-23.7 ps) runs from the beat
+  register u_read_dist.beat_data[0][408] through six BUFx2 and BUFx3
+  placement buffers at 120 to 255 ps of slew; the round's session timed it
+  on top-route-7's wires, where it was not critical.
+- The register u_merge.l2_wr_last[0] stands about 370 ps of buffered wire
+  from its port: the placement step that moves output registers beside
+  their ports (VBC_OUTPUT_REGISTER_PORTS) lists only l2_wr_tile and
+  l2_wr_valid.
+- power-ratio was not run on top-eco-12; its figure (1.120) is from
+  top-eco-10.
 - The flow's repair after global routing has no guard for the early
   tap's registers, which the tree stage keeps from its repair: on
   top-route-7 it put hold buffers on 6 of their 17 output nets (two in a
@@ -281,10 +293,13 @@ from the sign-off size check (39,502 cells against 36,000).
   section 6). The threshold-voltage step of commits cbd5438 and 700fd10
   closes that rebuild's setup (+6.3 ps), and its whole run then fails
   electrical on 11 loads of one net (tile-clean-2, tile-clean-3,
-  section 7), so the tile's sign-off is open (`signoff/pending`). Commit
-  5fec662 changed the ECO session in a step that acts on the tile's
-  rounds too (hold buffers on paths that miss setup come out), and the
-  tile's rounds have not run with it.
+  section 7). `signoff/pending` holds no tile row, since it describes the
+  hand-off databases, so a clean `make signoff` fails the tile's
+  electrical check without a pending row. Commit 5fec662 changed the ECO
+  session in a step that acts on the tile's rounds too (hold buffers on
+  paths that miss setup come out); a trial of the tile's first round with
+  it (tile-eco1t, stopped before routing) read +8.5 ps, where the step has
+  nothing to take out, and the tile's rounds have not run again with it.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
