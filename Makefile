@@ -306,13 +306,14 @@ ci-early: ci-tile
 
 -include scripts/sim.mk
 -include scripts/sta.mk
+-include scripts/throughput.mk
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 signoff: signoff-tile signoff-top
 	$(MAKE) --no-print-directory -k signoff-checks
 
 signoff-checks: flat-timing vt-share ir-total power-ratio reset-four-state-tile reset-four-state-top \
-                scan-shift-tile scan-shift-top
+                scan-shift-tile scan-shift-top throughput-sweep
 
 signoff-tile: vbc_tile-eco
 	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)

@@ -195,8 +195,8 @@ are in the design.
 3. Findings in Simulation
 =========================
 
-The case below was found in the testbench runs of the complete design. Its
-fix is in the design.
+The cases below were found in the testbench runs of the complete design.
+Their fixes are in the design.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +215,24 @@ fix is in the design.
      - medium
      - A 2-entry skid FIFO of registered beats is placed in front of the
        4-entry beat store, so the extraction shifter keeps its width. The
-       tile and the top grant one read credit per entry of both.
+       tile and the top grant one read credit per entry of both. (T2
+       deepens the skid FIFO.)
      - +test=workload at 32.00 samples per cycle, +test=reset_core for the
        initial credits
+   * - T2
+     - Typical traffic (mean ratio above 4:1) with one block in 40 of 483 to
+       995 bits holds the decoders below 32 samples per cycle. A tile in a
+       run of the large blocks needs one beat per cycle, and its 6 read
+       credits cover only 6 of the 10 cycles of the read credit loop.
+     - medium
+     - The skid FIFO holds 8 entries, so each tile grants 12 read credits
+       (4-entry beat store and 8-entry skid FIFO), and the top grants the L2
+       partner 12 per tile. They cover the 10-cycle loop and two beats of
+       look-ahead in the walker window, so a tile can take one beat per
+       cycle (VBC Compression Unit Specification, section 5.2). The
+       extraction shifter keeps its width.
+     - the testbench's large-block run, +test=workload, +test=reset_core for
+       the initial credits
 
 4. Findings in Implementation
 =============================

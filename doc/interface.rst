@@ -152,15 +152,15 @@ last bit marks a beat whose tail is padding. Each tile's beats travel in
 stream order.
 
 The credits of the two links are given below. Each receiver grants one
-credit per entry of its beat storage. On the dec link that storage is a
-2-entry skid FIFO in front of the decoder's 4-entry beat store, and a credit
+credit per entry of its beat storage. On the dec link that storage is an
+8-entry skid FIFO in front of the decoder's 4-entry beat store, and a credit
 is returned when the decoder releases a beat from the store.
 
 ====  ==========  ========  ============  =======================================
 Link  Sender      Receiver  Credits       Returned
 ====  ==========  ========  ============  =======================================
 enc   tile        top       4 per tile    one per merge FIFO entry released
-dec   top         tile      6 per tile    one per decoder store entry released
+dec   top         tile      12 per tile   one per decoder store entry released
 ====  ==========  ========  ============  =======================================
 
 Every credit counter is 0 after reset. The receiver grants its initial
@@ -204,9 +204,9 @@ tile t only while it holds a credit for t, and spends one credit per half.
 Each tile's beats must arrive in stream order, and the two valid halves of
 one L2 beat must name different tiles.
 
-The top grants each tile's initial read credits, as many as the tile's dec
-credits (section 6), as pulses on l2_rd_credit[t], one per cycle, starting
-16 cycles after its own release. After that it returns one credit for tile t
+The top grants 12 read credits per tile, as many as the tile's dec credits
+(section 6), as pulses on l2_rd_credit[t], one per cycle, starting 16 cycles
+after its own release. After that it returns one credit for tile t
 for each decoder store entry that tile t releases.
 
 If both valid halves of one L2 beat name the same tile, half 0 is delivered
@@ -256,10 +256,16 @@ Address         Name             Access              Reset       Contents
 
 tile_en drives cfg_enc_en of tile t, and plane_en drives cfg_plane_en of
 every tile. The counters are 32 bits wide and wrap at 2^32. Any write clears
-a counter to 0, whatever the data. A read does not clear it. The counters
-follow the stat pulses of the tiles, which reach the register block a few
-core cycles after the event, so a count should be checked once traffic has
-stopped.
+a counter to 0, whatever the data. A read does not clear it.
+
+The counters follow the stat pulses of the tiles. ENC_BLOCKS counts a block
+at most 3 core cycles after its last L2 write beat, and DEC_BLOCKS at most 2
+after its row 3 bank write. LINK_ERRORS counts a dropped half 4 cycles after
+its L2 read beat. DEC_ERRORS counts an error 3 cycles after the decoder
+finds it, which is before the bank write of any later row of the tile. A
+decoder with no earlier block left to write finds an error at most 9 cycles
+after the L2 read beat that reveals it, so DEC_ERRORS then counts it at most
+12 cycles after that beat.
 
 10. Resets
 ==========
@@ -279,14 +285,17 @@ core_rst_n    16 core_clk       The assertion reaches the last tile flop
                                 the tile pipeline, let every stage without a
                                 reset of its own be loaded from a cleared
                                 stage before release.
-reg_rst_n     4 reg_clk cycles  The reset synchronizer clears the reg side at
-                                once. Within one reg_clk cycle the core side
-                                sees the request fall and drops its
-                                acknowledge, and the two-flop synchronizer
+reg_rst_n     4 reg_clk cycles  The reg side clears at the first reg_clk edge
+                                of the reset. Within one more reg_clk cycle
+                                the core side sees the request fall and drops
+                                its acknowledge, and the two-flop synchronizer
                                 carries that low level back in 2 more cycles.
                                 At release no acknowledge from before the
                                 reset is left to be taken for a new request.
 ============  ================  ==============================================
+
+Core traffic does not need reg_clk. reg_rst_n must be held low for 4 cycles
+of a running reg_clk.
 
 10.2 Reset of One Domain
 ------------------------
@@ -303,7 +312,10 @@ core_rst_n  All core logic returns to its reset state. CTRL reads 0x000001FF
             and the credit counters restart at 0. The banks and the L2
             partner are reset with the unit. A register request that has not
             been acknowledged stays pending and is performed after the
-            release, on the reset state, and then acknowledged.
+            release, on the reset state, and then acknowledged. A request
+            whose reg_ack is already 1 completes its handshake as usual. A
+            request whose reg_ack rises while core_rst_n is low was performed
+            before the reset, which undoes a write.
 reg_rst_n   The reg side of the handshake returns to idle with reg_ack at 0.
             The core side completes or drops its half of a request in
             flight, so a write in flight may or may not take effect. CTRL,
@@ -365,9 +377,9 @@ one core cycle                     lost. A clear in an earlier cycle gives 0
 CTRL write during a block          A block uses the enables sampled at its
                                    row 0. A block whose rows have started is
                                    completed when its tile enable goes to 0.
-                                   Which block is the first to see a new
-                                   setting is free within the few cycles
-                                   the setting takes to reach the tile.
+                                   Every block whose row 0 is accepted after
+                                   reg_ack of the write has risen uses the
+                                   new setting.
 Credit return and credit spend in  Both take effect, and no credit is lost.
 one cycle
 Register access during a core      The request is held until the release and

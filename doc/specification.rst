@@ -136,7 +136,7 @@ disabled has wt = wi = wd = 0 and is 81 bits long.
 Format code 0 marks the end of data. When the packer flushes, the bits after
 the final block of the beat are zero, and the beat is marked last. A beat is
 marked last only by a flush, and a beat whose last bit ends a block without
-a flush is not marked last. The decoder treats code 0, or fewer than 2 bits
+a flush is not marked last. The decoder treats code 0, or 2 bits or fewer
 left, in a last beat as the start of padding (section 5).
 
 3. Plane Fit
@@ -248,8 +248,11 @@ FIFO and of the store holds one read credit, and the top grants the L2
 partner the same number of read credits per tile.
 
 The read credit loop of one tile is given below, from a beat at the L2 read
-port in cycle 0. The partner can send the next beat in the cycle in which a
-credit reaches it.
+port in cycle 0, for a beat that is released as early as possible: a last
+beat that holds only padding, on a tile with nothing else in flight. The
+idle walker reads the header in the cycle in which the beat is first in the
+store and releases the beat in the cycle after. The partner can send the
+next beat in the cycle in which a credit reaches it.
 
 =====================================================  ============
 Step                                                   Cycle
@@ -259,35 +262,48 @@ Beat register loaded, tile number decoded              1
 Steering register at the tile end loaded               2
 dec_valid at the tile port, skid FIFO loaded           3
 Beat copied into the beat store                        4
-Beat in the walker window, earliest release            5
-dec_credit at the tile port                            6
-Credit registers at the tile end and at the west end   7 and 8
-l2_rd_credit at the L2 port, next beat sent            9
+Beat first in the store, header read by the walker     5
+Beat released from the store                           6
+dec_credit at the tile port                            7
+Credit registers at the tile end and at the west end   8 and 9
+l2_rd_credit at the L2 port, next beat sent            10
 =====================================================  ============
 
-A credit is therefore out for at least 9 cycles, and for longer while its
-beat waits in the window. The workload's mean block is below 256 bits, so a
-tile needs less than a quarter beat per cycle on average, which about 2
-credits sustain over the loop. Runs of raw or large blocks need up to one
-beat per cycle for several block times, and the beats of eight tiles queue
-on the two halves of the read link. The skid FIFO depth was chosen as the
-smallest that keeps the decoders at 32 samples per cycle in +test=workload.
-The rates over the run's window of 2,000 cycles are listed below. They were
-measured with the 8-cycle loop that the top had before its input register.
-With 1 entry one row of the eight tiles is still lost in that window. With
-the input register and 2 entries the rate stays at 32.00.
+A credit is therefore out for at least 10 cycles, and for longer while its
+beat waits in the window. On average a tile needs less than a quarter beat
+per cycle, but a run of raw or large blocks needs one beat per cycle for
+several block times while the beats of eight tiles queue on the two halves
+of the read link. A tile that takes one beat per cycle has 10 credits in the
+loop and two more in the beats that the walker holds in its window ahead of
+the beat it releases. The skid FIFO therefore holds 8 entries, so each tile
+grants 12 read credits (4 store entries and 8 skid FIFO entries) and can
+take one beat per cycle for as long as its blocks need it.
 
-================  ===============================
-Skid FIFO depth   Decoder samples per cycle
-================  ===============================
-0                 31.92
-1                 31.998
-2                 32.00
-================  ===============================
+The large-block read-back of +test=workload (section 12.1) measures the
+decoders on typical format 2 traffic in which one block in 40 is 483 to 995
+bits long, with the L2 read partner returning the encoders' own streams. Its
+rates over seeds 1 to 24 (make throughput-sweep, each smaller depth on a copy
+of the RTL) are listed below. A run passes at 31.995 samples per cycle or
+more, and the encoders take 32.000 in every run.
 
-The skid FIFO is therefore 2 entries deep. A single tile streaming one beat
-per cycle for long would need about 11 credits (the 9-cycle loop and two
-beats of look-ahead in the window), which the workload does not require.
+=====  =======  ============================  ============================
+Skid   Credits  Mean 4.74:1 (86% of link)     Mean 4.27:1 (95% of link)
+=====  =======  ============================  ============================
+2      6        1 of 24 pass, lowest 31.954   0 of 24 pass, lowest 31.910
+3      7        13 of 24, lowest 31.986       7 of 24, lowest 31.966
+4      8        23 of 24, lowest 31.994       20 of 24, lowest 31.982
+5      9        24 of 24, lowest 31.998       23 of 24, lowest 31.964
+6      10       24 of 24, lowest 32.000       21 of 24, lowest 31.946
+7      11       24 of 24, lowest 32.000       21 of 24, lowest 31.934
+8      12       24 of 24, lowest 32.000       20 of 24, lowest 31.924
+=====  =======  ============================  ============================
+
+At 4.27:1 the read link carries 95% of its capacity. In the miss that was
+traced (depth 8, seed 3), one tile waited 4 cycles in the first 400 cycles
+of the read-back, while the link was filling the eight tiles' buffers and
+the partner served the tiles in turn. Deeper buffers prolong that phase,
+which would explain why the misses at 4.27:1 grow with the depth. The 4.27:1
+case therefore stays below 32 samples per cycle on some seeds.
 
 5.3 Block Boundaries
 --------------------
@@ -300,7 +316,9 @@ Rule  Condition                                       Action                    
 ====  ==============================================  =====================================  ======
 1     B is last, and either q >= 254 or the format    The rest of B is padding. Decoding     no
       code read is 0                                  continues at the next beat.
-2     Format code 0 and B is not last                 Decoding continues at the next beat.   yes
+2     Format code 0 and B is not last                 Decoding continues at bit 0 of the     yes
+                                                      next beat, even when that beat holds
+                                                      the code's upper bit.
 3     wt > 24, wi > 16 or wd > 24 (formats 1 and 2)   Nothing of the block is written.       yes
                                                       Decoding continues at the beat after
                                                       the next last beat, or after B if B
@@ -311,8 +329,10 @@ Rule  Condition                                       Action                    
                                                       continues at the next beat.
 ====  ==============================================  =====================================  ======
 
-stat_dec_block pulses once for each block whose four rows have been written.
-The decoder does not depend on the tile enable.
+The decoder adds each field to its base modulo 2^24, or 2^16 for the
+instance field. A format 1 or 2 block longer than 1,026 bits is decoded like
+any other. stat_dec_block pulses once for each block whose four rows have
+been written. The decoder does not depend on the tile enable.
 
 6. Top Level
 ============
@@ -370,11 +390,14 @@ block, which would pad every block to a beat boundary and overload the link.
 Eight tiles that each move 16 samples every 4 cycles give
 8 x 16 / 4 = 32 samples per cycle in each direction. This is 2 blocks per
 cycle, and each L2 link carries 512 bits per cycle, which is 2 tile beats.
-The mean block, header included, must therefore not exceed 256 bits, which
-is 4:1 against the 1024 bits of 16 samples. The workload's mean ratio must
-sit above 4:1 to leave room for the headers and for the padding of flushed
-beats. In format 2, for example, the header takes 131 bits and the records
+The mean block, header and the padding of flushed beats included, must
+therefore not exceed 256 bits, which is 4:1 against the 1024 bits of 16
+samples. In format 2, for example, the header takes 131 bits and the records
 must average at most (256 - 131) / 16 = 7.8 bits per sample.
+
+32 samples per cycle hold each way for traffic with a mean ratio of 4.74:1
+or more (padding included), with blocks of any length up to 1,026 bits mixed
+in (section 5.2).
 
 Incompressible blocks back-pressure the tiles. A raw block needs 1026 bits,
 slightly more than four beats, so a tile sending raw blocks back to back is
@@ -384,8 +407,9 @@ held by its enc link at one beat per cycle.
 -----------------------------
 
 Encode latency is counted from the cycle of the bank handshake of a block's
-row 3 to the cycle in which l2_wr_valid shows the block's last beat. Its
-budget is given in the table below.
+row 3 to the cycle in which l2_wr_valid shows the block's last beat. Without
+contention means that the L2 write link has credits and at most two tiles
+have beats at the merge. The budget is given in the table below.
 
 ==========  ==========================================================  ======
 Segment     Span                                                        Cycles
@@ -416,9 +440,11 @@ of the README, which names the run that produced each.
 The plan first assumed 0.15 um2 per cell after scan and a 26,000-cell tile
 (102 x 73 um, die about 640 x 246 um). The first synthesis gave 96,260
 cells. After the area rework, the skid FIFO and the prefix carry trees the
-tile synthesizes to 70,615 cells and 9,465 um2 (10,304 um2 with scan flops).
-The sizes below are derived from that netlist by the floorplan scripts,
-which recompute them on every run.
+tile synthesized to 70,615 cells and 9,465 um2 (10,304 um2 with scan flops)
+at commit 62291d5 (tile-cts-3), with a 2-entry skid FIFO. The 8-entry skid
+FIFO adds 1,542 beat flops (6 x 257) and 7 pointer and counter flops to each
+tile. The sizes below are derived from the 62291d5 netlist by the floorplan
+scripts, which recompute them on every run.
 
 =================  ==================  ========================================
 Item               Value               Derivation
@@ -650,8 +676,12 @@ Run                Checks
                    with noise, mean ratio at least 4:1). The blocks of a
                    stream are neighbouring screen blocks that share
                    triangles, instances and depth planes. Prints
-                   enc_samples_per_cycle and dec_samples_per_cycle over a
-                   steady window, and gives the activity for power.
+                   enc_samples_per_cycle over a steady window, and gives the
+                   activity for power. Then the large-block read-back of
+                   section 5.2 at 4.74:1 and at 4.27:1, each encoded once
+                   and returned by the L2 read partner while the banks send
+                   new blocks, which prints dec_samples_per_cycle, the lower
+                   of the two.
 +test=virus        Every encoder and decoder busy each cycle on random
                    residuals sized so that the L2 links just keep up.
 +test=latency      Isolated blocks on each tile, a raw block from an
@@ -702,6 +732,8 @@ command:
 * SLVT share of cells
 * static IR drop at 1.25 times the virus power
 * ratio of virus power to workload power
+* decoder and encoder rates of the large-block read-back over 24 seeds at
+  each of its two ratios
 
 13. Targets
 ===========

@@ -56,15 +56,15 @@ def build_bench(design, folder, timeout):
     return binary
 
 
-def run_bench(binary, run, test, period_ns, work, timeout):
+def run_bench(binary, run, plusargs, period_ns, work, timeout):
     saif = work / f"{run}.saif"
     log_path = work / f"{run}.log"
-    command = [str(binary), "+verilator+seed+1", f"+test={test}", f"+saif={saif}", f"+period_ns={period_ns:g}"]
+    command = [str(binary), "+verilator+seed+1", *plusargs, f"+saif={saif}", f"+period_ns={period_ns:g}"]
     with open(log_path, "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
     lines = [line for line in log_path.read_text().splitlines() if not line.startswith("- ")]
     if not lines or lines[-1].strip() != "BENCH PASS" or not saif.exists():
-        raise CannotRun(f"the bench run +test={test} did not pass; see {log_path}")
+        raise CannotRun(f"the bench run {' '.join(plusargs)} did not pass; see {log_path}")
     return saif
 
 
@@ -237,7 +237,8 @@ def main():
 
         # Both bench runs, then both timer sessions, side by side when allowed
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(2, args.jobs))) as pool:
-            tests = {"virus": args.virus_test, "workload": "workload"}
+            # The workload's activity is its sustained streaming, without the read-back that follows
+            tests = {"virus": [f"+test={args.virus_test}"], "workload": ["+test=workload", "+stream_only"]}
             saifs = dict(zip(RUNS, pool.map(lambda run: run_bench(binary, run, tests[run], period_ns, work, args.timeout), RUNS)))
             rows = netlist_rows([args.tile_netlist, args.top_netlist])
             tables = {}

@@ -62,7 +62,9 @@ package vbc_stim;
     KIND_FLAT,
     KIND_HALF,
     KIND_RANDOM,
-    KIND_STREAM
+    KIND_STREAM,
+    KIND_EDGE,
+    KIND_EDGE_WIDE
   } block_kind_t;
 
   localparam int ROW_BLOCKS = 120;
@@ -336,6 +338,16 @@ package vbc_stim;
       return block_with_widths(1'b1, wt, wi, record_width - wt - wi);
     endfunction
 
+    // Small blocks, with one in 40 at a triangle and instance edge (483 to 995
+    // bits in the plane format). The mean is 216 bits, or 240 in the wide mix.
+    static function block_t edge_block(bit plane_en, bit wide);
+      if (rng_below(40) == 0)
+        return block_with_widths(plane_en, rng_range(10, 24), rng_range(4, 16), rng_range(8, 14));
+      if (wide)
+        return block_with_widths(plane_en, rng_range(1, 4), rng_range(0, 2), rng_range(1, 4));
+      return block_with_widths(plane_en, rng_range(1, 3), rng_range(0, 1), rng_range(1, 3));
+    endfunction
+
     static function block_t raw_block();
       block_t blk;
       for (int i = 0; i < 32; i++)
@@ -345,12 +357,14 @@ package vbc_stim;
 
     static function block_t make_block(block_kind_t kind, bit plane_en, int stream = 0);
       case (kind)
-        KIND_SCENE:  return scene_block();
-        KIND_STREAM: return stream_block(stream);
-        KIND_VIRUS:  return virus_block();
-        KIND_RAW:    return raw_block();
-        KIND_FLAT:   return block_with_widths(plane_en, 0, 0, 0);
-        KIND_HALF:   return block_with_widths(plane_en, 8, 4, 12);
+        KIND_SCENE:     return scene_block();
+        KIND_STREAM:    return stream_block(stream);
+        KIND_VIRUS:     return virus_block();
+        KIND_RAW:       return raw_block();
+        KIND_FLAT:      return block_with_widths(plane_en, 0, 0, 0);
+        KIND_HALF:      return block_with_widths(plane_en, 8, 4, 12);
+        KIND_EDGE:      return edge_block(plane_en, 1'b0);
+        KIND_EDGE_WIDE: return edge_block(plane_en, 1'b1);
         default: begin
           case (rng_below(6))
             0:       return raw_block();

@@ -13,7 +13,7 @@ module vbc_tb;
   // ---------------------------------------------------------------------------
 
   localparam int        TILES              = 8;
-  localparam int        READ_CREDITS       = 6;
+  localparam int        READ_CREDITS       = 12;
   localparam int        RESET_CYCLES       = 16;
   localparam int        REG_RESET_CYCLES   = 4;
   localparam int        PORT_CLOSED_CYCLES = 8;
@@ -230,6 +230,11 @@ module vbc_tb;
   longint    l2w_credits_given     = 0;
   longint    l2w_beats_received    = 0;
   longint    l2w_halves_received   = 0;
+
+  // L2 write beats kept for a later read back
+  bit        l2w_record            = 0;
+  row_t      l2w_kept [TILES][$];
+  bit        l2w_kept_last [TILES][$];
 
   // L2 read partner (decoder input)
   row_t      rd_beats [TILES][$];
@@ -543,6 +548,10 @@ module vbc_tb;
         l2_beats_tile[tile[h]]++;
         if (l2_wr_last[h])
           l2_lasts_tile[tile[h]]++;
+        if (l2w_record) begin
+          l2w_kept[tile[h]].push_back(l2_wr_data[256*h +: 256]);
+          l2w_kept_last[tile[h]].push_back(l2_wr_last[h]);
+        end
         check_beat(tile[h], l2_wr_data[256*h +: 256], l2_wr_last[h]);
       end
   endfunction
@@ -1051,19 +1060,132 @@ module vbc_tb;
     wait_cycles(window_cycles);
     enc_rate = 4.0 * real'(rows_accepted_total - enc_rows_start) / real'(window_cycles);
     dec_rate = 4.0 * real'(dec_rows_total - dec_rows_start) / real'(window_cycles);
-    if (figures) begin
+    if (figures)
       $display("FIGURE enc_samples_per_cycle %0.2f", enc_rate);
-      $display("FIGURE dec_samples_per_cycle %0.2f", dec_rate);
-    end else begin
+    else
       $display("INFO enc_samples_per_cycle %0.2f", enc_rate);
-      $display("INFO dec_samples_per_cycle %0.2f", dec_rate);
-    end
+    $display("INFO dec_samples_per_cycle %0.2f", dec_rate);
     if (enc_blocks_total > 0)
       $display("INFO mean encoded block %0.1f bits over %0d blocks", real'(enc_bits_total) / real'(enc_blocks_total),
                enc_blocks_total);
 
     wait_quiet(20000, "streaming");
     check_counters("after streaming");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: large blocks, encoded and read back
+  // ---------------------------------------------------------------------------
+
+  localparam int  LARGE_BLOCKS  = 650;
+  localparam int  LARGE_WARMUP  = 300;
+  localparam real RATE_REQUIRED = 31.995;
+
+  block_t large_sent [TILES][$];
+
+  // The first pass keeps each tile's beats from the L2 write link as they
+  // come, padding and last flags included. The second pass returns them on the
+  // L2 read link while the banks send new blocks, so both rates are taken in
+  // one window.
+  task automatic test_large(bit wide, output real dec_rate, output real enc_rate);
+    block_kind_t kind;
+    string       mix;
+    longint      enc_rows_start, dec_rows_start;
+    longint      beats_start [TILES];
+    longint      lasts_start [TILES];
+    longint      beats, lasts, bits_start, blocks_start;
+
+    // The generator restarts from the run's seed, so that the read-back in
+    // the workload run repeats +test=large with the same seed.
+    rng_seed(seed);
+    kind = wide ? KIND_EDGE_WIDE : KIND_EDGE;
+    mix  = wide ? "4.27:1" : "4.74:1";
+    full_rate();
+    l2w_capacity = 15;
+    core_reset_pulse(0);
+    wait_quiet(400, "reset before the large blocks");
+
+    // first pass
+    for (int t = 0; t < TILES; t++) begin
+      l2w_kept[t].delete();
+      l2w_kept_last[t].delete();
+      large_sent[t].delete();
+      beats_start[t] = l2_beats_tile[t];
+      lasts_start[t] = l2_lasts_tile[t];
+      repeat (LARGE_BLOCKS)
+        large_sent[t].push_back(vbc_blocks::make_block(kind, ctrl_now[8], t));
+      enc_source[t] = large_sent[t];
+    end
+    l2w_record     = 1;
+    bits_start     = enc_bits_total;
+    blocks_start   = enc_blocks_total;
+    wait_quiet(8000, "first pass of large blocks");
+    l2w_record = 0;
+    beats = 0;
+    lasts = 0;
+    for (int t = 0; t < TILES; t++) begin
+      beats += l2_beats_tile[t] - beats_start[t];
+      lasts += l2_lasts_tile[t] - lasts_start[t];
+    end
+    $display("INFO first pass at %s: %0d blocks, mean %0.1f bits, %0d beats, %0.1f%% marked last", mix,
+             enc_blocks_total - blocks_start,
+             real'(enc_bits_total - bits_start) / real'(enc_blocks_total - blocks_start), beats,
+             100.0 * real'(lasts) / real'(beats));
+
+    // kept streams against the blocks sent
+    for (int t = 0; t < TILES; t++) begin
+      vbc_stream        stream;
+      vbc_decode_result result;
+      stream = new();
+      foreach (l2w_kept[t][i])
+        stream.push_beat(l2w_kept[t][i], l2w_kept_last[t][i]);
+      result = load_dec_stream(t, stream);
+      if (result.errors != 0 || result.rows.size() != 4 * LARGE_BLOCKS) begin
+        report_error($sformatf("tile %0d: kept stream decodes to %0d rows with %0d errors, expected %0d rows", t,
+                               result.rows.size(), result.errors, 4 * LARGE_BLOCKS));
+        continue;
+      end
+      foreach (large_sent[t][i])
+        for (int y = 0; y < 4; y++)
+          if (result.rows[4*i+y] != block_row(large_sent[t][i], y)) begin
+            report_error($sformatf("tile %0d: kept stream block %0d row %0d differs from the block sent", t, i, y));
+            break;
+          end
+    end
+
+    // second pass
+    for (int t = 0; t < TILES; t++)
+      load_enc(t, kind, LARGE_BLOCKS);
+    wait_cycles(LARGE_WARMUP);
+    enc_rows_start = rows_accepted_total;
+    dec_rows_start = dec_rows_total;
+    wait_cycles(window_cycles);
+    enc_rate = 4.0 * real'(rows_accepted_total - enc_rows_start) / real'(window_cycles);
+    dec_rate = 4.0 * real'(dec_rows_total - dec_rows_start) / real'(window_cycles);
+    $display("INFO read-back at %s: decoder %0.3f, encoder %0.3f samples per cycle", mix, dec_rate, enc_rate);
+    if (dec_rate < RATE_REQUIRED)
+      report_error($sformatf("decoder %0.3f samples per cycle on the kept streams at %s, required %0.3f", dec_rate,
+                             mix, RATE_REQUIRED));
+    if (enc_rate < RATE_REQUIRED)
+      report_error($sformatf("encoder %0.3f samples per cycle beside the kept streams at %s, required %0.3f",
+                             enc_rate, mix, RATE_REQUIRED));
+
+    wait_quiet(8000, "second pass of large blocks");
+    check_counters("after the large blocks");
+  endtask
+
+  task automatic run_large(bit wide);
+    real dec_rate, enc_rate;
+    test_large(wide, dec_rate, enc_rate);
+    $display("FIGURE dec_samples_per_cycle %0.3f", dec_rate);
+  endtask
+
+  // Both mixes, each after its own reset. The lower decoder rate is the figure.
+  task automatic run_read_back();
+    real dec_narrow, enc_narrow, dec_wide, enc_wide;
+    test_large(0, dec_narrow, enc_narrow);
+    test_large(1, dec_wide, enc_wide);
+    $display("FIGURE dec_samples_per_cycle %0.3f", dec_wide < dec_narrow ? dec_wide : dec_narrow);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2088,7 +2210,12 @@ module vbc_tb;
     wait_quiet(400, "start-up");
 
     case (test_name)
-      "workload":   run_streaming(KIND_STREAM, 1);
+      "workload": begin
+        run_streaming(KIND_STREAM, 1);
+        if (!$test$plusargs("stream_only"))
+          run_read_back();
+      end
+      "large":      run_large($test$plusargs("wide"));
       "virus":      run_streaming(KIND_VIRUS, 0);
       "latency":    test_latency();
       "reset_core": test_reset_core();
