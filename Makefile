@@ -217,12 +217,45 @@ vbc_tile-eco: vbc_tile-eco2
 	fi
 
 # ------------------------------------------------------------------------------
-# Tile abstract and timing views
+# Abstract and timing views
 # ------------------------------------------------------------------------------
 # One session a corner, so that the fast view keeps its own clock-to-output.
-# The views come from the routed tile after its ECO, in the flow variant eco.
-# CI takes them from placement repair in the base variant, which serves the
-# top's synthesis and constraint checks but not its timing.
+# A level's views are written again when the stamp of their source stage,
+# abstract.tcl, the source, variant and corners, or the level's VIEW_LIBS
+# and VIEW_ARGS change in content.
+
+# abstract.tcl falls back to placement estimates when the source has no
+# extraction, so the views of a routed source are written only beside the
+# flow's netlist, constraints, extraction and GDS.
+# $(1) level, $(2) flow variant
+final_outputs_present = for file in 6_final.v 6_final.sdc 6_final.spef 6_final.gds; do \
+                          test -f $($(1)_WORK)/results/asap7/$(1)/$(2)/$$file || \
+                          { echo "$(1) abstract: $(2)/$$file missing"; exit 1; }; \
+                        done
+
+# $(1) level, $(2) source stage, $(3) source database's stem, $(4) flow
+# variant, $(5) corners, $(6) further prerequisites
+define abstract_rule
+.PHONY: $(1)-abstract
+$(1)-abstract: $(1)-$(2)$(if $(6), $(6))
+	@inputs=$$$$( { cat $$($(1)_WORK)/stamps/$(2) flow/common/abstract.tcl$$(if $$($(1)_VIEW_LIBS), $$($(1)_VIEW_LIBS)); \
+	  echo $(3) $(4) $(5)$$(if $$($(1)_VIEW_ARGS), $$($(1)_VIEW_ARGS)); } | sha256sum | cut -c1-64 ); \
+	if [ "$$$$inputs" = "$$$$(cat $$($(1)_WORK)/stamps/abstract 2>/dev/null)" ]; then \
+	  echo "$(1) abstract: inputs unchanged"; \
+	else \
+	  rm -f $$($(1)_WORK)/stamps/abstract; \
+	  $(if $(filter 6_final,$(3)),$$(call final_outputs_present,$(1),$(4)); )for corner in $(5); do \
+	    ( $$($(1)_ORFS) FLOW_VARIANT=$(4) CORNERS=$$$$corner \
+	      ABSTRACT_SOURCE=$(3) VBC_ABSTRACT=1 $$(if $$($(1)_VIEW_ARGS),$$($(1)_VIEW_ARGS) )\
+	      RUN_SCRIPT=$$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run ) || exit 1; \
+	  done; \
+	  echo $$$$inputs > $$($(1)_WORK)/stamps/abstract; \
+	fi
+endef
+
+# The tile's views come from the routed tile after its ECO, in the flow
+# variant eco. CI takes them from placement repair in the base variant,
+# which serves the top's synthesis and constraint checks but not its timing.
 
 TILE_ABSTRACT_SOURCE ?= 6_final
 TILE_VIEW_VARIANT    ?= eco
@@ -231,21 +264,7 @@ tile_view_stage      := $(strip $(or $(if $(filter eco,$(TILE_VIEW_VARIANT)),eco
                            $(if $(filter 6_final,$(TILE_ABSTRACT_SOURCE)),final), \
                            $(if $(filter 4_%,$(TILE_ABSTRACT_SOURCE)),cts),repair))
 
-.PHONY: vbc_tile-abstract
-vbc_tile-abstract: vbc_tile-$(tile_view_stage)
-	@inputs=$$( { cat $(vbc_tile_WORK)/stamps/$(tile_view_stage) flow/common/abstract.tcl; \
-	  echo $(TILE_ABSTRACT_SOURCE) $(TILE_VIEW_VARIANT) $(TILE_VIEW_CORNERS); } | sha256sum | cut -c1-64 ); \
-	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/abstract 2>/dev/null)" ]; then \
-	  echo "vbc_tile abstract: inputs unchanged"; \
-	else \
-	  rm -f $(vbc_tile_WORK)/stamps/abstract; \
-	  for corner in $(TILE_VIEW_CORNERS); do \
-	    ( $(vbc_tile_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) CORNERS=$$corner \
-	      ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) VBC_ABSTRACT=1 \
-	      RUN_SCRIPT=$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run ) || exit 1; \
-	  done; \
-	  echo $$inputs > $(vbc_tile_WORK)/stamps/abstract; \
-	fi
+$(eval $(call abstract_rule,vbc_tile,$(tile_view_stage),$(TILE_ABSTRACT_SOURCE),$(TILE_VIEW_VARIANT),$(TILE_VIEW_CORNERS)))
 
 # ------------------------------------------------------------------------------
 # Cell count by module
@@ -318,6 +337,6 @@ signoff-checks: flat-timing vt-share ir-total power-ratio reset-four-state-tile 
 signoff-tile: vbc_tile-eco
 	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)
 
-signoff-top: vbc_tile-abstract vbc-eco vbc-bumps
+signoff-top: vbc_tile-abstract vbc-eco vbc-abstract vbc-bumps
 	signoff run signoff/vbc.toml -D tile_views=$(VBC_TILE_VIEWS) -D bumps=$(vbc_WORK)/bumps.toml \
 	  -j $(NUM_CORES)

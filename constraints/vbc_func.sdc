@@ -48,7 +48,13 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without a driver on the clocks, since
+# write_timing_model would count its delay into every arc.
+if {[info exists ::env(VBC_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 

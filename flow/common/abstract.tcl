@@ -41,3 +41,27 @@ write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# The level above balances its own registers to the clock pin plus this
+# mean, the rise arrival at the registers midway between early and late.
+if { $corner eq "slow" } {
+  set registers [all_registers -edge_triggered -clock_pins]
+  set total 0.0
+  foreach pin $registers {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 } {
+      error "abstract: no clock arrival at [get_full_name $pin]"
+    }
+    set total [expr { $total + ($early + $late) / 2.0 }]
+  }
+  set insertion [expr { $total / [llength $registers] }]
+  set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_insertion.txt w]
+  puts $file [format "%.1f" $insertion]
+  close $file
+  puts [format "Clock insertion %.1f ps, mean of %d registers" $insertion [llength $registers]]
+}

@@ -30,7 +30,7 @@ set project_stages {
   ICG_GROUP_SIZE          cts
   ICG_SPLIT_CELL          cts
   ICG_SPLIT_TCL           cts
-  TILE_CLOCK_INSERTION_PS cts
+  VBC_TILE_INSERTION      cts
   VBC_CTS_REPAIR_TCL      cts
   VBC_CLOCK_GROUPS_TCL    cts
   VBC_EARLY_TAP_REGISTERS cts

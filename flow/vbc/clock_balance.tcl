@@ -79,7 +79,7 @@ source $::env(VBC_CLOCK_GROUPS_TCL)
 # The tile pins' own arrival plus the tile's tree gives the insertion of the
 # tile registers, which every top register is brought to.
 set tile_pins [tile_clock_pins]
-set tile_insertion $::env(TILE_CLOCK_INSERTION_PS)
+set tile_insertion [string trim [read [open $::env(VBC_TILE_INSERTION)]]]
 
 # -----------------------------------------------------------------------------
 # Register groups

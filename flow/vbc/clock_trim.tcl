@@ -66,7 +66,8 @@ puts [format "Clock trim: tile pins %.1f to %.1f ps before, %.1f to %.1f ps afte
 # -----------------------------------------------------------------------------
 
 set pin_mean [expr {[tcl::mathop::+ {*}$trimmed_pins] / [llength $trimmed_pins]}]
-set target [expr {$pin_mean + $::env(TILE_CLOCK_INSERTION_PS)}]
+set tile_insertion [string trim [read [open $::env(VBC_TILE_INSERTION)]]]
+set target [expr {$pin_mean + $tile_insertion}]
 
 # -----------------------------------------------------------------------------
 # Leaves
@@ -225,7 +226,7 @@ foreach request $requests {
 
 set before [lsort -real $before]
 puts [format "Clock trim: target %.1f ps (tile pins %.1f ps plus %s ps); registers before %.1f to %.1f ps, mean %.1f ps" \
-  $target $pin_mean $::env(TILE_CLOCK_INSERTION_PS) [lindex $before 0] [lindex $before end] \
+  $target $pin_mean $tile_insertion [lindex $before 0] [lindex $before end] \
   [expr {[tcl::mathop::+ {*}$before] / [llength $before]}]]
 utl::info FLW 961 "Clock trim: [llength $leaves] register leaves, $trimmed chains of $added buffers."
 

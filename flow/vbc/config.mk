@@ -105,12 +105,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 250}
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Insertion delay of the tile's own tree, from its clock pin to its registers.
-# The top's registers are balanced to the tile pins' arrival plus this value.
-# The tile views must carry the same delay in their arcs.  Views written
-# before the tile's tree clock its registers at the pin, and the top's hold
-# repair then chases paths out of the tiles that are short by this value.
-export TILE_CLOCK_INSERTION_PS ?= 235
+# Insertion delay of the tile's own tree at SS, from its clock pin to the
+# mean of its registers, as the tile's abstract step measures it on the
+# same database as the views. The top's registers are balanced to the tile
+# pins' arrival plus this value.
+export VBC_TILE_INSERTION = $(VBC_TILE_VIEWS)/vbc_tile_insertion.txt
 
 # Registers on a tap of their own, balanced to this much (ps) before the
 # common target (clock_tree.tcl): the merge arbiter's state, which launches

@@ -91,3 +91,19 @@ $(eval $(call eco_round,vbc,eco1,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC
   VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl,$(vbc_eco_memory_check)))
 $(eval $(call eco_round,vbc,eco,eco1,$(abspath $(vbc_WORK))/results/asap7/vbc/eco1,NUM_CORES=$(VBC_ECO_THREADS) \
   VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl,$(vbc_eco_memory_check)))
+
+# -----------------------------------------------------------------------------
+# Abstract and timing views
+# -----------------------------------------------------------------------------
+# From the top after its ECO rounds (flow variant eco), each corner with the
+# tile's view of that corner.  The configuration names the tile's slow and
+# fast views only, so the typical corner's libraries are set here.  Without
+# the tile's typical view the session still writes a view, with no warning
+# and no arc through a tile.  The tile's three views are hashed with the
+# top's stamp, since the stage hashes do not cover the typical one.
+
+VBC_VIEW_CORNERS = $(TILE_VIEW_CORNERS)
+vbc_VIEW_LIBS    = $(foreach corner,$(VBC_VIEW_CORNERS),$(VBC_TILE_VIEWS)/vbc_tile_$(corner).lib)
+vbc_VIEW_ARGS    = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(VBC_TILE_VIEWS)/vbc_tile_typ.lib'
+
+$(eval $(call abstract_rule,vbc,eco,6_final,eco,$(VBC_VIEW_CORNERS),vbc_tile-abstract))

@@ -103,6 +103,7 @@ kept); from 1bcdeb1 it passed in 20.4 minutes with nothing else running.
 | `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
 | `make vbc-eco1`, `vbc-eco`          | two rounds on the routed top, each against the extraction before it: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variants eco1 and eco (the hand-off) |
+| `make vbc-abstract`                  | top LEF and one Liberty view a corner, from the top after its ECO (the flow variant eco), each corner with the tile's view of that corner |
 | `make signoff`                       | both levels to GDS, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
