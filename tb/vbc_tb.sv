@@ -1037,13 +1037,23 @@ module vbc_tb;
     return count;
   endfunction
 
+  // Samples per cycle each way over one window after a warm-up
+  task automatic measure_rates(int warmup, output real enc_rate, output real dec_rate);
+    longint enc_rows_start, dec_rows_start;
+    wait_cycles(warmup);
+    enc_rows_start = rows_accepted_total;
+    dec_rows_start = dec_rows_total;
+    wait_cycles(window_cycles);
+    enc_rate = 4.0 * real'(rows_accepted_total - enc_rows_start) / real'(window_cycles);
+    dec_rate = 4.0 * real'(dec_rows_total - dec_rows_start) / real'(window_cycles);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test: sustained workload
   // ---------------------------------------------------------------------------
 
   task automatic run_streaming(block_kind_t kind, bit figures);
     int     warmup, blocks;
-    longint enc_rows_start, dec_rows_start;
     real    enc_rate, dec_rate;
 
     full_rate();
@@ -1054,12 +1064,7 @@ module vbc_tb;
       load_dec(t, kind, blocks, 4, 12, 100);
     end
 
-    wait_cycles(warmup);
-    enc_rows_start = rows_accepted_total;
-    dec_rows_start = dec_rows_total;
-    wait_cycles(window_cycles);
-    enc_rate = 4.0 * real'(rows_accepted_total - enc_rows_start) / real'(window_cycles);
-    dec_rate = 4.0 * real'(dec_rows_total - dec_rows_start) / real'(window_cycles);
+    measure_rates(warmup, enc_rate, dec_rate);
     if (figures)
       $display("FIGURE enc_samples_per_cycle %0.2f", enc_rate);
     else
@@ -1090,7 +1095,6 @@ module vbc_tb;
   task automatic test_large(bit wide, output real dec_rate, output real enc_rate);
     block_kind_t kind;
     string       mix;
-    longint      enc_rows_start, dec_rows_start;
     longint      beats_start [TILES];
     longint      lasts_start [TILES];
     longint      beats, lasts, bits_start, blocks_start;
@@ -1156,12 +1160,7 @@ module vbc_tb;
     // second pass
     for (int t = 0; t < TILES; t++)
       load_enc(t, kind, LARGE_BLOCKS);
-    wait_cycles(LARGE_WARMUP);
-    enc_rows_start = rows_accepted_total;
-    dec_rows_start = dec_rows_total;
-    wait_cycles(window_cycles);
-    enc_rate = 4.0 * real'(rows_accepted_total - enc_rows_start) / real'(window_cycles);
-    dec_rate = 4.0 * real'(dec_rows_total - dec_rows_start) / real'(window_cycles);
+    measure_rates(LARGE_WARMUP, enc_rate, dec_rate);
     $display("INFO read-back at %s: decoder %0.3f, encoder %0.3f samples per cycle", mix, dec_rate, enc_rate);
     if (dec_rate < RATE_REQUIRED)
       report_error($sformatf("decoder %0.3f samples per cycle on the kept streams at %s, required %0.3f", dec_rate,
