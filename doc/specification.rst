@@ -440,26 +440,25 @@ of the README, which names the run that produced each.
 The plan first assumed 0.15 um2 per cell after scan and a 26,000-cell tile
 (102 x 73 um, die about 640 x 246 um). The first synthesis gave 96,260
 cells. After the area rework, the skid FIFO and the prefix carry trees the
-tile synthesized to 70,615 cells and 9,465 um2 (10,304 um2 with scan flops)
-at commit 62291d5 (tile-cts-3), with a 2-entry skid FIFO. The 8-entry skid
-FIFO adds 1,542 beat flops (6 x 257) and 7 pointer and counter flops to each
-tile. The sizes below are derived from the 62291d5 netlist by the floorplan
-scripts, which recompute them on every run.
+tile synthesizes to 75,364 cells and 10,190 um2 (11,141 um2 with scan flops)
+at commit b19285d. The sizes below are derived from that netlist by the
+floorplan scripts, which recompute them on every run.
 
 =================  ==================  ========================================
 Item               Value               Derivation
 =================  ==================  ========================================
-Tile core          166.32 x 119.34 um  scan netlist area / 0.52, at 1.4:1
-Tile outline       168.48 x 121.50 um  core plus a 1.08 um margin on each side
+Tile core          172.80 x 124.20 um  scan netlist area / 0.52, at 1.4:1
+Tile outline       174.96 x 126.36 um  core plus a 1.08 um margin on each side
 Channel            9.936 um            widest on the placement grid within 10 um
-Tile row           703.7 um            4 x 168.48 um + 3 channels
+Tile row           729.6 um            4 x 174.96 um + 3 channels
 Spine              91 um               2,652 signals / (36.46 tracks per um
                                        x 0.8)
 Edge strips        2 x 5.13 um         bank-port buffers of the top
-Die height         344.25 um           2 x 121.5 + 91 + 2 x 5.13 um
-Head column        186.2 um            2.6 x 344.25 = 894.9 um, less the tile
-                                       row and one channel
-Die                894.89 x 344.25 um  2.6:1
+Die height         353.97 um           2 x 126.36 + 91 + 2 x 5.13 um
+Head column        185.3 um            2.6 x 353.97 = 920.3 um, less the tile
+                                       row and a 4.97 um halo, on the tile
+                                       grid
+Die                919.94 x 353.97 um  2.6:1
 =================  ==================  ========================================
 
 The larger tile stretches the spine. The enc link of an east-column tile
