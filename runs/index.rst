@@ -99,6 +99,13 @@ tile-eco1t      b476806    eco           +8.5                +10.0              
 top-eco-12      b476806    eco1+final    -23.7     -0.09     -                 0                   flow's report; 49 min router, 42.9 GB
 top-signoff-12  b476806    sign-off      -23.7     -0.32     -4.6              0                   whole run: 24 pass; slack, clocks, electrical open; levels fails
 tile-signoff-7  work tree  sign-off      +5.2                +7.7              0                   whole run on tile-eco-5 with the current RTL
+top-bench-8     b19285d    bench                                                                  12 read credits; read-back 32.000 at 4.74:1 and 4.27:1 (seed 1); mutants 30 of 30, 18 of 20
+sweep-1         b19285d    sweep                                                                  read-back over 24 seeds: 4.74:1 24 of 24, 4.27:1 20 of 24 (lowest 31.924)
+top-synth-8     187c644    synth                                                       34,956     12 read credits, buffers and ties aside
+tile-route-4    b19285d    synth..final  -54.5     -2.36            0         0        75,364     12 read credits; grt -68.5; die 174.96 x 126.36 um
+tile-eco-6      b19285d    eco1+eco2+vt  -9.6      -0.045    +2.3             0                   rounds routed to -52.4 and -52.5; 242 Vt swaps; insertion 181.0 ps
+top-cts-14t     187c644    cts           -115.0              -11.6                                trial on tile 4_cts views; target 709 ps (185.4 in tile), unit 590.7-766.8 ps
+tile-signoff-8  2e09c54    sign-off      -9.6      -0.045    +2.6             0                   whole run on tile-eco-6: 23 pass; slack, electrical, clocks, record fail
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records
@@ -112,3 +119,4 @@ tile-signoff-7  work tree  sign-off      +5.2                +7.7              0
   ECO: `tile_signoff.rst`.
 * Top route and its first sign-off run: `top_route.rst`.
 * Virus to workload power: `power_ratio.rst`.
+* Decoder throughput with large blocks and the read credits: `decoder_throughput.rst`.

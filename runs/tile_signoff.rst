@@ -375,3 +375,55 @@ on tile-eco-5 (kept build, 10 jobs, recorded) then read::
 in 14 minutes. Its figures match tile-signoff-6's but for power (27.504
 against 27.5055 mW). With this run in build/signoff/vbc_tile, the top's
 ``signoff run --only levels`` on top-eco-12 passes (1 of 1 items).
+
+9. Tile with 12 Read Credits (tile-route-4, tile-eco-6)
+=======================================================
+
+The 8-entry skid FIFO (commit b19285d) adds 1,549 flops to the tile, which
+synthesizes to 75,364 cells (70,615 before; limit 78,000), and the outline
+grows to 174.96 x 126.36 um at the same 52% (``signoff --only size``,
+floorplan log). The tile was built from its synthesis in a new build
+folder on 8 threads (``make vbc_tile-abstract``). The flow's final report
+of the base variant and of each ECO round read::
+
+    tile-route-4  base  worst slack max -54.47  tns max -2357.23  max slew violation count 44
+    tile-eco-6    eco1  worst slack max -52.42  tns max -3179.00  max slew violation count 0, hold 0
+    tile-eco-6    eco2  worst slack max -52.51  tns max -4512.19  setup violation count 209, max slew violation count 4
+    tile-eco-6    eco   worst slack max -9.56   tns max -45.22    setup violation count 9, max slew violation count 4
+
+Each round's session repaired setup far better than its routed result: the
+first round's session read -15.3 ps before routing, its route -52.4 ps;
+the second round's -17.2 ps and -52.5 ps. The worst path moved each time:
+the plane-fit residual summary (u_enc.u_front.summary_residual_or, about
+36 cells, all SLVT) at the tree and after global routing (-58.4 and
+-68.5 ps), the packer's width triple to its chunk register through a
+76-load buffer at the final stage, and the decoder's chunk format to its
+split record registers (u_dec.u_restore.split_record) through R and L
+cells after each round. The threshold-voltage step then made 242 swaps::
+
+    [INFO FLW-0963] ECO Vt: 242 swaps; setup -9.6 ps (TNS -45.2 ps), hold 2.3 ps after.
+
+The tile's worst endpoint is the residual summary again. Hold is +2.3 ps
+in the step's session, below the 10 ps that the repair aims at. The slow
+abstract session measured a mean clock insertion of 181.0 ps at the
+registers, which the top's tree will read (commit 187c644).
+
+Why routing every net again costs each round about 35 ps on this netlist,
+against up to 25 ps on the 6-credit tile, was not traced. The 6-credit
+tile closed through the same rounds; this one does not, so the tile is
+not signed off on the current RTL.
+
+The whole run on tile-eco-6 (``signoff run signoff/vbc_tile.toml -j 12``,
+commit 2e09c54 with the build of this section, 23 minutes, not recorded)
+read::
+
+    FAIL  electrical   slew/func/SS: 4 pins over; worst place19358/A 0.337 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.009561 ns, u_enc.u_front.depth_slot[3]$_DFF_P_/QN to
+                       u_enc.u_front.summary_residual_or[44]$_DFFE_PP_/D; 9 of 26694 endpoints miss
+    FAIL  clocks       slew/func/TT: 62.374 ps (at most 60), 3 of 13014 pins over
+    FAIL  record       figures of the 6-credit tile in runs/signoff.csv
+    figures: ... power_mw=29.069 setup_slack_ns=-0.009561 hold_slack_ns=0.002574
+    SIGNOFF FAIL vbc_tile (not signed off): 23 passed; failed: slack, clocks, electrical, record
+
+drc, lvs, routing, equiv, gatesim (24 of 24), mutants, power and ir
+passed. Each failing check has a row in ``signoff/pending``.

@@ -1,0 +1,67 @@
+=====================================
+Decoder Throughput with Large Blocks
+=====================================
+
+1. Read Credits (top-bench-8, sweep-1)
+======================================
+
+Typical format 2 traffic in which one block in 40 is 483 to 995 bits long,
+as at triangle and instance edges, held the decoders below 32 samples per
+cycle with 6 read credits per tile. A beat released as early as possible
+returns its credit on l2_rd_credit 10 cycles after it was at the L2 read
+port, and the beat sent with that credit reaches the walker window 5 cycles
+after the partner sends it. While a tile walks a large block it releases
+about one beat per cycle, and its other beats ran out before the released
+credits brought new ones. The decoder then idled, and it never makes the
+time up, since it decodes at most one block in 4 cycles.
+
+Commit b19285d gives the skid FIFO 8 entries, so that each tile grants 12
+read credits: the 10-cycle loop and two beats of look-ahead in the walker
+window. +test=workload now follows its streaming with a read-back of such
+traffic at 4.74:1 and 4.27:1 (mean block 216 and 240 bits): a first pass
+of 650 blocks per bank whose L2 write beats are kept per tile, then a
+second in which the L2 read partner returns them (one beat for a tile in
+the cycle after it sees that tile's credit, both halves filled whenever
+two tiles hold credits and beats, tiles served in turn) while the banks
+send 650 new blocks. The rates are taken over 2,000 cycles from cycle 300
+of the second pass, and each must reach 31.995 samples per cycle.
+
+``make throughput-sweep`` runs that read-back for seeds 1 to 24 in both
+cases (sweep-1, commit b19285d, 6 runs at a time, 208 s with the build)::
+
+    4.74:1: 24 of 24 runs at or above 31.995, lowest decoder 32.000 (seed 1), lowest encoder 32.000 (seed 1)
+    4.27:1: 20 of 24 runs at or above 31.995, lowest decoder 31.924 (seed 11), lowest encoder 32.000 (seed 1)
+    throughput_sweep: FAIL (4 of 48 runs below 31.995): seeds 1 to 24, 208 s
+
+Its twin ``make throughput-sweep-bad`` runs the same on a copy with the
+former 2-entry skid FIFO and passes, since 47 of 48 runs miss (4.74:1 from
+31.954, 4.27:1 from 31.910). The sweep over every depth from 2 to 8, each
+on a copy of the RTL, is in the specification (section 5.2):
+
+=====  =======  ====================  ====================
+Skid   Credits  4.74:1 pass, lowest   4.27:1 pass, lowest
+=====  =======  ====================  ====================
+2      6        1 of 24, 31.954       0 of 24, 31.910
+4      8        23 of 24, 31.994      20 of 24, 31.982
+8      12       24 of 24, 32.000      20 of 24, 31.924
+=====  =======  ====================  ====================
+
+The 4.27:1 misses (seeds 3, 11, 13 and 14) do not go away with depth. The
+read link carries 95% of its capacity there. In the one miss that was
+traced (depth 8, seed 3, a debug copy of the bench), one tile waited 4
+cycles in the first 400 cycles of the read-back while the partner, with 8
+or 9 of that tile's credits and its beats, filled both halves with other
+tiles in turn. A trial partner that served the oldest credit first took
+that seed to 32.000 but left seed 11 at 31.980; a most-credits-first trial
+read 31.978 to 31.984 on every seed, which was not traced. Neither is the
+bench's partner. The miss stays listed (``signoff/pending``, row
+throughput_sweep).
+
+signoff's own run on the top's RTL (``--only lock,design,bench,mutants,
+coverage``, 6 jobs) passed: bench 16 of 16 items, workload read-back 32.000
+at both ratios on its seed 1, coverage 100% of 1,135 lines and 383
+branches, mutants 30 of 30 and 18 of 20 in 388 s (top-bench-8). The two
+survivors are the control mutants listed in the README. The workload run
+now takes 1.5 s of the 7.7 s that all 12 runs take. Its activity for the
+virus to workload power ratio is taken from its streaming alone
+(``+stream_only``), so that the read-back and its resets do not dilute it.

@@ -10,68 +10,74 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. The codec tile's hand-off
-database (tile-eco-5), whose views the top uses, passes its whole
-sign-off run on the current RTL (tile-signoff-7, `SIGNOFF PASS vbc_tile`),
-after two ECO rounds on its routed database and a last step that swaps
-threshold-voltage flavors without touching a wire (setup +5.2 ps, hold
-+7.7 ps). It no longer rebuilds from the repository: the committed
-scripts, run from a clean checkout, make a tile whose threshold-voltage
-step now closes setup (+6.3 ps, hold +6.0 ps) and whose whole sign-off run
-fails electrical, on 11 loads of one net at up to 0.3246 ns at FF against
-0.32 (tile-clean-2, tile-clean-3).
+The design is **not signed off** as a whole. Its RTL grants 12 read
+credits per tile (an 8-entry skid FIFO in front of the decoder's beat
+store, commit b19285d), so that a tile can take one beat per cycle through
+its read credit loop. The decoders then hold 32 samples per cycle through
+large blocks at 4.74:1 on every seed of the read-back sweep, and at 4.27:1,
+where the read link is 95% busy, on 20 of 24 seeds (lowest 31.924), a
+listed miss (`runs/decoder_throughput.rst`).
 
-The top is not signed off. Its RTL has four-entry merge FIFOs, since the
-tile spends an enc credit in the cycle it arrives and the credit loop is
-four cycles: the synthesized top has 34,518 cells, buffers and ties aside,
-under the limit of 36,000. Its tree puts the merge arbiter's state on a tap
-of its own, about 100 ps before the common target, and its L2 write tile
-and valid registers sit beside their ports. Routed (top-route-7) and
-through its first ECO round (top-eco-12), its whole sign-off run with the
-views of tile-eco-5 (top-signoff-12) passed 24 checks, among them drc,
-lvs, routing, structure, power, ir and the port-register skew; slack
-(setup -23.7 ps at SS on 66 endpoints, hold -4.6 ps at FF on 2), electrical
-(1 slew pin at 0.3206 ns) and clock slew (66.0 ps at TT on 4 pins) stay
-open, and levels failed because the clone held no tile run on the current
-RTL; with the tile's new whole run (tile-signoff-7) linked, `--only
-levels` passes (see `runs/top_route.rst`, section 18). The Makefile's hand-off variant,
-the second round, was stopped in its routing (top-eco-13t), since its
-session read -29.8 ps on bank inputs that no repair reaches. Power and IR
-in that run count no tile power, since levels failed. Open items are in
-`signoff/pending`.
+The codec tile of the current RTL (75,364 cells) was built from its
+synthesis through both ECO rounds and the threshold-voltage step
+(tile-route-4, tile-eco-6): the flow's final report reads setup -9.6 ps at
+SS on 9 endpoints (TNS -45 ps), hold +2.3 ps, with no routing violation.
+Each ECO round's routing gave back about 35 ps of what its session
+repaired, so the tile is not signed off (`runs/tile_signoff.rst`, section
+9). Its whole run (tile-signoff-8) passed 23 checks, among them drc, lvs, routing, equiv, gatesim, mutants, power and ir, and failed slack (-9.6 ps), electrical (4 pins at up to 0.337 ns at SS), clock slew (62.4 ps at TT on 3 pins) and record, since its figures were not recorded. The earlier tile-eco-5, which passed its whole run, was
+made with the 6-credit RTL and no longer matches it.
+
+The top has no layout of the current RTL, which synthesizes to 34,956
+cells, buffers and ties aside, under the limit of 36,000 (top-synth-8).
+Its tree now balances the top's registers to the tile pins plus the
+tile's own insertion, which the tile's abstract step measures (commit
+187c644); a trial to the tree on the new tile's pre-route views read the
+target at 709 ps, 185.4 ps of it in the tile, with the trunk at the tile
+pins at 524 ps (top-cts-14t). Its last layout, top-eco-12, was made with
+the 6-credit RTL and the views of tile-eco-5: its whole run
+(top-signoff-12) passed 24 checks, among them drc, lvs, routing, structure
+and the port-register skew, and left slack (setup -23.7 ps at SS, hold
+-4.6 ps at FF), electrical (1 slew pin) and clock slew (66.0 ps at TT)
+open; its power and IR counted no tile power, since its levels check
+failed (`runs/top_route.rst`, section 18). The top's hand-off views (`make
+vbc-abstract`), its static IR with the tiles' power and the cross-level
+checks wait for its layout. Open items are in `signoff/pending`.
 Figures name the run in `runs/index.rst` and the commit that made them.
+The top's layout figures below are those of its last layouts, top-eco-12
+and earlier, made with the 6-credit RTL.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | PASS on the hand-off tile-eco-5, which the committed scripts no longer rebuild; the clean-checkout rebuild passes 23 checks and fails electrical | tile-signoff-7 on tile-eco-5 (work tree of the commit that records it); tile-clean-2, cbd5438 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-5: setup +5.2 ps (TT +131.0, FF +169.8); hold +7.7 ps at FF, shift the same; clean-checkout rebuild: setup +6.3 ps, hold +6.0 ps | signoff slack, tile-signoff-6 on tile-eco-5, 062cdc8; signoff slack, tile-clean-3, 700fd10 | met |
-| Tile routing                    | no DRC marker          | 0 violations after the second ECO round's detailed routing, no wire changed since; signoff drc, lvs and routing pass | tile-signoff-6 on tile-eco-5, 062cdc8 | met |
+| Tile sign-off                   | SIGNOFF PASS           | not signed off on the current RTL: tile-eco-6 misses setup by 9.6 ps (flow's report); tile-eco-5 (6-credit RTL) passed (tile-signoff-7) | tile-eco-6, b19285d | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-6: setup -9.6 ps on 9 endpoints (TNS -45 ps), hold +2.3 ps (flow's report and Vt step); before the Vt step -52.5 ps. tile-eco-5 (6-credit RTL): +5.2 ps, hold +7.7 ps | flow final report, tile-eco-6, b19285d; tile-signoff-6, 062cdc8 | open |
+| Tile routing                    | no DRC marker          | tile-eco-6: 0 violations after the second round's detailed routing, no wire changed since | tile-eco-6, b19285d | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-13 (sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-eco-12: WNS -23.7 ps, TNS -0.09 ns, 11 endpoints, 3 hold endpoints, 1 pin over the slew limit; top-eco-10 (five-entry FIFOs): WNS -90.3 ps, TNS -1.52 ns | flow final report, top-eco-12 (b476806); top-eco-10 | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
 | Top routing                     | no DRC marker, no open | top-eco-12: 0 violations and no unrouted net after the first round's router (28 stubborn-tiles passes); signoff drc, lvs, routing and structure pass | top-signoff-12, b476806 | met |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,518, buffers and ties aside, with 4-entry merge FIFOs (39,502 with 5 entries on top-route-6, f7a3706) | signoff size, top-synth-7, e531555 | met |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 70,615 (76,857 placed after two ECO rounds) | tile-signoff-6 on tile-eco-5, 062cdc8 | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan, 56.9% routed | tile-eco-3 (9a0cee0), kept by tile-eco-5 | met    |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956, buffers and ties aside, with 12 read credits per tile (34,518 with 6; 39,502 with 5-entry merge FIFOs on top-route-6, f7a3706) | signoff size, top-synth-8, 187c644; top-synth-7, e531555 | met |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 with 12 read credits (70,615 with 6) | signoff size, tile-route-4, b19285d | met    |
+| Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um) | tile-route-4, b19285d | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 chains of 13,090 to 13,099 flops; shift simulation passes (14,013 cycles, 0 problems) | scan_shift.py on top-eco-12 (top-signoff-12 netlist) and tile-eco-5, b476806 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
 | No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
-| Encoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
-| Decoder throughput              | 32 samples per cycle   | 32.00                            | bench +test=workload, 45ec30d | met |
+| Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in all 48 runs of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 24) | bench +test=workload and make throughput-sweep, b19285d | met |
+| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with 12 read credits per tile: 32.000 at 4.74:1 on 24 of 24 seeds; at 4.27:1 (read link 95% busy) 20 of 24 seeds reach 31.995, lowest 31.924 (seed 11); the bench's workload run (seed 1) reads 32.000 in both cases. With the former 6 credits: 31.954 to 32.000 at 4.74:1 and 31.910 to 31.988 at 4.27:1 | make throughput-sweep and bench +test=workload, b19285d | open |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
 | Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels (top: 1,135 lines, 383 branches) | signoff --only coverage, top-bench-7 and 45ec30d (tile) | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
 | Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power; unit at 1.25 x VDD 1.696%, VSS 1.573% | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | met |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | not measured on a top layout of the current RTL, for which none exists. Best figures, on layouts of earlier RTL: tile 0.245% (tile-eco-5); top VDD 1.11%, VSS 1.01% with the tiles' power and unit at 1.25 x VDD 1.696%, VSS 1.573% on top-eco-10 (five-entry merge FIFOs); top-signoff-12 on top-eco-12 counted no tile power, since its levels check failed | signoff ir, tile-signoff-6 (062cdc8) and top-signoff-10 (7cd1cd4); ir_total.py on both, 5d0dbc7 | open |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | tile-eco-5: no pin over; clean-checkout rebuild: 11 pins at FF, worst 0.3246 ns, loads of one 67-load net | signoff electrical, tile-signoff-7 on tile-eco-5; tile-clean-3, 700fd10 | open |
+| Tile slew at SS                 | 0.32 ns                | tile-eco-6: 4 pins over, worst place19358/A at 0.337 ns; tile-eco-5 (6-credit RTL): none | signoff electrical, tile-signoff-8 (2e09c54); tile-signoff-7 | open |
 | Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
+| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: written by `make vbc_tile-abstract` beside the flow's netlist, SDC, SPEF and GDS of its ECO variant (written for tile-eco-6); top: `make vbc-abstract` writes them from its ECO variant, and has not run, since no top layout of the current RTL exists | Makefile, 187c644 | open |
 
 ## Test
 
@@ -88,10 +94,11 @@ target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
-commit 6e6ba75 ran to its end in 25.1 minutes with an empty HOME, beside
-the top's detailed routing, with no make error in its log but the
-expected one of the bad floorplan setting (its exit status was not
-kept); from 1bcdeb1 it passed in 20.4 minutes with nothing else running.
+commit 2e09c54 with an empty HOME ran to its end in 31.8 minutes at the
+lowest scheduling priority beside the tile's detailed routing, every
+sign-off run in it passing its checks; from 1bcdeb1 it passed in 20.4
+minutes with nothing else running. The workload run is now four times
+longer, and the top's mutants took 377 s of that run.
 
 ## Build
 
@@ -104,9 +111,10 @@ kept); from 1bcdeb1 it passed in 20.4 minutes with nothing else running.
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
 | `make vbc-eco1`, `vbc-eco`          | two rounds on the routed top, each against the extraction before it: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variants eco1 and eco (the hand-off) |
 | `make vbc-abstract`                  | top LEF and one Liberty view a corner, from the top after its ECO (the flow variant eco), each corner with the tile's view of that corner |
-| `make signoff`                       | both levels to GDS, the sign-off command on each and the project checks below |
+| `make signoff`                       | both levels to GDS, both levels' views, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
+| `make throughput-sweep`              | the bench's large-block read-back over seeds 1 to 24 at 4.74:1 and 4.27:1; fails on any run below 31.995 samples per cycle |
 | `make count-tile`                    | cells per tile module                             |
 | `make ci`                            | the CI run above                                  |
 
@@ -136,9 +144,12 @@ The RTL is frozen at commit 88cea38, whose change only packs the credit
 counter arrays so that synthesis keeps their registers under their own
 names. The changes before it came from the top's placed timing and are
 recorded in the design review (P4 to P6). A later change needs an entry in
-the design review. One change has come since: commit e531555 gives each
+the design review. Two changes have come since: commit e531555 gives each
 merge FIFO 4 entries and the top 4 enc credits per tile (design review P7),
-from the sign-off size check (39,502 cells against 36,000).
+from the sign-off size check (39,502 cells against 36,000), and commit
+b19285d gives the decoder's skid FIFO 8 entries, so that each tile grants
+12 read credits (design review T2), from the large-block read-back that the
+workload run now makes.
 
 ## Known weaknesses
 
@@ -189,14 +200,15 @@ from the sign-off size check (39,502 cells against 36,000).
   path read -114.0 ps after routing and the port-register skew 82.4 ps.
   The first ECO round's clock trim corrects this: on top-eco-12 the merge
   path is no longer among the worst and the port-register skew passes.
-- The top's registers are balanced to the tile pins plus
-  TILE_CLOCK_INSERTION_PS (235 ps), while the tile views carry 147 to
-  209 ps from the pin to the registers, and flat timing reads the tile
-  registers 125 to 175 ps after their pins. The top's registers stand 60
-  to 90 ps after the tiles' at SS, which the unit skew (193.5 ps), the
-  insertion (751.7 ps) and the bank inputs of the earliest tiles carry.
-  The setting is a tree-stage input, so changing it reruns the top from
-  its tree (runs/top_route.rst, section 18).
+- On top-eco-12 the top's registers were balanced to the tile pins plus
+  a fixed 235 ps, while the tile views carried 147 to 209 ps from the pin
+  to the registers, and flat timing read the tile registers 125 to 175 ps
+  after their pins. The top's registers stood 60 to 90 ps after the
+  tiles' at SS, which the unit skew (193.5 ps), the insertion (751.7 ps)
+  and the bank inputs of the earliest tiles carried. The tree stage now
+  reads the mean insertion that the tile's abstract step measures on the
+  same database as the views (commit 187c644); no top layout has been
+  made with it yet.
 - The hand-off top is the first ECO round (top-eco-12), not the
   Makefile's variant eco: the second round's session read -29.8 ps on the
   bank inputs of tiles 0 and 4, which no repair reaches (a port, one
