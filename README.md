@@ -24,8 +24,12 @@ synthesis through both ECO rounds and the threshold-voltage step
 SS on 9 endpoints (TNS -45 ps), hold +2.3 ps, with no routing violation.
 Each ECO round's routing gave back about 35 ps of what its session
 repaired, so the tile is not signed off (`runs/tile_signoff.rst`, section
-9). Its whole run (tile-signoff-8) passed 23 checks, among them drc, lvs, routing, equiv, gatesim, mutants, power and ir, and failed slack (-9.6 ps), electrical (4 pins at up to 0.337 ns at SS), clock slew (62.4 ps at TT on 3 pins) and record, since its figures were not recorded. The earlier tile-eco-5, which passed its whole run, was
-made with the 6-credit RTL and no longer matches it.
+9). Its whole run (tile-signoff-8) passed 23 checks, among them drc, lvs,
+routing, equiv, gatesim, mutants, power and ir, and failed slack (-9.6
+ps), electrical (4 pins at up to 0.337 ns at SS), clock slew (62.4 ps at
+TT on 3 pins) and record, since its figures were not recorded. The earlier
+tile-eco-5, which passed its whole run, was made with the 6-credit RTL and
+no longer matches it.
 
 The top has no layout of the current RTL, which synthesizes to 34,956
 cells, buffers and ties aside, under the limit of 36,000 (top-synth-8).
@@ -44,11 +48,12 @@ vbc-abstract`), its static IR with the tiles' power and the cross-level
 checks wait for its layout. Open items are in `signoff/pending`.
 Figures name the run in `runs/index.rst` and the commit that made them.
 The top's layout figures below are those of its last layouts, top-eco-12
-and earlier, made with the 6-credit RTL.
+and earlier, made with the 6-credit RTL, and so are the tile's figures that
+name tile-eco-5 or an earlier tile run.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | not signed off on the current RTL: tile-eco-6 misses setup by 9.6 ps (flow's report); tile-eco-5 (6-credit RTL) passed (tile-signoff-7) | tile-eco-6, b19285d | open |
+| Tile sign-off                   | SIGNOFF PASS           | not signed off on the current RTL: tile-eco-6's whole run passes 23 checks and fails slack (-9.6 ps), electrical, clock slew and record; tile-eco-5 (6-credit RTL) passed (tile-signoff-7) | tile-signoff-8 on tile-eco-6, 2e09c54 | open |
 | core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-6: setup -9.6 ps on 9 endpoints (TNS -45 ps), hold +2.3 ps (flow's report and Vt step); before the Vt step -52.5 ps. tile-eco-5 (6-credit RTL): +5.2 ps, hold +7.7 ps | flow final report, tile-eco-6, b19285d; tile-signoff-6, 062cdc8 | open |
 | Tile routing                    | no DRC marker          | tile-eco-6: 0 violations after the second round's detailed routing, no wire changed since | tile-eco-6, b19285d | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-13 (sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
@@ -172,12 +177,12 @@ workload run now makes.
   as the condition of its load (the summary registers hold the same value).
   The draw before (commit 18fa262) had a third, the merge's `credit_start`
   guard stuck at 0 (the owed count is always 0 when it pulses).
-- The tile closes setup only by 5.2 ps, through 21 threshold-voltage swaps
-  on the plane-fit residual summary (a path of about 30 SLVT stages):
-  faster capturing registers and later clocks on their split gates. The
-  ECO rounds before it repair against the parasitics of the route before
-  them and then route every net again, which took 43 ps of the second
-  round's margin on that path; a round that routed only its changed nets
+- The 6-credit tile-eco-5 closed setup only by 5.2 ps, through 21
+  threshold-voltage swaps on the plane-fit residual summary (a path of
+  about 30 SLVT stages). The ECO rounds repair against the parasitics of
+  the route before them and then route every net again, which took 43 ps
+  of tile-eco-3's second-round margin on that path and about 35 ps of each
+  round on the 12-credit tile-eco-6, which stays at -9.6 ps; a round that routed only its changed nets
   left 1,377 markers that the router no longer worked on (tile-eco-4,
   discarded). Hold stays at +7.7 ps at FF after the swaps, against the 4 to 6 ps
   that flat timing has read worse inside a block than alone.
@@ -306,9 +311,7 @@ workload run now makes.
   section 6). The threshold-voltage step of commits cbd5438 and 700fd10
   closes that rebuild's setup (+6.3 ps), and its whole run then fails
   electrical on 11 loads of one net (tile-clean-2, tile-clean-3,
-  section 7). `signoff/pending` holds no tile row, since it describes the
-  hand-off databases, so a clean `make signoff` fails the tile's
-  electrical check without a pending row. Commit 5fec662 changed the ECO
+  section 7). Commit 5fec662 changed the ECO
   session in a step that acts on the tile's rounds too (hold buffers on
   paths that miss setup come out); a trial of the tile's first round with
   it (tile-eco1t, stopped before routing) read +8.5 ps, where the step has
