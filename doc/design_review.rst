@@ -233,6 +233,22 @@ Their fixes are in the design.
        extraction shifter keeps its width.
      - the testbench's large-block run, +test=workload, +test=reset_core for
        the initial credits
+   * - T3
+     - With 12 read credits, the large-block read-back at a mean of 4.27:1
+       stays below 31.995 samples per cycle on 4 of 24 seeds (lowest
+       31.924). The read link then carries 95% of its capacity, so the
+       eight tiles' empty buffers fill over about 1,000 cycles from its
+       spare 5%, and a large block in that time stops a walker. Deeper skid
+       FIFOs alone made it worse.
+     - medium
+     - A stream that starts on an idle decoder is primed: the walker sees
+       its beats only once every read credit holds one, or 64 cycles after
+       the first at the latest. The skid FIFO holds 10 entries, so each
+       tile and the top grant 14 read credits, two more than one beat per
+       cycle needs, for the beats that a partner holds back while it serves
+       other tiles (VBC Compression Unit Specification, section 5.2.1).
+     - make throughput-sweep over three partner policies, +test=prime,
+       +test=workload
 
 4. Findings in Implementation
 =============================

@@ -275,16 +275,47 @@ per cycle, but a run of raw or large blocks needs one beat per cycle for
 several block times while the beats of eight tiles queue on the two halves
 of the read link. A tile that takes one beat per cycle has 10 credits in the
 loop and two more in the beats that the walker holds in its window ahead of
-the beat it releases. The skid FIFO therefore holds 8 entries, so each tile
-grants 12 read credits (4 store entries and 8 skid FIFO entries) and can
-take one beat per cycle for as long as its blocks need it.
+the beat it releases. The skid FIFO holds 10 entries, so each tile grants
+14 read credits (4 store entries and 10 skid FIFO entries): the 12 that one
+beat per cycle needs, and two that the partner may hold back while it
+serves other tiles.
+
+5.2.1 Stream Priming
+^^^^^^^^^^^^^^^^^^^^
+
+The walker completes at most one block every 4 cycles, so a cycle in which
+it waits for a beat is lost for good. When eight tiles start a read-back
+together with empty buffers, the read link's spare capacity is all that
+fills them: at a mean of 4.27:1 the link carries 95% of its capacity, the
+spare 5% fills the eight buffers over about 1,000 cycles, and a large block
+in that time empties a tile's buffer and stops its walker. The decoder
+therefore primes a stream that starts on an idle decoder:
+
+* The decoder is idle after reset, and again once it has held no beat in
+  the skid FIFO or the store, and seen no dec_valid, for 16 cycles in a row
+  (DEC_IDLE_GAP).
+* A beat that arrives at an idle decoder starts priming. While priming, the
+  beats fill the skid FIFO and the store as usual, but the store count that
+  the walker sees stays 0, so the walker decodes nothing and releases no
+  beat.
+* Priming ends in the cycle after all 14 credits hold a beat (the store and
+  the skid FIFO are full), or 64 cycles after the stream's first beat at the
+  latest (DEC_PRIME_LIMIT), whichever comes first. The walker then starts
+  with the beats held.
+* A stream that runs short of beats for fewer than 16 cycles is not primed
+  again.
+
+Priming moves no beat and reorders nothing. The walker sees a primed
+stream's beats at most 66 cycles after its first dec_valid. A read-back that fills every buffer at the start decodes at 32
+samples per cycle from then on.
 
 The large-block read-back of +test=workload (section 12.1) measures the
 decoders on typical format 2 traffic in which one block in 40 is 483 to 995
-bits long, with the L2 read partner returning the encoders' own streams. Its
-rates over seeds 1 to 24 (make throughput-sweep, each smaller depth on a copy
-of the RTL) are listed below. A run passes at 31.995 samples per cycle or
-more, and the encoders take 32.000 in every run.
+bits long, with the L2 read partner returning the encoders' own streams. A
+run passes at 32.000 samples per cycle less 0.005 (31.995) or more, and the
+encoders take 32.000 in every run. Before priming, with the skid FIFO at 2
+to 8 entries, its rates over seeds 1 to 24 were (make throughput-sweep, each
+smaller depth on a copy of the RTL):
 
 =====  =======  ============================  ============================
 Skid   Credits  Mean 4.74:1 (86% of link)     Mean 4.27:1 (95% of link)
@@ -298,12 +329,25 @@ Skid   Credits  Mean 4.74:1 (86% of link)     Mean 4.27:1 (95% of link)
 8      12       24 of 24, lowest 32.000       20 of 24, lowest 31.924
 =====  =======  ============================  ============================
 
-At 4.27:1 the read link carries 95% of its capacity. In the miss that was
-traced (depth 8, seed 3), one tile waited 4 cycles in the first 400 cycles
-of the read-back, while the link was filling the eight tiles' buffers and
-the partner served the tiles in turn. Deeper buffers prolong that phase,
-which would explain why the misses at 4.27:1 grow with the depth. The 4.27:1
-case therefore stays below 32 samples per cycle on some seeds.
+The misses at 4.27:1 grow with the depth, since a deeper buffer takes longer
+to fill from the link's spare capacity. With priming, on copies of the RTL
+and of the bench, seeds 1 to 200 gave:
+
+=====  =======  ============================  ============================
+Skid   Credits  Mean 4.74:1                   Mean 4.27:1
+=====  =======  ============================  ============================
+8      12       200 of 200, lowest 32.000     199 of 200, lowest 31.992
+10     14       200 of 200, lowest 32.000     200 of 200, lowest 32.000
+12     16       200 of 200, lowest 32.000     200 of 200, lowest 32.000
+=====  =======  ============================  ============================
+
+The one miss with 12 credits (seed 142, one lost cycle) falls after
+priming, when the partner held back a tile's beats while it served others.
+The RTL therefore takes 10 skid entries with priming.
+
+make throughput-sweep runs the read-back at both ratios on seeds 1 to 24
+with a partner that serves the tiles in turn, in random order, or most
+credits first. Each of the 144 runs reads 32.000 samples per cycle.
 
 5.3 Block Boundaries
 --------------------

@@ -65,3 +65,61 @@ survivors are the control mutants listed in the README. The workload run
 now takes 1.5 s of the 7.7 s that all 12 runs take. Its activity for the
 virus to workload power ratio is taken from its streaming alone
 (``+stream_only``), so that the read-back and its resets do not dilute it.
+
+2. Stream Priming (sweep-2 to sweep-5, top-bench-9)
+======================================
+
+The 4.27:1 misses of section 1 fall in the read-back's first cycles. Every
+tile starts with empty buffers, and the decoder starts its walker on the
+first beat. The read link then carries 95% of its capacity, so the eight
+buffers fill only from its spare 5%, about 0.1 beat per cycle for all of
+them, and take some 1,000 cycles to fill. A large block in that time
+empties its tile's buffer, the walker waits, and since it decodes at most
+one block in 4 cycles the cycle is lost. Deeper skid FIFOs take longer to
+fill, which is why the misses grew with depth.
+
+The decoder now primes a stream that starts on an idle decoder: the walker
+sees its beats only once every read credit holds one, or 64 cycles after
+the first beat (Specification, section 5.2.1). The sweep over seeds 1 to
+200 on copies of the RTL and bench (round-robin partner) read:
+
+=========  =====  =======  =======================  =======================
+Run        Skid   Credits  4.74:1 pass, lowest      4.27:1 pass, lowest
+=========  =====  =======  =======================  =======================
+sweep-1    8      12       24 of 24, 32.000         20 of 24, 31.924
+sweep-2    8      12       200 of 200, 32.000       199 of 200, 31.992
+sweep-3    10     14       200 of 200, 32.000       200 of 200, 32.000
+sweep-4    12     16       200 of 200, 32.000       200 of 200, 32.000
+=========  =====  =======  =======================  =======================
+
+sweep-1 is section 1's run without priming (seeds 1 to 24, repeated on
+this RTL's parent with the same figures). In sweep-2 the one miss, seed
+142, lost one walker cycle after priming, where the partner held a tile's
+beats back while it served the other tiles. The RTL takes 10 skid
+entries and 14 read credits with priming (sweep-3), two credits more than
+one beat per cycle needs. The tile's synthesis grew from 75,364 to 77,383
+cells (limit 78,000) and its core from 172.80 x 124.20 um to 175.50 x
+125.82 um at the same utilization.
+
+The bench's L2 read partner now takes +rd_policy=rr, random or most (most
+credits held first), and ``make throughput-sweep`` runs both ratios under
+all three on seeds 1 to 24 (sweep-5, 144 runs)::
+
+    4.74:1 rr:     24 of 24, lowest decoder 32.000    random: 24 of 24, 32.000    most: 24 of 24, 32.000
+    4.27:1 rr:     24 of 24, lowest decoder 32.000    random: 24 of 24, 32.000    most: 24 of 24, 32.000
+    throughput_sweep: PASS, 144 runs; encoder 32.000 in every run
+
+Its twin ``make throughput-sweep-bad`` (2-entry skid FIFO, 6 credits, on a
+copy) passes, since 142 of its 144 runs miss (lowest 31.910 at 4.27:1).
++test=prime, which +test=link now runs, measures the cycles from a
+stream's first L2 beat to its first bank write on every tile: 73 after
+reset and after 19 idle cycles (bound 73), 9 after a pause of 13 empty
+cycles (not primed again), and 22 for a stream that fills all 14 credits.
+On a copy with DEC_PRIME_LIMIT at 200 it fails (209 cycles).
+
+signoff's run on the top's RTL (``--only lock,design,bench,mutants,
+coverage``, 4 jobs, top-bench-9) passed: bench 16 of 16 items (enc and dec
+32, latency 15), coverage 100% of 1,152 lines and 99.7% of 396 branches
+(the else branch at line 306 of the walker, vbc_dec_unpack, is no longer
+reached), mutants 30 of 30 and 18 of 20, the two control survivors as
+before. Four mutants fell in vbc_dec_fifo, all killed.

@@ -115,6 +115,11 @@ top-route-8a    work tree  grt                                                  
 top-cts-15      9349da3    cts           -124.6              -24.1                                early outputs held through hold repair only; 7,378 hold buffers
 top-route-8     9349da3    grt+drt+fin   -194.6    -15.8     -      0         1                   no repair after grt; 64 DRT passes, 45.9 GB; 224 slew pins
 top-signoff-13p 9349da3    sign-off                                                               levels, power, ir only: levels pass; 283.21 mW; VDD 1.109%, VSS 1.019%
+sweep-2         work tree  sweep                                                                  priming, 12 credits, copies of RTL and bench: 4.27:1 199 of 200 (seed 142 31.992)
+sweep-3         work tree  sweep                                                                  priming, 14 credits: 400 of 400 at 32.000, seeds 1 to 200
+sweep-4         work tree  sweep                                                                  priming, 16 credits: 400 of 400 at 32.000, seeds 1 to 200
+sweep-5         work tree  sweep                                                                  three partner policies, seeds 1 to 24: 144 of 144 at 32.000
+top-bench-9     work tree  bench                                                                  14 credits, priming: 16 of 16; coverage 100%/99.7%; mutants 30 of 30, 18 of 20
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

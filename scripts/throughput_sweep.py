@@ -16,6 +16,7 @@ import time
 RATE_REQUIRED = 31.995
 PROJECT = pathlib.Path(__file__).resolve().parent.parent
 CASES = (("4.74:1", []), ("4.27:1", ["+wide"]))
+POLICIES = ("rr", "random", "most")
 
 # Sign-off's bench build, without its own probe and cell models
 VERILATOR_OPTIONS = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
@@ -25,6 +26,7 @@ VERILATOR_OPTIONS = ["--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-
 RUN_LIMITS = ["prlimit", "--fsize=50000000", "--core=0", "--stack=1000000000"]
 
 READ_BACK = re.compile(r"^INFO read-back at (\S+): decoder ([0-9.]+), encoder ([0-9.]+) samples per cycle$")
+POLICY = re.compile(r"^INFO L2 read policy (\S+)$")
 FIGURE = re.compile(r"^FIGURE dec_samples_per_cycle ([0-9.]+)$")
 RATE_ERROR = re.compile(r"^ERROR cycle \d+: (decoder|encoder) [0-9.]+ samples per cycle .* required [0-9.]+$")
 
@@ -39,6 +41,7 @@ def arguments():
     parser.add_argument("--tb", default=str(PROJECT / "tb"), help="folder that stands for tb/")
     parser.add_argument("--work", default="build/sweep/rtl")
     parser.add_argument("--seeds", default="1-24", help="first-last")
+    parser.add_argument("--policies", default=",".join(POLICIES), help="L2 read partner policies, comma-separated")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
     parser.add_argument("--build-timeout", type=int, default=1800)
@@ -107,11 +110,12 @@ def build_bench(args, work):
 # Runs
 # -----------------------------------------------------------------------------
 
-def run_one(binary, period_ns, case, plusargs, seed, logs, timeout):
-    log = logs / f"{case.replace(':1', '')}.seed{seed}.log"
-    command = [*RUN_LIMITS, str(binary), "+verilator+seed+1", "+test=large", *plusargs, f"+seed={seed}",
-               f"+period_ns={period_ns:g}"]
-    row = {"case": case, "seed": seed, "log": log, "dec": None, "enc": None, "status": "no figure", "seconds": 0.0}
+def run_one(binary, period_ns, case, plusargs, policy, seed, logs, timeout):
+    log = logs / f"{case.replace(':1', '')}.{policy}.seed{seed}.log"
+    command = [*RUN_LIMITS, str(binary), "+verilator+seed+1", "+test=large", *plusargs, f"+rd_policy={policy}",
+               f"+seed={seed}", f"+period_ns={period_ns:g}"]
+    row = {"case": case, "policy": policy, "seed": seed, "log": log, "dec": None, "enc": None,
+           "status": "no figure", "seconds": 0.0}
     start = time.time()
     with open(log, "w") as out:
         out.write(" ".join(command) + "\n")
@@ -130,7 +134,8 @@ def run_one(binary, period_ns, case, plusargs, seed, logs, timeout):
     lines = [line for line in lines if line and not line.startswith("- ")]
     read_back = [match for match in map(READ_BACK.match, lines) if match]
     figures = [match for match in map(FIGURE.match, lines) if match]
-    if len(read_back) != 1 or len(figures) != 1 or read_back[0].group(1) != case:
+    policies = [match.group(1) for match in map(POLICY.match, lines) if match]
+    if len(read_back) != 1 or len(figures) != 1 or read_back[0].group(1) != case or policies != [policy]:
         return row
     row["dec"], row["enc"] = float(read_back[0].group(2)), float(read_back[0].group(3))
 
@@ -160,6 +165,11 @@ def main():
     args = arguments()
     work = pathlib.Path(args.work).resolve()
     seeds = seed_range(args.seeds)
+    policies = [name for name in args.policies.split(",") if name]
+    unknown = [name for name in policies if name not in POLICIES]
+    if unknown or not policies:
+        print(f"throughput_sweep: FAIL (could not run: unknown policy {','.join(unknown) or 'list'})")
+        return 1
     start = time.time()
     try:
         binary, period_ns = build_bench(args, work)
@@ -172,29 +182,31 @@ def main():
     for old in logs.glob("*.log"):
         old.unlink()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(run_one, binary, period_ns, case, plusargs, seed, logs, args.timeout)
-                   for case, plusargs in CASES for seed in seeds]
+        futures = [pool.submit(run_one, binary, period_ns, case, plusargs, policy, seed, logs, args.timeout)
+                   for case, plusargs in CASES for policy in policies for seed in seeds]
         rows = [future.result() for future in futures]
 
-    print(f"{'case':<7} {'seed':>4} {'decoder':>8} {'encoder':>8} {'seconds':>8}  status")
+    print(f"{'case':<7} {'policy':<7} {'seed':>4} {'decoder':>8} {'encoder':>8} {'seconds':>8}  status")
     for row in rows:
         dec = f"{row['dec']:.3f}" if row["dec"] is not None else "-"
         enc = f"{row['enc']:.3f}" if row["enc"] is not None else "-"
-        print(f"{row['case']:<7} {row['seed']:>4} {dec:>8} {enc:>8} {row['seconds']:>8.2f}  {row['status']}")
+        print(f"{row['case']:<7} {row['policy']:<7} {row['seed']:>4} {dec:>8} {enc:>8} {row['seconds']:>8.2f}  "
+              f"{row['status']}")
     print()
 
     for case, _ in CASES:
-        own = [row for row in rows if row["case"] == case]
-        rated = [row for row in own if row["dec"] is not None]
-        met = sum(1 for row in rated if min(row["dec"], row["enc"]) >= RATE_REQUIRED)
-        if rated:
-            low_dec = min(rated, key=lambda row: row["dec"])
-            low_enc = min(rated, key=lambda row: row["enc"])
-            lowest = (f"lowest decoder {low_dec['dec']:.3f} (seed {low_dec['seed']}), "
-                      f"lowest encoder {low_enc['enc']:.3f} (seed {low_enc['seed']})")
-        else:
-            lowest = "no rates"
-        print(f"{case}: {met} of {len(own)} runs at or above {RATE_REQUIRED}, {lowest}")
+        for policy in policies:
+            own = [row for row in rows if row["case"] == case and row["policy"] == policy]
+            rated = [row for row in own if row["dec"] is not None]
+            met = sum(1 for row in rated if min(row["dec"], row["enc"]) >= RATE_REQUIRED)
+            if rated:
+                low_dec = min(rated, key=lambda row: row["dec"])
+                low_enc = min(rated, key=lambda row: row["enc"])
+                lowest = (f"lowest decoder {low_dec['dec']:.3f} (seed {low_dec['seed']}), "
+                          f"lowest encoder {low_enc['enc']:.3f} (seed {low_enc['seed']})")
+            else:
+                lowest = "no rates"
+            print(f"{case} {policy:<6}: {met} of {len(own)} runs at or above {RATE_REQUIRED}, {lowest}")
 
     counts = {status: sum(1 for row in rows if row["status"] == status) for status in ("miss", "failed")}
     unread = sum(1 for row in rows if row["status"] not in ("pass", "miss", "failed"))
@@ -205,7 +217,8 @@ def main():
         failures.append(f"{counts['failed']} runs failed")
     if unread:
         failures.append(f"{unread} runs without a figure")
-    summary = f"seeds {seeds[0]} to {seeds[-1]}, {time.time() - start:.0f} s, logs in {logs}"
+    summary = (f"seeds {seeds[0]} to {seeds[-1]}, policies {', '.join(policies)}, {time.time() - start:.0f} s, "
+               f"logs in {logs}")
     if failures:
         print(f"throughput_sweep: FAIL ({', '.join(failures)}): {summary}")
         return 1

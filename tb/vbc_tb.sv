@@ -13,7 +13,7 @@ module vbc_tb;
   // ---------------------------------------------------------------------------
 
   localparam int        TILES              = 8;
-  localparam int        READ_CREDITS       = 12;
+  localparam int        READ_CREDITS       = 14;
   localparam int        RESET_CYCLES       = 16;
   localparam int        REG_RESET_CYCLES   = 4;
   localparam int        PORT_CLOSED_CYCLES = 8;
@@ -246,6 +246,7 @@ module vbc_tb;
   int        rd_double [TILES];
   int        rd_send_pct           = 100;
   int        rd_pointer            = 0;
+  string     rd_policy             = "rr";
   longint    rd_beats_sent         = 0;
   int        link_errors_expected  = 0;
 
@@ -257,6 +258,11 @@ module vbc_tb;
   longint    dec_blocks_seen [TILES];
   longint    dec_errors_expected [TILES];
   longint    dec_done [TILES][$];
+
+  // send and write cycles of the priming run
+  bit        stamping              = 0;
+  longint    rd_sent_cycles [TILES][$];
+  longint    dec_row_cycles [TILES][$];
 
   // register port
   longint    reg_req_cycle         = 0;
@@ -606,6 +612,37 @@ module vbc_tb;
       end
   endfunction
 
+  // Tiles that may send this cycle, in round-robin order from the pointer
+  function automatic void read_candidates(ref int candidates [$]);
+    for (int k = 0; k < TILES; k++) begin
+      int t;
+      t = (rd_pointer + k) % TILES;
+      if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct))
+        candidates.push_back(t);
+    end
+  endfunction
+
+  // The sort is stable, so tiles with equal credits keep round-robin order.
+  function automatic void order_read_candidates(ref int candidates [$]);
+    if (rd_policy == "random") begin
+      for (int i = candidates.size() - 1; i > 0; i--) begin
+        int j, held;
+        j             = int'(rng_below(i + 1));
+        held          = candidates[i];
+        candidates[i] = candidates[j];
+        candidates[j] = held;
+      end
+    end else if (rd_policy == "most") begin
+      for (int i = 1; i < candidates.size(); i++) begin
+        int t, j;
+        t = candidates[i];
+        for (j = i; j > 0 && rd_credits[candidates[j-1]] < rd_credits[t]; j--)
+          candidates[j] = candidates[j-1];
+        candidates[j] = t;
+      end
+    end
+  endfunction
+
   function automatic void drive_l2_read();
     int picked [2];
     int count;
@@ -618,10 +655,30 @@ module vbc_tb;
 
     count     = 0;
     same_tile = 0;
-    for (int k = 0; k < TILES && count < 2; k++) begin
-      int t;
-      t = (rd_pointer + k) % TILES;
-      if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct)) begin
+    // The round-robin loop stops drawing once two tiles are picked, as it
+    // always has, so that the default keeps the random sequence of every run.
+    if (rd_policy == "rr") begin
+      for (int k = 0; k < TILES && count < 2; k++) begin
+        int t;
+        t = (rd_pointer + k) % TILES;
+        if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct)) begin
+          if (count == 0 && rd_double[t] > 0 && rd_credits[t] >= 2) begin
+            picked[0] = t;
+            count     = 1;
+            same_tile = 1;
+            break;
+          end
+          picked[count] = t;
+          count++;
+        end
+      end
+    end else begin
+      int candidates [$];
+      read_candidates(candidates);
+      order_read_candidates(candidates);
+      foreach (candidates[i]) begin
+        int t;
+        t = candidates[i];
         if (count == 0 && rd_double[t] > 0 && rd_credits[t] >= 2) begin
           picked[0] = t;
           count     = 1;
@@ -630,11 +687,14 @@ module vbc_tb;
         end
         picked[count] = t;
         count++;
+        if (count == 2)
+          break;
       end
     end
     if (count == 0)
       return;
-    rd_pointer = (picked[count-1] + 1) % TILES;
+    if (rd_policy != "random")
+      rd_pointer = (picked[count-1] + 1) % TILES;
 
     // Half 1 of a same-tile pair carries filler that the top must drop.
     if (same_tile) begin
@@ -650,6 +710,8 @@ module vbc_tb;
       rd_credits[t]        -= 2;
       rd_beats_sent        += 2;
       link_errors_expected++;
+      if (stamping)
+        rd_sent_cycles[t].push_back(cycle);
       return;
     end
 
@@ -664,6 +726,8 @@ module vbc_tb;
       l2_rd_last[h]             = rd_lasts[t].pop_front();
       rd_credits[t]--;
       rd_beats_sent++;
+      if (stamping)
+        rd_sent_cycles[t].push_back(cycle);
     end
   endfunction
 
@@ -699,6 +763,8 @@ module vbc_tb;
           end
       dec_rows_written[t]++;
       dec_rows_total++;
+      if (stamping)
+        dec_row_cycles[t].push_back(cycle);
       if (block_end) begin
         dec_blocks_seen[t]++;
         dec_done[t].push_back(cycle);
@@ -2097,6 +2163,178 @@ module vbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: stream priming
+  // ---------------------------------------------------------------------------
+
+  localparam int PRIME_LIMIT   = 64;
+  localparam int IDLE_GAP      = 16;
+  localparam int DEC_VALID_LAG = 3;
+  localparam int HEADER_LAG    = 5;
+  localparam int FILL_PAIRS    = TILES / 2;
+
+  function automatic void clear_stamps(int t);
+    rd_sent_cycles[t].delete();
+    dec_row_cycles[t].delete();
+  endfunction
+
+  function automatic int first_write_delay(int t);
+    if (rd_sent_cycles[t].size() == 0 || dec_row_cycles[t].size() == 0)
+      return -1;
+    return int'(dec_row_cycles[t][0] - rd_sent_cycles[t][0]);
+  endfunction
+
+  function automatic bit tile_drained(int t);
+    return rd_beats[t].size() == 0 && dec_expect[t].size() == 0 && rd_credits[t] == READ_CREDITS;
+  endfunction
+
+  function automatic void load_short_stream(int t);
+    vbc_stream stream;
+    stream = new();
+    append_flat(stream, 1, 0);
+    stream.flush();
+    void'(load_dec_stream(t, stream));
+  endfunction
+
+  // The first block is the same flat block as in the short stream, so that
+  // both reach the bank through the same walker steps.
+  function automatic void load_fill_stream(int t);
+    vbc_stream stream;
+    stream = new();
+    append_flat(stream, 1, 0);
+    repeat (6)
+      stream.append_block(vbc_blocks::raw_block(), 1'b1);
+    stream.flush();
+    if (stream.beats.size() < READ_CREDITS + 4)
+      report_error($sformatf("fill stream has %0d beats, expected at least %0d", stream.beats.size(),
+                             READ_CREDITS + 4));
+    void'(load_dec_stream(t, stream));
+  endfunction
+
+  // A tile's last credit reaches the partner 4 cycles after the decoder
+  // releases its last beat, and a beat sent in the next cycle reaches
+  // dec_valid 3 cycles later, so a pause of n cycles leaves the decoder empty
+  // for about n + 7 cycles. The two pauses fall 3 cycles either side of the
+  // idle gap.
+  localparam int SHORT_PAUSE = 6;
+  localparam int IDLE_PAUSE  = 12;
+
+  // Each tile gets a short stream once it has drained and paused. The delay
+  // of the stream that drained is returned.
+  task automatic resume_after(int pause, output int delay [TILES]);
+    int waited [TILES];
+    int left, guard;
+    foreach (waited[t])
+      waited[t] = -1;
+    left  = TILES;
+    guard = 0;
+    while (left > 0) begin
+      @(bench_step);
+      if (++guard > 2000)
+        fail_now("priming: short streams did not drain");
+      for (int t = 0; t < TILES; t++) begin
+        if (waited[t] == -1 && tile_drained(t)) begin
+          delay[t] = first_write_delay(t);
+          clear_stamps(t);
+          waited[t] = 0;
+        end
+        if (waited[t] >= 0 && waited[t] == pause) begin
+          load_short_stream(t);
+          waited[t] = -2;
+          left--;
+        end else if (waited[t] >= 0) begin
+          waited[t]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_prime();
+    int after_reset [TILES];
+    int resumed [TILES];
+    int after_gap [TILES];
+    int filled [TILES];
+
+    full_rate();
+    core_reset_pulse(0);
+    wait_quiet(400, "reset before priming");
+
+    // short streams after reset, then after a short pause
+    for (int t = 0; t < TILES; t++) begin
+      clear_stamps(t);
+      load_short_stream(t);
+    end
+    stamping = 1;
+    resume_after(SHORT_PAUSE, after_reset);
+
+    // short streams after an idle gap
+    resume_after(IDLE_PAUSE, resumed);
+    wait_quiet(1000, "short streams after an idle gap");
+    for (int t = 0; t < TILES; t++)
+      after_gap[t] = first_write_delay(t);
+
+    // Two tiles at a time, so that each takes one beat per cycle.
+    for (int p = 0; p < FILL_PAIRS; p++) begin
+      wait_cycles(2 * IDLE_GAP);
+      foreach (filled[t])
+        if (t % FILL_PAIRS == p) begin
+          clear_stamps(t);
+          load_fill_stream(t);
+        end
+      wait_quiet(2000, "streams that fill the buffer");
+      foreach (filled[t])
+        if (t % FILL_PAIRS == p) begin
+          filled[t] = first_write_delay(t);
+          if (rd_sent_cycles[t][READ_CREDITS-1] - rd_sent_cycles[t][0] != READ_CREDITS - 1)
+            report_error($sformatf("tile %0d: the first %0d beats of the fill stream took %0d cycles to send", t,
+                                   READ_CREDITS, rd_sent_cycles[t][READ_CREDITS-1] - rd_sent_cycles[t][0] + 1));
+        end
+    end
+    stamping = 0;
+
+    // Bounds from the first write of the resumed stream, which is not primed:
+    // its header is read HEADER_LAG cycles after the L2 port, and the rest is
+    // the walker-to-bank pipeline. A primed beat is seen at most 66 cycles
+    // after its dec_valid instead of 2, and no earlier than the limit when
+    // the stream is too short to fill the buffer. A full buffer is held once
+    // the last of the 14 beats, sent 13 cycles after the first, is loaded,
+    // and priming ends in the cycle after that.
+    for (int t = 0; t < TILES; t++) begin
+      int late, early;
+      $display("INFO tile %0d: first bank write %0d cycles after the first L2 beat after reset, %0d after a short pause, %0d after an idle gap, %0d on a full buffer",
+               t, after_reset[t], resumed[t], after_gap[t], filled[t]);
+      if (after_reset[t] < 0 || resumed[t] < 0 || after_gap[t] < 0 || filled[t] < 0) begin
+        report_error($sformatf("tile %0d: a priming case wrote no bank row", t));
+        continue;
+      end
+      late  = resumed[t] + PRIME_LIMIT;
+      early = resumed[t] + PRIME_LIMIT - 4;
+      if (t == 0)
+        $display("INFO walker-to-bank pipeline %0d cycles (resumed stream, header read %0d cycles after the L2 port)",
+                 resumed[t] - HEADER_LAG, HEADER_LAG);
+
+      if (resumed[t] >= DEC_VALID_LAG + PRIME_LIMIT)
+        report_error($sformatf("tile %0d: stream resumed after a short pause first wrote %0d cycles after its beat, primed again",
+                               t, resumed[t]));
+      if (after_reset[t] > late)
+        report_error($sformatf("tile %0d: short stream after reset first wrote %0d cycles after its beat, limit %0d", t,
+                               after_reset[t], late));
+      if (after_gap[t] > late)
+        report_error($sformatf("tile %0d: short stream after an idle gap first wrote %0d cycles after its beat, limit %0d",
+                               t, after_gap[t], late));
+      if (after_reset[t] < early || after_gap[t] < early)
+        report_error($sformatf("tile %0d: short stream on an idle decoder first wrote %0d and %0d cycles after its beat, not primed (at least %0d)",
+                               t, after_reset[t], after_gap[t], early));
+      if (filled[t] > resumed[t] + READ_CREDITS + 2)
+        report_error($sformatf("tile %0d: full buffer first wrote %0d cycles after its beat, limit %0d", t, filled[t],
+                               resumed[t] + READ_CREDITS + 2));
+      if (filled[t] < resumed[t] + READ_CREDITS - 2)
+        report_error($sformatf("tile %0d: stream first wrote %0d cycles after its beat, before the buffer was full (%0d)",
+                               t, filled[t], resumed[t] + READ_CREDITS - 2));
+    end
+    check_counters("after priming");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -2186,6 +2424,7 @@ module vbc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("window=%d", window_cycles));
+    void'($value$plusargs("rd_policy=%s", rd_policy));
     rng_seed(seed);
 
     // idle inputs
@@ -2205,6 +2444,10 @@ module vbc_tb;
     reg_addr      = 8'h00;
     reg_wdata     = 32'h0;
 
+    if (rd_policy != "rr" && rd_policy != "random" && rd_policy != "most")
+      fail_now($sformatf("unknown L2 read policy %s", rd_policy));
+    $display("INFO L2 read policy %s", rd_policy);
+
     wait (start_up_done);
     wait_quiet(400, "start-up");
 
@@ -2221,7 +2464,11 @@ module vbc_tb;
       "reset_reg":  test_reset_reg();
       "regs":       test_regs();
       "config":     test_config();
-      "link":       test_link();
+      "link": begin
+        test_link();
+        test_prime();
+      end
+      "prime":      test_prime();
       "dec_errors": test_dec_errors();
       "mixed":      test_mixed();
       default:      fail_now($sformatf("unknown test %s", test_name));

@@ -10,15 +10,18 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. Its RTL grants 12 read
-credits per tile (an 8-entry skid FIFO in front of the decoder's beat
-store, commit b19285d), so that a tile can take one beat per cycle through
-its read credit loop. The decoders then hold 32 samples per cycle through
-large blocks at 4.74:1 on every seed of the read-back sweep, and at 4.27:1,
-where the read link is 95% busy, on 20 of 24 seeds (lowest 31.924), a
-listed miss (`runs/decoder_throughput.rst`).
+The design is **not signed off** as a whole. Its RTL grants 14 read
+credits per tile (a 10-entry skid FIFO in front of the decoder's beat
+store) and primes a stream that starts on an idle decoder, so that the
+walker starts with a full buffer (design review T3). The decoders then hold
+32.000 samples per cycle through large blocks at 4.74:1 and at 4.27:1,
+where the read link is 95% busy, on every seed of the read-back sweep under
+a round-robin, a random and a most-credits-first read partner
+(`runs/decoder_throughput.rst`, section 2). Both levels of this RTL must be
+laid out again; the figures below that name an earlier run were made with
+the 12-credit RTL or older.
 
-The codec tile of the current RTL (75,364 cells) is signed off. It was
+The codec tile of the 12-credit RTL (75,364 cells) was signed off. It was
 built from its synthesis through both ECO rounds, the threshold-voltage
 step and two sizing passes that route only the nets of the cells they
 resize (tile-route-4, tile-eco-6, tile-eco-7): its whole run
@@ -51,7 +54,7 @@ below that name top-eco-12 or an earlier top run were made with the
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | met |
+| Tile sign-off                   | SIGNOFF PASS           | current RTL: not yet laid out. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
 | core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | met |
 | Tile routing                    | no DRC marker          | tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | met |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
@@ -68,9 +71,9 @@ below that name top-eco-12 or an earlier top run were made with the
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
 | No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
 | Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in all 48 runs of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 24) | bench +test=workload and make throughput-sweep, b19285d | met |
-| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with 12 read credits per tile: 32.000 at 4.74:1 on 24 of 24 seeds; at 4.27:1 (read link 95% busy) 20 of 24 seeds reach 31.995, lowest 31.924 (seed 11); the bench's workload run (seed 1) reads 32.000 in both cases. With the former 6 credits: 31.954 to 32.000 at 4.74:1 and 31.910 to 31.988 at 4.27:1 | make throughput-sweep and bench +test=workload, b19285d | open |
+| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with priming and 14 read credits per tile: 32.000 on 144 of 144 runs (4.74:1 and 4.27:1, seeds 1 to 24, round-robin, random and most-credits-first partners); seeds 1 to 200 on a copy, round-robin: 400 of 400. With 12 credits and no priming: 20 of 24 at 4.27:1, lowest 31.924 | make throughput-sweep (sweep-5) and bench +test=workload (top-bench-9); sweep-3 | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
-| Coverage (lines, branches)      | 90%                    | 100%, 100% at both levels (top: 1,135 lines, 383 branches) | signoff --only coverage, top-bench-7 and 45ec30d (tile) | met |
+| Coverage (lines, branches)      | 90%                    | top: 100% of 1,152 lines, 99.7% of 396 branches (one else branch of the walker no longer reached); tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-9; 45ec30d (tile) | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
 | Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
@@ -153,7 +156,9 @@ merge FIFO 4 entries and the top 4 enc credits per tile (design review P7),
 from the sign-off size check (39,502 cells against 36,000), and commit
 b19285d gives the decoder's skid FIFO 8 entries, so that each tile grants
 12 read credits (design review T2), from the large-block read-back that the
-workload run now makes.
+workload run now makes. The latest gives it 10 entries (14 read credits)
+and primes a stream that starts on an idle decoder (design review T3), from
+the misses of that read-back at 4.27:1.
 
 ## Known weaknesses
 
