@@ -201,13 +201,9 @@ proc eco_remove_buffer {inst} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-
 set placed_before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [inst_state $inst]
+  dict set placed_before [$inst getName] [eco_inst_state $inst]
 }
 
 # -----------------------------------------------------------------------------
@@ -681,7 +677,7 @@ set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed_before $name] ||
-      [dict get $placed_before $name] ne [inst_state $inst]} {
+      [dict get $placed_before $name] ne [eco_inst_state $inst]} {
     incr changed
   }
 }

@@ -12,22 +12,13 @@
 # every net again gave back about 35 ps of its repair at each of the tile's
 # two rounds (tile-eco-6).  eco_route.tcl then routes the cleared nets.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-set source_dir $::env(VBC_ECO_SOURCE)
-if {[env_var_exists_and_non_empty VBC_SIZE_FROM_SOURCE] && $::env(VBC_SIZE_FROM_SOURCE)} {
-  set source_rel [file join .. [file tail $source_dir]]
-  load_design [file join $source_rel 6_final.odb] [file join $source_rel 6_final.sdc]
+set from_source [expr {[info exists ::env(VBC_SIZE_FROM_SOURCE)] && $::env(VBC_SIZE_FROM_SOURCE) eq "1"}]
+set eco_source_stem [expr {$from_source ? "6_final" : "6_1_fill"}]
+set eco_source_own  [expr {!$from_source}]
+source [file join [file dirname [info script]] eco_load.tcl]
+if {$from_source} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
-} else {
-  load_design 6_1_fill.odb 6_1_fill.sdc
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(VBC_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner [sta::scenes] {
-  read_spef -corner $corner [file join $source_dir 6_final.spef]
 }
 
 # Margins against the route that follows: the first pass's 3 ps of setup
@@ -38,22 +29,13 @@ set ::hold_floor 3.0
 set ::slew_margin [expr {[env_var_exists_and_non_empty VBC_SIZE_SLEW_MARGIN_PS] ? $::env(VBC_SIZE_SLEW_MARGIN_PS) : 10.0}]
 set setup_margin [expr {[env_var_exists_and_non_empty VBC_SIZE_SETUP_MARGIN_PS] ? $::env(VBC_SIZE_SETUP_MARGIN_PS) : 3.0}]
 
-proc inst_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-
-proc timing_figures {} {
-  list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-       [expr {[sta::worst_slack_cmd min] * 1e12}]
-}
-
-lassign [timing_figures] wns tns hold
+lassign [eco_timing_figures] wns tns hold
 utl::info FLW 980 [format "ECO size: setup %.1f ps (TNS %.1f ps), hold %.1f ps before." $wns $tns $hold]
 
 set placed_before [dict create]
 set status_before [dict create]
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [inst_state $inst]
+  dict set placed_before [$inst getName] [eco_inst_state $inst]
   dict set status_before [$inst getName] [$inst getPlacementStatus]
 }
 
@@ -117,11 +99,11 @@ proc pin_slew {pin_name} {
 # value and the floor.
 proc upsize_for_slew {inst pins target} {
   set from [get_property $inst ref_name]
-  lassign [timing_figures] wns tns hold
+  lassign [eco_timing_figures] wns tns hold
   foreach to [stronger_masters $from] {
     replace_cell $inst [lindex [get_lib_cells */$to] 0]
     set worst [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew $pin}]]
-    lassign [timing_figures] wns_after tns_after hold_after
+    lassign [eco_timing_figures] wns_after tns_after hold_after
     if {$worst < $target && $wns_after >= min($wns, 0.0)
         && $hold_after >= min($hold, $::hold_floor)} {
       utl::info FLW 981 [format "ECO size: %s %s to %s, slew %.1f ps, setup %.1f hold %.1f ps." \
@@ -190,7 +172,7 @@ dict for {driver pins} $clock_loads {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_pin_swap
 
-lassign [timing_figures] wns tns hold
+lassign [eco_timing_figures] wns tns hold
 utl::info FLW 984 [format "ECO size: setup %.1f ps (TNS %.1f ps), hold %.1f ps after sizing." $wns $tns $hold]
 
 # -----------------------------------------------------------------------------
@@ -204,10 +186,6 @@ utl::info FLW 984 [format "ECO size: setup %.1f ps (TNS %.1f ps), hold %.1f ps a
 # floor, and its loads' clock slew stays under the target.  On the tile's
 # summary_residual_or[44] a clock gate two sizes down gained 5.1 ps where
 # sizing had stopped at -0.4 ps (tile-eco-7b).
-proc pin_slack {pin_name} {
-  get_property [get_pins $pin_name] slack_max
-}
-
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 20 \
                     -endpoint_path_count 1 -sort_by_slack] {
   set endpoint [get_property $path_end endpoint]
@@ -215,7 +193,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
     continue
   }
   set endpoint [get_full_name $endpoint]
-  if {[pin_slack $endpoint] >= 0} {
+  if {[eco_pin_slack $endpoint] >= 0} {
     continue
   }
   set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects [get_pins $endpoint]] -filter "is_clock==1"]
@@ -229,13 +207,13 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==input"] {get_full_name $pin}]
   set from [get_property $driver ref_name]
   set best $from
-  set best_slack [pin_slack $endpoint]
-  lassign [timing_figures] wns tns hold
+  set best_slack [eco_pin_slack $endpoint]
+  lassign [eco_timing_figures] wns tns hold
   foreach to [weaker_masters $from] {
     replace_cell $driver [lindex [get_lib_cells */$to] 0]
-    lassign [timing_figures] wns_after tns_after hold_after
+    lassign [eco_timing_figures] wns_after tns_after hold_after
     set slew [tcl::mathfunc::max {*}[lmap pin $loads {pin_slew $pin}]]
-    set slack [pin_slack $endpoint]
+    set slack [eco_pin_slack $endpoint]
     if {$slack > $best_slack && $wns_after > $wns && $tns_after >= $tns
         && $hold_after >= min($hold, $::hold_floor) && $slew < $clock_slew_target} {
       set best $to
@@ -244,7 +222,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_cou
   }
   replace_cell $driver [lindex [get_lib_cells */$best] 0]
   if {$best ne $from} {
-    lassign [timing_figures] wns tns hold
+    lassign [eco_timing_figures] wns tns hold
     utl::info FLW 987 [format "ECO size: %s %s to %s, %s %.1f ps, setup %.1f hold %.1f ps." \
                          [get_full_name $driver] $from $best $endpoint $best_slack $wns $hold]
   }
@@ -286,7 +264,7 @@ set stream [open $::env(REPORTS_DIR)/6_size.rpt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set before [dict get $placed_before $name]
-  set after [inst_state $inst]
+  set after [eco_inst_state $inst]
   if {$before eq $after} {
     continue
   }

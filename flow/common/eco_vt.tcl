@@ -81,20 +81,6 @@ proc vt_layout {name} {
 }
 
 # -----------------------------------------------------------------------------
-# Timing figures in ps
-# -----------------------------------------------------------------------------
-
-proc vt_figures {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] \
-               [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-               [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
-
-proc vt_pin_slack {pin} {
-  return [get_property [get_pins $pin] slack_max]
-}
-
-# -----------------------------------------------------------------------------
 # Trial swap
 # -----------------------------------------------------------------------------
 
@@ -108,11 +94,11 @@ proc vt_try {inst direction endpoint} {
   if {[vt_layout $from] ne [vt_layout $to]} {
     utl::error FLW 960 "ECO: $from and $to differ in layout; $name is not swapped."
   }
-  lassign [vt_figures] wns tns hold
-  set before [vt_pin_slack $endpoint]
+  lassign [eco_timing_figures] wns tns hold
+  set before [eco_pin_slack $endpoint]
   replace_cell $inst [lindex [get_lib_cells */$to] 0]
-  lassign [vt_figures] wns_after tns_after hold_after
-  set after [vt_pin_slack $endpoint]
+  lassign [eco_timing_figures] wns_after tns_after hold_after
+  set after [eco_pin_slack $endpoint]
   if {$after > $before + 0.5
       && $wns_after >= min($wns, $::vt_setup_target)
       && $tns_after >= $tns - 0.01
@@ -185,7 +171,7 @@ proc vt_path_cells {endpoint} {
 # Rounds
 # -----------------------------------------------------------------------------
 
-lassign [vt_figures] wns tns hold
+lassign [eco_timing_figures] wns tns hold
 utl::info FLW 961 [format "ECO Vt: setup %.1f ps (TNS %.1f ps), hold %.1f ps before." $wns $tns $hold]
 
 proc vt_rounds {pass} {
@@ -203,7 +189,7 @@ proc vt_rounds {pass} {
     }
     set progress 0
     foreach endpoint $endpoints {
-      if {[vt_pin_slack $endpoint] >= $::vt_setup_target} {
+      if {[eco_pin_slack $endpoint] >= $::vt_setup_target} {
         continue
       }
       set inst [get_cells -of_objects [get_pins $endpoint]]
@@ -249,9 +235,9 @@ proc vt_recover {} {
       lappend kept $entry
       continue
     }
-    lassign [vt_figures] wns tns hold
+    lassign [eco_timing_figures] wns tns hold
     replace_cell $inst [lindex [get_lib_cells */$from] 0]
-    lassign [vt_figures] wns_after tns_after hold_after
+    lassign [eco_timing_figures] wns_after tns_after hold_after
     if {$wns_after >= min($wns, $::vt_setup_target) && $tns_after >= $tns - 0.01
         && $hold_after > $hold} {
       utl::info FLW 964 [format "ECO Vt: %s back to %s, worst setup %.1f hold %.1f ps." \
@@ -333,10 +319,10 @@ foreach cell $drivers {
     utl::error FLW 960 "ECO: $from and $to differ in layout; $cell is not swapped."
   }
   set count [llength [vt_slew_pins]]
-  lassign [vt_figures] wns tns hold
+  lassign [eco_timing_figures] wns tns hold
   replace_cell $inst [lindex [get_lib_cells */$to] 0]
   set count_after [llength [vt_slew_pins]]
-  lassign [vt_figures] wns_after tns_after hold_after
+  lassign [eco_timing_figures] wns_after tns_after hold_after
   if {$count_after < $count && $wns_after >= min($wns, $::vt_setup_target)
       && $hold_after >= min($hold, $::vt_hold_floor)} {
     lappend slew_swaps [format "%s %s %s slew: %d pins near the limit to %d, worst setup %.1f hold %.1f ps" \
@@ -350,7 +336,7 @@ set_max_transition $slew_limit [current_design]
 utl::info FLW 971 [format "ECO Vt: %d drivers swapped for slew, %d pins within the margin or over after." \
                      [llength $slew_swaps] $slew_left]
 
-lassign [vt_figures] wns tns hold
+lassign [eco_timing_figures] wns tns hold
 utl::info FLW 963 [format "ECO Vt: %d swaps; setup %.1f ps (TNS %.1f ps), hold %.1f ps after." \
                      [llength $::vt_swaps] $wns $tns $hold]
 set stream [open $::env(REPORTS_DIR)/6_vt_swaps.rpt w]

@@ -13,7 +13,18 @@ estimate_parasitics -placement
 # replaces two or three plain buffers on a short path.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-repair_timing_helper
+# Nets that a level's hook lists in ::post_cts_hold_nets stay as they are
+# through hold repair only.  Held through setup repair as well, one stopped
+# repair_timing on a load move off such a net (ODB-0372 on the top's
+# u_merge.g_fifo[0].u_fifo.head_valid, top-cts-15a).
+if {[info exists ::post_cts_hold_nets] && [llength $::post_cts_hold_nets]} {
+  repair_timing_helper -setup
+  set_dont_touch $::post_cts_hold_nets
+  repair_timing_helper -hold
+  unset_dont_touch $::post_cts_hold_nets
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -303,19 +303,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 944 "Early tap: $scan_buffers scan outputs buffered, [llength $early_nets] output nets kept from hold repair."
 
-# The output nets are held only through hold repair.  With them held through
-# setup repair as well, repair_timing stopped on a load move off one of them
-# (ODB-0372 on u_merge.g_fifo[0].u_fifo.head_valid, top-cts-15a).
-set ::early_nets $early_nets
-rename repair_timing_helper flow_repair_timing_helper
-proc repair_timing_helper {args} {
-  flow_repair_timing_helper -setup {*}$args
-  set_dont_touch $::early_nets
-  flow_repair_timing_helper -hold {*}$args
-  unset_dont_touch $::early_nets
-}
-
+# The output nets are held through hold repair only.
+set ::post_cts_hold_nets $early_nets
 source $::env(VBC_CTS_REPAIR_TCL)
-
-rename repair_timing_helper {}
-rename flow_repair_timing_helper repair_timing_helper
