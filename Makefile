@@ -192,7 +192,7 @@ $(1)-$(2): $(1)-$(3)
 	    ( $$($(1)_ORFS) FLOW_VARIANT=$(2) $(5) VBC_ECO_CLEAR=1 \
 	      RUN_SCRIPT=$$(PROJECT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_clear run ) ) && \
 	  $$(call eco_route_clean,$$($(1)_WORK)/reports/asap7/$(1)/$(2)) && \
-	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) do-6_report do-gds ) && \
+	  ( $$($(1)_ORFS) FLOW_VARIANT=$(2) $(5) do-6_report do-gds ) && \
 	  echo $$$$inputs > $$($(1)_WORK)/stamps/$(2); \
 	fi
 endef
@@ -305,6 +305,28 @@ tile_view_stage      := $(strip $(or $(filter eco eco3,$(TILE_VIEW_VARIANT)), \
 
 $(eval $(call abstract_rule,vbc_tile,$(tile_view_stage),$(TILE_ABSTRACT_SOURCE),$(TILE_VIEW_VARIANT),$(TILE_VIEW_CORNERS)))
 
+# The tile's views from its built tree, in a folder of their own and without
+# a GDS, against which the top is laid out while the tile is routed. Their
+# LEF obstructs the same routing layers as the routed tile's (tile-route-5).
+VBC_TILE_CTS_VIEWS = $(abspath $(vbc_tile_WORK)/views/cts)
+tile_cts_view_files = vbc_tile.lef vbc_tile_insertion.txt $(foreach corner,$(TILE_VIEW_CORNERS),vbc_tile_$(corner).lib)
+
+.PHONY: vbc_tile-cts-views
+vbc_tile-cts-views: vbc_tile-cts
+	@inputs=$$( { cat $(vbc_tile_WORK)/stamps/cts flow/common/abstract.tcl; echo $(TILE_VIEW_CORNERS); } | sha256sum | cut -c1-64 ); \
+	if [ "$$inputs" = "$$(cat $(vbc_tile_WORK)/stamps/cts_views 2>/dev/null)" ] && [ -f $(VBC_TILE_CTS_VIEWS)/vbc_tile.lef ]; then \
+	  echo "vbc_tile cts views: inputs unchanged"; \
+	else \
+	  rm -f $(vbc_tile_WORK)/stamps/cts_views; \
+	  for corner in $(TILE_VIEW_CORNERS); do \
+	    ( $(vbc_tile_ORFS) CORNERS=$$corner ABSTRACT_SOURCE=4_cts VBC_ABSTRACT=1 \
+	      RUN_SCRIPT=$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=cts_views_$$corner run ) || exit 1; \
+	  done; \
+	  rm -rf $(VBC_TILE_CTS_VIEWS) && mkdir -p $(VBC_TILE_CTS_VIEWS) && \
+	  cp $(addprefix $(vbc_tile_RESULTS)/,$(tile_cts_view_files)) $(VBC_TILE_CTS_VIEWS)/ && \
+	  echo $$inputs > $(vbc_tile_WORK)/stamps/cts_views; \
+	fi
+
 # ------------------------------------------------------------------------------
 # Cell count by module
 # ------------------------------------------------------------------------------
@@ -338,7 +360,8 @@ SIGNOFF_CI := $(CI_WORK)/signoff
 # The function checks run beside the tile's flow.
 ci:
 	$(MAKE) --no-print-directory -j2 vbc_tile_WORK=$(CI_WORK)/vbc_tile vbc_WORK=$(CI_WORK)/vbc \
-	  TILE_ABSTRACT_SOURCE=3_6_place_repair_timing TILE_VIEW_VARIANT=base ci-steps
+	  TILE_ABSTRACT_SOURCE=3_6_place_repair_timing TILE_VIEW_VARIANT=base \
+	  VBC_LAYOUT_TILE_VIEWS=$(abspath $(CI_WORK))/vbc_tile/results/asap7/vbc_tile/base ci-steps
 
 ci-steps: ci-function ci-early
 

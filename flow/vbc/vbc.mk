@@ -4,11 +4,23 @@
 
 VBC_THREADS ?= 12
 VBC_TILE_VIEWS ?= $(abspath $(vbc_tile_WORK)/results/asap7/vbc_tile/$(TILE_VIEW_VARIANT))
-vbc_ARGS    ?= NUM_CORES=$(VBC_THREADS) VBC_TILE_VIEWS=$(VBC_TILE_VIEWS)
+
+# The top's stages from synthesis to the final one read the tile's views
+# from its built tree, so that the top is laid out while the tile is routed
+# and repaired. Its ECO round, its views and sign-off read the tile's final
+# views (VBC_TILE_VIEWS), and the round repairs what the tile's final clock
+# insertion moves. Those stages' GDS leaves the tile out.
+VBC_LAYOUT_TILE_VIEWS ?= $(VBC_TILE_CTS_VIEWS)
+vbc_layout_early       = $(filter $(VBC_TILE_CTS_VIEWS),$(VBC_LAYOUT_TILE_VIEWS))
+vbc_ARGS    ?= NUM_CORES=$(VBC_THREADS) VBC_TILE_VIEWS=$(VBC_LAYOUT_TILE_VIEWS) \
+               $(if $(vbc_layout_early),GDS_ALLOW_EMPTY=vbc_tile)
+vbc_FINAL_VIEW_ARGS = VBC_TILE_VIEWS=$(VBC_TILE_VIEWS) GDS_ALLOW_EMPTY=
 
 $(eval $(call level_rules,vbc,flow/vbc/config.mk))
 
-VBC_TILE_LEF_USED = $(VBC_TILE_VIEWS)/vbc_tile.lef
+$(vbc_WORK)/stamps/synth: $(if $(vbc_layout_early),vbc_tile-cts-views)
+
+VBC_TILE_LEF_USED = $(VBC_LAYOUT_TILE_VIEWS)/vbc_tile.lef
 VBC_OUTLINE       = python3 $(PROJECT)/flow/vbc/outline.py $(VBC_TILE_LEF_USED)
 
 # -----------------------------------------------------------------------------
@@ -88,10 +100,13 @@ VBC_VARIANT    ?= eco
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/$(VBC_VARIANT)
 VBC_ECO_THREADS ?= 8
 vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
-                  flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc
+                  flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc \
+                  $(addprefix $(VBC_TILE_VIEWS)/,vbc_tile.lef vbc_tile_slow.lib vbc_tile_fast.lib 6_final.gds)
 
-$(eval $(call eco_round,vbc,eco,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) \
+$(eval $(call eco_round,vbc,eco,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) $(vbc_FINAL_VIEW_ARGS) \
   VBC_ECO_GRID_TCL=$(PROJECT)/flow/vbc/grid_vias.tcl VBC_ECO_CLOCK_TCL=$(PROJECT)/flow/vbc/clock_trim.tcl,$(vbc_eco_memory_check)))
+
+vbc-eco: vbc_tile-abstract
 
 # -----------------------------------------------------------------------------
 # Abstract and timing views
@@ -105,6 +120,6 @@ $(eval $(call eco_round,vbc,eco,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_
 
 VBC_VIEW_CORNERS = $(TILE_VIEW_CORNERS)
 vbc_VIEW_LIBS    = $(foreach corner,$(VBC_VIEW_CORNERS),$(VBC_TILE_VIEWS)/vbc_tile_$(corner).lib)
-vbc_VIEW_ARGS    = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(VBC_TILE_VIEWS)/vbc_tile_typ.lib'
+vbc_VIEW_ARGS    = TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(VBC_TILE_VIEWS)/vbc_tile_typ.lib' $(vbc_FINAL_VIEW_ARGS)
 
 $(eval $(call abstract_rule,vbc,$(if $(filter base,$(VBC_VARIANT)),final,eco),6_final,$(VBC_VARIANT),$(VBC_VIEW_CORNERS),vbc_tile-abstract))

@@ -115,8 +115,9 @@ longer, and the top's mutants took 377 s of that run.
 | `make vbc_tile-eco`                  | threshold-voltage swaps on eco2's routed tile against its extraction, then a sizing pass that routes only the nets of resized cells, in the flow variant eco |
 | `make vbc_tile-eco3`                 | a second sizing pass against eco's extraction, with wider margins, in the flow variant eco3 (the tile's hand-off) |
 | `make vbc_tile-abstract`             | tile LEF and one Liberty view a corner, from the tile after its ECO (`TILE_ABSTRACT_SOURCE` and `TILE_VIEW_VARIANT` pick another source) |
-| `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro        |
-| `make vbc-eco`                       | one round on the routed top against its extraction: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variant eco (the hand-off) |
+| `make vbc_tile-cts-views`            | tile LEF and timing views from the tile's built tree, without a GDS, in `build/vbc_tile/views/cts` |
+| `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro, laid out against the tile's views from its tree (`VBC_LAYOUT_TILE_VIEWS`), so that the top runs beside the tile's routing and ECO (`make -j2 signoff`) |
+| `make vbc-eco`                       | one round on the routed top against its extraction and the tile's final views: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variant eco (the hand-off) |
 | `make vbc-abstract`                  | top LEF and one Liberty view a corner, from the top after its ECO (the flow variant eco, or `VBC_VARIANT`), each corner with the tile's view of that corner |
 | `make signoff`                       | both levels to GDS, both levels' views, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
@@ -139,6 +140,10 @@ The top's ECO rounds need 60 GB of memory and swap together, since the
 router's stubborn-tiles pass peaked at 53 GB (top-eco-10); each round
 checks this first (`VBC_ECO_MEMORY_GB`). On a 48 GB machine a swap file
 makes up the rest, and nothing else may run beside that routing.
+`make -j2 signoff` runs the top's layout beside the tile's routing and ECO
+passes. The top's detailed routing (45.9 GB on top-route-8) can then meet
+the tile's (about 28 GB), so such a run needs about 80 GB of memory and
+swap, and `VBC_THREADS=7` keeps the two levels within 15 cores.
 
 ## Documents
 
