@@ -643,6 +643,20 @@ module vbc_tb;
     end
   endfunction
 
+  // A tile owed a same-tile pair takes both halves. Returns 1 once the beat
+  // is full.
+  function automatic bit pick_read_tile(int t, ref int picked [2], ref int count, ref bit same_tile);
+    if (count == 0 && rd_double[t] > 0 && rd_credits[t] >= 2) begin
+      picked[0] = t;
+      count     = 1;
+      same_tile = 1;
+      return 1;
+    end
+    picked[count] = t;
+    count++;
+    return count == 2;
+  endfunction
+
   function automatic void drive_l2_read();
     int picked [2];
     int count;
@@ -661,35 +675,17 @@ module vbc_tb;
       for (int k = 0; k < TILES && count < 2; k++) begin
         int t;
         t = (rd_pointer + k) % TILES;
-        if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct)) begin
-          if (count == 0 && rd_double[t] > 0 && rd_credits[t] >= 2) begin
-            picked[0] = t;
-            count     = 1;
-            same_tile = 1;
+        if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct))
+          if (pick_read_tile(t, picked, count, same_tile))
             break;
-          end
-          picked[count] = t;
-          count++;
-        end
       end
     end else begin
       int candidates [$];
       read_candidates(candidates);
       order_read_candidates(candidates);
-      foreach (candidates[i]) begin
-        int t;
-        t = candidates[i];
-        if (count == 0 && rd_double[t] > 0 && rd_credits[t] >= 2) begin
-          picked[0] = t;
-          count     = 1;
-          same_tile = 1;
+      foreach (candidates[i])
+        if (pick_read_tile(candidates[i], picked, count, same_tile))
           break;
-        end
-        picked[count] = t;
-        count++;
-        if (count == 2)
-          break;
-      end
     end
     if (count == 0)
       return;
