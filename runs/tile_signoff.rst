@@ -512,3 +512,55 @@ Slew pins over     4 (0.337 ns)    0
 Clock slew at TT   62.374 ps       56.308 ps
 Verdict            FAIL            PASS
 =================  ==============  ==============
+
+11. Tile with Stream Priming and 14 Read Credits (tile-route-5, tile-eco-8)
+===========================================================================
+
+The RTL of commit 8ac587d (10-entry skid FIFO, stream priming) was laid out
+from its synthesis with ``make vbc_tile-eco3`` on 8 threads, beside CI and
+the top's trial (``runs/top_route.rst``, section 20), on a machine whose
+build folder started empty. Synthesis gave 77,383 cells in all and 71,066
+with buffers and ties aside (``signoff run --only size``, tile-size-2;
+limit 78,000 on the latter). The 12-credit RTL gave 75,364 in all. The
+outline script sized the core at 175.50 x 125.82 um (172.80 x 124.20 um
+before) for a utilization of 0.519.
+
+The tree stage ran the post_cts.tcl that commit 43a5f51 holds (one repair
+call on the tile), so the run stands against that commit. It read setup
+-1.05 ps and hold -0.14 ps. Detailed routing went from 41,587 markers to
+none in 8 passes (76 minutes, 29.6 GB peak), and the flow's final report
+read::
+
+    worst slack max -44.91
+    tns max -3209.56
+    setup violation count 301, hold violation count 0, max slew violation count 60
+
+The first ECO round (eco1, the refactored eco.tcl and eco_load.tcl of
+commit 43a5f51) estimated +20.7 ps before routing, changed 2,140 cells and
+routed all nets again to no marker in 8 passes. Its final report::
+
+    worst slack max -54.44
+    tns max -1347.03
+    setup violation count 74, hold violation count 0, max slew violation count 4
+
+=================  ===========  ===========  ===========
+Figure             tile-route-4 tile-route-5 tile-eco-8
+                   (12 credits) final        eco1
+=================  ===========  ===========  ===========
+Cells (in all)     75,364       77,383
+Setup at SS        -54.5 ps     -44.9 ps     -54.4 ps
+Setup endpoints                 301          74
+Slew pins over                  60           4
+=================  ===========  ===========  ===========
+
+The tile's views from its built tree (``make vbc_tile-cts-views``) carry a
+mean clock insertion of 186.8 ps. Their LEF and one written from the
+routed tile (base variant) obstruct the same routing layers; they differ
+only in the right edge of the implant-layer obstructions (176.904 against
+176.915 um), which no router reads.
+
+The second round (eco2), the threshold-voltage step and the two sizing
+passes were still running when this record was written, so the tile of
+this RTL has no hand-off and no sign-off run yet. The layout picture of
+tile-route-5 is ``runs/vbc_tile_route5.png`` (``scripts/layout_image.py``
+on the base variant's DEF).

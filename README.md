@@ -21,6 +21,20 @@ a round-robin, a random and a most-credits-first read partner
 laid out again; the figures below that name an earlier run were made with
 the 12-credit RTL or older.
 
+The tile of this RTL synthesizes to 71,066 cells with buffers and ties
+aside (limit 78,000) on a core of 175.50 x 125.82 um. It has been routed
+once and given its first ECO round (tile-route-5, tile-eco-8a): setup
+-54.4 ps on 74 endpoints and 4 slew pins in the flow's final report, with
+the second round, the threshold-voltage step and the sizing passes not yet
+run (`runs/tile_signoff.rst`, section 11). The top of this RTL (34,394
+cells, buffers and ties aside) was taken to global routing against the
+tile's views from its tree as a trial (top-cts-16t, top-grt-9t): -57.8 ps
+after the tree, -226.0 ps at global routing without a repair after it, no
+overflow (`runs/top_route.rst`, section 20). Since that trial the
+Makefile lays the top out against those views (`make vbc_tile-cts-views`),
+so that `make -j2 signoff` runs both levels side by side and the top's
+ECO round reads the tile's final views.
+
 The codec tile of the 12-credit RTL (75,364 cells) was signed off. It was
 built from its synthesis through both ECO rounds, the threshold-voltage
 step and two sizing passes that route only the nets of the cells they
@@ -29,8 +43,8 @@ resize (tile-route-4, tile-eco-6, tile-eco-7): its whole run
 ps, clock slew 56.3 ps at TT and static IR 0.235% (`runs/tile_signoff.rst`,
 section 10).
 
-The top of the current RTL synthesizes to 34,956 cells, buffers and ties
-aside, under the limit of 36,000 (top-synth-8). It has been placed, given
+The top of the 12-credit RTL synthesized to 34,956 cells, buffers and ties
+aside, under the limit of 36,000 (top-synth-8). It was placed, given
 its tree and routed (top-route-8, against the views of tile-eco-6, whose
 LEF tile-eco-7 shares), and it is not signed off. Without the flow's
 repair after global routing, which this OpenROAD version ran at about 800
@@ -39,7 +53,7 @@ ns, 819 endpoints), 82 hold endpoints, 224 pins over the slew limit and
 one M3 marker against a VSS pad (`runs/top_route.rst`, section 19). Its
 ECO round (`make vbc-eco`), which would repair them on the extraction, was
 started and stopped for lack of time, and no whole sign-off run of the
-top exists on the current RTL. A sign-off run of its power, IR and levels checks alone (top-signoff-13p,
+top exists on either RTL since. A sign-off run of its power, IR and levels checks alone (top-signoff-13p,
 `--only levels,power,ir`) passes levels on tile-signoff-9, counts each
 tile with its own 29.07 mW (283.21 mW in all at the virus) and reads a
 static drop of 1.109% on VDD and 1.019% on VSS, which `make ir-total`
@@ -54,17 +68,17 @@ below that name top-eco-12 or an earlier top run were made with the
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | current RTL: not yet laid out. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | met |
-| Tile routing                    | no DRC marker          | tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | met |
+| Tile sign-off                   | SIGNOFF PASS           | current RTL: routed with its first ECO round (tile-eco-8a), no sign-off run. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | current RTL, tile-eco-8a (first ECO round only): -54.4 ps on 74 endpoints (flow's final report). 12-credit RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| Tile routing                    | no DRC marker          | current RTL: 0 violations after tile-route-5 and tile-eco-8a's routing, no sign-off run. 12-credit RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-route-8 (9349da3); top-eco-12 (b476806) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
 | Top routing                     | no DRC marker, no open | top-route-8: 1 M3 spacing marker between net46597 and a VSS pad after 64 router passes; top-eco-12 (6-credit RTL): 0 violations, signoff drc, lvs, routing and structure pass | top-route-8 (9349da3); top-signoff-12, b476806 | open |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956, buffers and ties aside, with 12 read credits per tile (34,518 with 6; 39,502 with 5-entry merge FIFOs on top-route-6, f7a3706) | signoff size, top-synth-8, 187c644; top-synth-7, e531555 | met |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 with 12 read credits (70,615 with 6) | signoff size, tile-route-4, b19285d | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um) | tile-route-4, b19285d | met    |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,394 with priming and 14 read credits, buffers and ties aside (37,152 in all); 34,956 with 12 read credits (34,518 with 6; 39,502 with 5-entry merge FIFOs on top-route-6, f7a3706) | signoff size, top-size-9 on top-cts-16t's synthesis, 8ac587d; top-synth-8, 187c644; top-synth-7, e531555 | met |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 71,066 with priming and 14 read credits, buffers and ties aside (77,383 in all; 75,364 in all with 12, 70,615 with 6) | signoff size, tile-size-2 on tile-route-5, 8ac587d; tile-route-4, b19285d | met    |
+| Tile utilization                | 52%                    | 51.9% at the floorplan (core 175.50 x 125.82 um; 172.80 x 124.20 um with 12 credits) | tile-route-5, 43a5f51; tile-route-4, b19285d | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 chains of 13,090 to 13,099 flops; shift simulation passes (14,013 cycles, 0 problems) | scan_shift.py on top-eco-12 (top-signoff-12 netlist) and tile-eco-5, b476806 | met |
@@ -80,7 +94,7 @@ below that name top-eco-12 or an earlier top run were made with the
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile-eco-7: VDD 0.211%, VSS 0.235%; top-route-8 with the tiles' power (283.21 mW): VDD 1.109%, VSS 1.019%; unit at 1.25 x: VDD 1.651%, VSS 1.567%. Maps: `runs/ir_vbc_VDD.png`, `ir_vbc_VSS.png`, `ir_vbc_tile_VDD.png`, `ir_vbc_tile_VSS.png` (written by `make ir-maps`, summary `runs/ir_maps.txt`) | signoff ir, tile-signoff-9 and top-signoff-13p (--only levels,power,ir); ir_total.py, 9349da3 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | met |
+| Tile slew at SS                 | 0.32 ns                | current RTL, tile-eco-8a: 4 pins over in the flow's final report, before the sizing passes. 12-credit RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
 | Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
 | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: written by `make vbc_tile-abstract` from tile-eco-7 (variant eco3) beside the flow's netlist, SDC, SPEF and GDS; top: `make vbc-abstract VBC_VARIANT=base` wrote its LEF and three Liberty views from top-route-8, which is not the ECO variant that the Makefile hands off | Makefile, 9349da3 | open |
