@@ -115,11 +115,11 @@ fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. `.ci/run` from a clean clone of
 commit 2e09c54 with an empty HOME ran to its end in 31.8 minutes at the
-lowest scheduling priority beside the tile's detailed routing, every sign-
-off run in it passing its checks; from 1bcdeb1 it passed in 20.4 minutes
-with nothing else running. From commit 1858160 it passed in 39.8 minutes at
-a lowered priority beside the tile's ECO routing. The workload run is now four times
-longer, and the top's mutants took 377 s of that run.
+lowest scheduling priority beside the tile's detailed routing, every
+sign-off run in it passing its checks; from 1bcdeb1 it passed in 20.4
+minutes with nothing else running. From commit 1858160 it passed in 39.8
+minutes at a lowered priority beside the tile's ECO routing. The workload
+run is now four times longer, and the top's mutants took 377 s of that run.
 
 ## Build
 
