@@ -122,7 +122,8 @@ sweep-5         work tree  sweep                                                
 top-bench-9     work tree  bench                                                                  14 credits, priming: 16 of 16; coverage 100%/99.7%; mutants 30 of 30, 18 of 20
 tile-route-5    43a5f51    synth..final  -44.9     -3.21     met    0         0        77,383     core 175.50 x 125.82 um; 301 endpoints, 60 slew pins
 tile-size-2     8ac587d    size                                                        71,066     signoff size: buffers and ties aside (limit 78,000)
-tile-eco-8a     43a5f51    eco1          -54.4     -1.35     met              0                   first round; 74 endpoints, 4 slew pins; eco2 onward not finished
+tile-eco-8a     43a5f51    eco1          -54.4     -1.35     met              0                   first round; 74 endpoints, 4 slew pins
+tile-eco-8b     43a5f51    eco2          -3.84     -0.004    met              0                   second round; 1 endpoint, 20 slew pins; Vt step onward not finished
 top-cts-16t     43a5f51    cts           -57.8               -16.4                     34,394     tile tree views; 7,445 hold buffers; no ODB-0372 stop
 top-grt-9t      43a5f51    grt           -226.0    -13.7     -      0                             no repair after grt; 793 endpoints, 84 hold, 146 slew pins
 top-size-9      8ac587d    size                                                        34,394     signoff size: 37,152 in all

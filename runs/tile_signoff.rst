@@ -543,15 +543,25 @@ routed all nets again to no marker in 8 passes. Its final report::
     tns max -1347.03
     setup violation count 74, hold violation count 0, max slew violation count 4
 
-=================  ===========  ===========  ===========
-Figure             tile-route-4 tile-route-5 tile-eco-8
-                   (12 credits) final        eco1
-=================  ===========  ===========  ===========
+The second round (eco2) estimated +30.0 ps before routing, changed 375
+cells, routed all 86,434 nets again to no marker, and its final report
+read::
+
+    worst slack max -3.84
+    tns max -3.84
+    setup violation count 1, hold violation count 0, max slew violation count 20
+
+=================  ===========  ===========  ===========  ===========
+Figure             tile-route-4 tile-route-5 tile-eco-8a  tile-eco-8b
+                   (12 credits) final        eco1         eco2
+=================  ===========  ===========  ===========  ===========
 Cells (in all)     75,364       77,383
-Setup at SS        -54.5 ps     -44.9 ps     -54.4 ps
-Setup endpoints                 301          74
-Slew pins over                  60           4
-=================  ===========  ===========  ===========
+Setup at SS        -54.5 ps     -44.9 ps     -54.4 ps     -3.84 ps
+Setup endpoints                 301          74           1
+Slew pins over                  60           4            20
+=================  ===========  ===========  ===========  ===========
+
+On the 12-credit RTL the same two rounds ended at -52.5 ps (tile-eco-6).
 
 The tile's views from its built tree (``make vbc_tile-cts-views``) carry a
 mean clock insertion of 186.8 ps. Their LEF and one written from the
@@ -559,8 +569,8 @@ routed tile (base variant) obstruct the same routing layers; they differ
 only in the right edge of the implant-layer obstructions (176.904 against
 176.915 um), which no router reads.
 
-The second round (eco2), the threshold-voltage step and the two sizing
-passes were still running when this record was written, so the tile of
+The threshold-voltage step and the two sizing passes, which repair the
+slew pins too, were still running when this record was written, so the tile of
 this RTL has no hand-off and no sign-off run yet. The layout picture of
 tile-route-5 is ``runs/vbc_tile_route5.png`` (``scripts/layout_image.py``
 on the base variant's DEF).

@@ -23,10 +23,10 @@ the 12-credit RTL or older.
 
 The tile of this RTL synthesizes to 71,066 cells with buffers and ties
 aside (limit 78,000) on a core of 175.50 x 125.82 um. It has been routed
-once and given its first ECO round (tile-route-5, tile-eco-8a): setup
--54.4 ps on 74 endpoints and 4 slew pins in the flow's final report, with
-the second round, the threshold-voltage step and the sizing passes not yet
-run (`runs/tile_signoff.rst`, section 11). The top of this RTL (34,394
+and given both ECO rounds (tile-route-5, tile-eco-8a, tile-eco-8b): setup
+-3.84 ps on 1 endpoint and 20 slew pins in the flow's final report, with
+the threshold-voltage step and the sizing passes not yet run
+(`runs/tile_signoff.rst`, section 11). The top of this RTL (34,394
 cells, buffers and ties aside) was taken to global routing against the
 tile's views from its tree as a trial (top-cts-16t, top-grt-9t): -57.8 ps
 after the tree, -226.0 ps at global routing without a repair after it, no
@@ -68,9 +68,9 @@ below that name top-eco-12 or an earlier top run were made with the
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | current RTL: routed with its first ECO round (tile-eco-8a), no sign-off run. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | current RTL, tile-eco-8a (first ECO round only): -54.4 ps on 74 endpoints (flow's final report). 12-credit RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
-| Tile routing                    | no DRC marker          | current RTL: 0 violations after tile-route-5 and tile-eco-8a's routing, no sign-off run. 12-credit RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
+| Tile sign-off                   | SIGNOFF PASS           | current RTL: routed with both ECO rounds (tile-eco-8b), no sign-off run. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | current RTL, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report); tile-eco-8a -54.4 ps. 12-credit RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| Tile routing                    | no DRC marker          | current RTL: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. 12-credit RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-route-8 (9349da3); top-eco-12 (b476806) | open |
@@ -94,7 +94,7 @@ below that name top-eco-12 or an earlier top run were made with the
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile-eco-7: VDD 0.211%, VSS 0.235%; top-route-8 with the tiles' power (283.21 mW): VDD 1.109%, VSS 1.019%; unit at 1.25 x: VDD 1.651%, VSS 1.567%. Maps: `runs/ir_vbc_VDD.png`, `ir_vbc_VSS.png`, `ir_vbc_tile_VDD.png`, `ir_vbc_tile_VSS.png` (written by `make ir-maps`, summary `runs/ir_maps.txt`) | signoff ir, tile-signoff-9 and top-signoff-13p (--only levels,power,ir); ir_total.py, 9349da3 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | current RTL, tile-eco-8a: 4 pins over in the flow's final report, before the sizing passes. 12-credit RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| Tile slew at SS                 | 0.32 ns                | current RTL, tile-eco-8b: 20 pins over in the flow's final report, before the sizing passes. 12-credit RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
 | Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
 | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: written by `make vbc_tile-abstract` from tile-eco-7 (variant eco3) beside the flow's netlist, SDC, SPEF and GDS; top: `make vbc-abstract VBC_VARIANT=base` wrote its LEF and three Liberty views from top-route-8, which is not the ECO variant that the Makefile hands off | Makefile, 9349da3 | open |
