@@ -569,8 +569,15 @@ routed tile (base variant) obstruct the same routing layers; they differ
 only in the right edge of the implant-layer obstructions (176.904 against
 176.915 um), which no router reads.
 
-The threshold-voltage step and the two sizing passes, which repair the
-slew pins too, were still running when this record was written, so the tile of
+The threshold-voltage step (variant eco) then read, in its session on
+eco2's extraction and before any routing::
+
+    [INFO FLW-0963] ECO Vt: 8 swaps; setup 5.4 ps (TNS 0.0 ps), hold 8.5 ps after.
+    [INFO FLW-0984] ECO size: setup 5.4 ps (TNS 0.0 ps), hold 7.2 ps after sizing.
+    [INFO FLW-0986] ECO size: 17 cells resized, 17 changed in all, 46 nets to route again.
+
+The routing of those nets, the second sizing pass (eco3) and the views
+were still running when this record was written, so the tile of
 this RTL has no hand-off and no sign-off run yet. The layout picture of
 tile-route-5 is ``runs/vbc_tile_route5.png`` (``scripts/layout_image.py``
 on the base variant's DEF).
