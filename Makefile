@@ -272,6 +272,15 @@ final_outputs_present = for file in 6_final.v 6_final.sdc 6_final.spef 6_final.g
                           { echo "$(1) abstract: $(2)/$$file missing"; exit 1; }; \
                         done
 
+# One abstract.tcl session a corner, so that each view has only its own
+# corner loaded. $(1) level, $(2) flow variant, $(3) source database's stem,
+# $(4) corners, $(5) name of a variable with further settings, $(6) log stem
+abstract_sessions = for corner in $(4); do \
+                      ( $($(1)_ORFS) FLOW_VARIANT=$(2) CORNERS=$$corner ABSTRACT_SOURCE=$(3) VBC_ABSTRACT=1 \
+                        $(if $(5),$($(5)) )RUN_SCRIPT=$(PROJECT)/flow/common/abstract.tcl \
+                        RUN_LOG_NAME_STEM=$(6)_$$corner run ) || exit 1; \
+                    done
+
 # $(1) level, $(2) source stage, $(3) source database's stem, $(4) flow
 # variant, $(5) corners, $(6) further prerequisites
 define abstract_rule
@@ -283,11 +292,7 @@ $(1)-abstract: $(1)-$(2)$(if $(6), $(6))
 	  echo "$(1) abstract: inputs unchanged"; \
 	else \
 	  rm -f $$($(1)_WORK)/stamps/abstract; \
-	  $(if $(filter 6_final,$(3)),$$(call final_outputs_present,$(1),$(4)); )for corner in $(5); do \
-	    ( $$($(1)_ORFS) FLOW_VARIANT=$(4) CORNERS=$$$$corner \
-	      ABSTRACT_SOURCE=$(3) VBC_ABSTRACT=1 $$(if $$($(1)_VIEW_ARGS),$$($(1)_VIEW_ARGS) )\
-	      RUN_SCRIPT=$$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner run ) || exit 1; \
-	  done; \
+	  $(if $(filter 6_final,$(3)),$$(call final_outputs_present,$(1),$(4)); )$$(call abstract_sessions,$(1),$(4),$(3),$(5),$(1)_VIEW_ARGS,abstract); \
 	  echo $$$$inputs > $$($(1)_WORK)/stamps/abstract; \
 	fi
 endef
@@ -318,10 +323,7 @@ vbc_tile-cts-views: vbc_tile-cts
 	  echo "vbc_tile cts views: inputs unchanged"; \
 	else \
 	  rm -f $(vbc_tile_WORK)/stamps/cts_views; \
-	  for corner in $(TILE_VIEW_CORNERS); do \
-	    ( $(vbc_tile_ORFS) CORNERS=$$corner ABSTRACT_SOURCE=4_cts VBC_ABSTRACT=1 \
-	      RUN_SCRIPT=$(PROJECT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=cts_views_$$corner run ) || exit 1; \
-	  done; \
+	  $(call abstract_sessions,vbc_tile,base,4_cts,$(TILE_VIEW_CORNERS),,cts_views); \
 	  rm -rf $(VBC_TILE_CTS_VIEWS) && mkdir -p $(VBC_TILE_CTS_VIEWS) && \
 	  cp $(addprefix $(vbc_tile_RESULTS)/,$(tile_cts_view_files)) $(VBC_TILE_CTS_VIEWS)/ && \
 	  echo $$inputs > $(vbc_tile_WORK)/stamps/cts_views; \
