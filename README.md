@@ -85,9 +85,9 @@ below that name top-eco-12 or an earlier top run were made with the
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
 | No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
 | Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in all 48 runs of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 24) | bench +test=workload and make throughput-sweep, b19285d | met |
-| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with priming and 14 read credits per tile: 32.000 on 144 of 144 runs (4.74:1 and 4.27:1, seeds 1 to 24, round-robin, random and most-credits-first partners); seeds 1 to 200 on a copy, round-robin: 400 of 400. With 12 credits and no priming: 20 of 24 at 4.27:1, lowest 31.924 | make throughput-sweep (sweep-5) and bench +test=workload (top-bench-9); sweep-3 | met |
+| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with priming and 14 read credits per tile: 32.000 on 144 of 144 runs (4.74:1 and 4.27:1, seeds 1 to 24, round-robin, random and most-credits-first partners); seeds 1 to 200 on a copy, round-robin: 400 of 400. With 12 credits and no priming: 20 of 24 at 4.27:1, lowest 31.924 | make throughput-sweep (sweep-5, 8ac587d; again on 1858160) and bench +test=workload (top-bench-9, 8ac587d); sweep-3 | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
-| Coverage (lines, branches)      | 90%                    | top: 100% of 1,152 lines, 99.7% of 396 branches (one else branch of the walker no longer reached); tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-9; 45ec30d (tile) | met |
+| Coverage (lines, branches)      | 90%                    | top: 100% of 1,152 lines, 99.7% of 396 branches (one else branch of the walker no longer reached); tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-9 (8ac587d; again on 1858160); 45ec30d (tile) | met |
 | Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
 | Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
