@@ -24,8 +24,6 @@ module vbc_dec_fifo
   localparam int SKID_COUNT_W = $clog2(DEC_SKID_DEPTH + 1);
   localparam int OWED_W       = $clog2(DEC_CREDITS + 1);
   localparam int TIMER_W      = $clog2(CREDIT_DELAY + 1);
-  localparam int GAP_W        = $clog2(DEC_IDLE_GAP + 1);
-  localparam int PRIME_W      = $clog2(DEC_PRIME_LIMIT + 1);
 
   function automatic logic [SKID_PTR_W-1:0] skid_step(input logic [SKID_PTR_W-1:0] pointer);
     if (pointer == SKID_PTR_W'(DEC_SKID_DEPTH - 1)) begin
@@ -51,9 +49,7 @@ module vbc_dec_fifo
   logic                    skid_move;
   logic                    store_room;
 
-  logic [2:0]              held_count;
-
-  assign store_room = (held_count != 3'(DEC_FIFO_DEPTH));
+  assign store_room = (store_count != 3'(DEC_FIFO_DEPTH));
   assign skid_move  = (skid_count != '0) && store_room;
   assign skid_room  = (skid_count != SKID_COUNT_W'(DEC_SKID_DEPTH)) || store_room;
 
@@ -100,64 +96,13 @@ module vbc_dec_fifo
     end
   end
 
-  logic [2:0] held_next;
-
-  assign held_next = held_count + 3'(skid_move) - 3'(store_drop);
-
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      write_ptr  <= '0;
-      held_count <= '0;
+      write_ptr   <= '0;
+      store_count <= '0;
     end else begin
-      write_ptr  <= write_ptr + PTR_W'(skid_move);
-      held_count <= held_next;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stream priming
-  // ---------------------------------------------------------------------------
-
-  // The walker decodes one block every 4 cycles at most, so a cycle in which
-  // it waits for a beat is never made up. A stream that starts on an idle
-  // decoder therefore fills the buffer before the walker sees it: the store
-  // count shown to the walker stays zero until all DEC_CREDITS beats are
-  // held, or until DEC_PRIME_LIMIT cycles after the stream's first beat. The
-  // decoder is idle once it has held no beat for DEC_IDLE_GAP cycles, and it
-  // is idle after reset. A beat that runs short within a stream, with fewer
-  // idle cycles, does not prime again. The walker drops only entries it was
-  // shown, so store_drop stays zero while priming.
-  logic [GAP_W-1:0]   idle_cycles;
-  logic               idle;
-  logic               priming;
-  logic [PRIME_W-1:0] prime_cycles;
-  logic               held_all;
-  logic               prime_done;
-  logic               priming_next;
-  logic               empty;
-
-  assign empty        = (held_count == '0) && (skid_count == '0) && !dec_valid;
-  assign held_all     = (held_count == 3'(DEC_FIFO_DEPTH)) && (skid_count == SKID_COUNT_W'(DEC_SKID_DEPTH));
-  assign prime_done   = held_all || (prime_cycles == PRIME_W'(DEC_PRIME_LIMIT));
-  assign priming_next = priming ? !prime_done : (idle && dec_valid);
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      idle_cycles  <= '0;
-      idle         <= 1'b1;
-      priming      <= 1'b0;
-      prime_cycles <= '0;
-      store_count  <= '0;
-    end else begin
-      if (!empty) begin
-        idle_cycles <= '0;
-      end else if (idle_cycles != GAP_W'(DEC_IDLE_GAP)) begin
-        idle_cycles <= idle_cycles + 1'b1;
-      end
-      idle         <= dec_valid ? 1'b0 : (idle || (empty && (idle_cycles == GAP_W'(DEC_IDLE_GAP - 1))));
-      priming      <= priming_next;
-      prime_cycles <= priming ? prime_cycles + 1'b1 : '0;
-      store_count  <= priming_next ? '0 : held_next;
+      write_ptr   <= write_ptr + PTR_W'(skid_move);
+      store_count <= store_count + 3'(skid_move) - 3'(store_drop);
     end
   end
 
