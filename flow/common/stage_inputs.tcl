@@ -35,6 +35,10 @@ set project_stages {
   VBC_CLOCK_GROUPS_TCL    cts
   VBC_EARLY_TAP_REGISTERS cts
   VBC_EARLY_TAP_PS        cts
+  VBC_USEFUL_SKEW_TCL     cts
+  VBC_SKEW_SLACK_PS       cts
+  VBC_SKEW_TARGET_PS      cts
+  VBC_SKEW_SPREAD_PS      cts
 }
 
 # A stage may name several flow stages joined by +.  A setting is left out

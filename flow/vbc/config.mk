@@ -137,7 +137,7 @@ export VBC_PORT_SKEW_PS ?= 35
 # delayed to the tile insertion ahead of the shared post-CTS repair.
 export PRE_CTS_TCL  = $(VBC_FLOW_DIR)/clock_tree.tcl
 export VBC_CLOCK_RC_TCL = $(VBC_FLOW_DIR)/clock_rc.tcl
-export VBC_CLOCK_GROUPS_TCL = $(VBC_FLOW_DIR)/clock_groups.tcl
+export VBC_CLOCK_GROUPS_TCL = $(PROJECT_DIR)/flow/common/clock_groups.tcl
 
 # Each clock gate is first copied once per group of at most 16 registers,
 # as in the tile.  A single gate tap had clocked the merge FIFOs 30 to 60 ps

@@ -100,7 +100,7 @@ VBC_VARIANT    ?= eco
 vbc_ECO_RESULTS = $(vbc_WORK)/results/asap7/vbc/$(VBC_VARIANT)
 VBC_ECO_THREADS ?= 8
 vbc_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl flow/vbc/grid_vias.tcl \
-                  flow/vbc/clock_trim.tcl flow/vbc/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc \
+                  flow/vbc/clock_trim.tcl flow/common/clock_groups.tcl flow/vbc/config.mk constraints/vbc_func.sdc \
                   $(addprefix $(VBC_TILE_VIEWS)/,vbc_tile.lef vbc_tile_slow.lib vbc_tile_fast.lib 6_final.gds)
 
 $(eval $(call eco_round,vbc,eco,final,$(abspath $(vbc_RESULTS)),NUM_CORES=$(VBC_ECO_THREADS) $(vbc_FINAL_VIEW_ARGS) \

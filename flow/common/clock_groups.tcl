@@ -1,9 +1,10 @@
 # =============================================================================
 # clock_groups.tcl : clock arrivals of register groups, and delay chains
 # =============================================================================
-# Shared by the balance after the tree (clock_balance.tcl) and the trim on
-# the routed top (clock_trim.tcl).  Arrivals are late ones, in ps, with
-# whatever parasitics the caller has loaded.
+# Shared by the top's balance after the tree (clock_balance.tcl), its trim
+# on the routed top (clock_trim.tcl) and the tile's useful skew
+# (useful_skew.tcl).  Arrivals are late ones, in ps, with whatever
+# parasitics the caller has loaded.
 
 # Delay buffers are named PREFIX_N; a later session sets its own prefix so
 # that its names do not meet those of the tree stage.
