@@ -167,6 +167,7 @@ eco_route_clean = test -f $(1)/6_eco_unrouted.rpt && ! grep -q . $(1)/6_eco_unro
                   test -f $(1)/6_eco_drc.rpt && ! grep -q . $(1)/6_eco_drc.rpt
 
 vbc_tile_ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_load.tcl flow/common/eco_drive.tcl \
+                       flow/common/eco_skew.tcl flow/common/useful_skew.tcl flow/common/clock_groups.tcl \
                        constraints/vbc_tile_func.sdc
 
 # $(1) level, $(2) round's variant, $(3) source stage's stamp, $(4) source

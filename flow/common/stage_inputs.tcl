@@ -39,6 +39,7 @@ set project_stages {
   VBC_SKEW_SLACK_PS       cts
   VBC_SKEW_TARGET_PS      cts
   VBC_SKEW_SPREAD_PS      cts
+  VBC_ECO_CLOCK_TCL       eco
 }
 
 # A stage may name several flow stages joined by +.  A setting is left out

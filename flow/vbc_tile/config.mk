@@ -55,16 +55,17 @@ export ICG_SPLIT_CELL   = ICGx4_ASAP7_75t_L
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -clk_nets core_clk \
                           -buf_list BUFx16f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
 
-# Register groups that still miss setup after the first repair get a later
-# clock (flow/common/useful_skew.tcl), up to 70 ps after the earliest
-# register, which leaves 10 ps of the tile's 80 ps skew limit to the
-# extraction.
+# Register groups that still miss setup after the first repair, and again
+# in each ECO round, get a later clock (flow/common/useful_skew.tcl), up to
+# 70 ps after the earliest register, which leaves 10 ps of the tile's 80 ps
+# skew limit to the extraction.
 
 export VBC_USEFUL_SKEW_TCL  = $(PROJECT_DIR)/flow/common/useful_skew.tcl
 export VBC_CLOCK_GROUPS_TCL = $(PROJECT_DIR)/flow/common/clock_groups.tcl
 export VBC_SKEW_SLACK_PS    = 10
 export VBC_SKEW_TARGET_PS   = 10
 export VBC_SKEW_SPREAD_PS   = 70
+export VBC_ECO_CLOCK_TCL    = $(PROJECT_DIR)/flow/common/eco_skew.tcl
 
 # ------------------------------------------------------------------------------
 # Routing
