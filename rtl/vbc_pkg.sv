@@ -103,11 +103,10 @@ package vbc_pkg;
 
   // The decoder's read window is the extraction store. The skid FIFO in front
   // of it covers the rest of the read credit loop, and every entry of both
-  // holds one read credit: 14 credits cover the 10-cycle loop with the four
-  // beats of the window, so that a tile takes one beat per cycle and keeps
-  // one block every 4 cycles while large blocks pass through the window.
+  // holds one read credit: 12 credits cover the 10-cycle loop and two beats
+  // of look-ahead in the window, so that a tile can take one beat per cycle.
   localparam int DEC_FIFO_DEPTH  = 4;
-  localparam int DEC_SKID_DEPTH  = 10;
+  localparam int DEC_SKID_DEPTH  = 8;
   localparam int DEC_CREDITS     = DEC_FIFO_DEPTH + DEC_SKID_DEPTH;
   localparam int DEC_CREDIT_W    = $clog2(DEC_CREDITS + 1);
 
