@@ -13,7 +13,7 @@ module vbc_tb;
   // ---------------------------------------------------------------------------
 
   localparam int        TILES              = 8;
-  localparam int        READ_CREDITS       = 14;
+  localparam int        READ_CREDITS       = 12;
   localparam int        RESET_CYCLES       = 16;
   localparam int        REG_RESET_CYCLES   = 4;
   localparam int        PORT_CLOSED_CYCLES = 8;
@@ -246,6 +246,8 @@ module vbc_tb;
   int        rd_double [TILES];
   int        rd_send_pct           = 100;
   int        rd_pointer            = 0;
+  int        rd_forced_half        = -1;
+  longint    rd_send_from [TILES];
   string     rd_policy             = "rr";
   longint    rd_beats_sent         = 0;
   int        link_errors_expected  = 0;
@@ -259,10 +261,9 @@ module vbc_tb;
   longint    dec_errors_expected [TILES];
   longint    dec_done [TILES][$];
 
-  // send and write cycles of the priming run
+  // send cycles of timed streams
   bit        stamping              = 0;
   longint    rd_sent_cycles [TILES][$];
-  longint    dec_row_cycles [TILES][$];
 
   // register port
   longint    reg_req_cycle         = 0;
@@ -292,6 +293,7 @@ module vbc_tb;
       rd_first_credit[t]  = -1;
       rd_grants[t]        = 0;
       rd_double[t]        = 0;
+      rd_send_from[t]     = 0;
       dec_rows_written[t] = 0;
       dec_blocks_seen[t]  = 0;
       dec_errors_expected[t] = 0;
@@ -617,7 +619,7 @@ module vbc_tb;
     for (int k = 0; k < TILES; k++) begin
       int t;
       t = (rd_pointer + k) % TILES;
-      if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct))
+      if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && cycle >= rd_send_from[t] && rng_percent(rd_send_pct))
         candidates.push_back(t);
     end
   endfunction
@@ -675,7 +677,7 @@ module vbc_tb;
       for (int k = 0; k < TILES && count < 2; k++) begin
         int t;
         t = (rd_pointer + k) % TILES;
-        if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && rng_percent(rd_send_pct))
+        if (rd_beats[t].size() > 0 && rd_credits[t] > 0 && cycle >= rd_send_from[t] && rng_percent(rd_send_pct))
           if (pick_read_tile(t, picked, count, same_tile))
             break;
       end
@@ -711,7 +713,10 @@ module vbc_tb;
       return;
     end
 
-    swap = rng_percent(50);
+    if (rd_forced_half >= 0)
+      swap = rd_forced_half[0];
+    else
+      swap = rng_percent(50);
     for (int i = 0; i < count; i++) begin
       int h, t;
       h = (i == 0) ? swap : !swap;
@@ -759,8 +764,6 @@ module vbc_tb;
           end
       dec_rows_written[t]++;
       dec_rows_total++;
-      if (stamping)
-        dec_row_cycles[t].push_back(cycle);
       if (block_end) begin
         dec_blocks_seen[t]++;
         dec_done[t].push_back(cycle);
@@ -777,6 +780,7 @@ module vbc_tb;
   always @(negedge core_clk) begin
     update_reset_state();
     monitor_bank_writes();
+    sample_ramp();
     monitor_l2_write();
     monitor_read_credits();
     drive_l2_write_credit();
@@ -1144,11 +1148,33 @@ module vbc_tb;
   // Test: large blocks, encoded and read back
   // ---------------------------------------------------------------------------
 
-  localparam int  LARGE_BLOCKS  = 650;
-  localparam int  LARGE_WARMUP  = 300;
+  localparam int  LARGE_BLOCKS  = 900;
+  localparam int  LARGE_WARMUP  = 600;
   localparam real RATE_REQUIRED = 31.995;
+  localparam int  RAMP_STEP     = 100;
+  localparam int  RAMP_WINDOWS  = 10;
 
   block_t large_sent [TILES][$];
+  longint ramp_start = -1;
+  longint ramp_rows [RAMP_WINDOWS + 1];
+
+  // bank rows written at each step of a read-back's start
+  function automatic void sample_ramp();
+    longint step;
+    if (ramp_start < 0)
+      return;
+    step = cycle - ramp_start;
+    if (step % RAMP_STEP == 0 && step / RAMP_STEP <= RAMP_WINDOWS)
+      ramp_rows[step / RAMP_STEP] = dec_rows_total;
+  endfunction
+
+  function automatic string ramp_rates();
+    string text;
+    text = "";
+    for (int w = 0; w < RAMP_WINDOWS; w++)
+      text = {text, $sformatf(" %0.2f", 4.0 * real'(ramp_rows[w + 1] - ramp_rows[w]) / real'(RAMP_STEP))};
+    return text;
+  endfunction
 
   // The first pass keeps each tile's beats from the L2 write link as they
   // come, padding and last flags included. The second pass returns them on the
@@ -1161,8 +1187,8 @@ module vbc_tb;
     longint      lasts_start [TILES];
     longint      beats, lasts, bits_start, blocks_start;
 
-    // The generator restarts from the run's seed, so that the read-back in
-    // the workload run repeats +test=large with the same seed.
+    // The generator restarts from the run's seed, so that each read-back in
+    // the workload run sends the blocks of +test=large with the same seed.
     rng_seed(seed);
     kind = wide ? KIND_EDGE_WIDE : KIND_EDGE;
     mix  = wide ? "4.27:1" : "4.74:1";
@@ -1222,7 +1248,11 @@ module vbc_tb;
     // second pass
     for (int t = 0; t < TILES; t++)
       load_enc(t, kind, LARGE_BLOCKS);
+    ramp_start   = cycle;
+    ramp_rows[0] = dec_rows_total;
     measure_rates(LARGE_WARMUP, enc_rate, dec_rate);
+    ramp_start = -1;
+    $display("INFO decoder ramp at %s in %0d-cycle windows:%s samples per cycle", mix, RAMP_STEP, ramp_rates());
     $display("INFO read-back at %s: decoder %0.3f, encoder %0.3f samples per cycle", mix, dec_rate, enc_rate);
     if (dec_rate < RATE_REQUIRED)
       report_error($sformatf("decoder %0.3f samples per cycle on the kept streams at %s, required %0.3f", dec_rate,
@@ -2159,175 +2189,200 @@ module vbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Test: stream priming
+  // Test: streams on an idle decoder
   // ---------------------------------------------------------------------------
 
-  localparam int PRIME_LIMIT   = 64;
-  localparam int IDLE_GAP      = 16;
-  localparam int DEC_VALID_LAG = 3;
-  localparam int HEADER_LAG    = 5;
-  localparam int FILL_PAIRS    = TILES / 2;
+  localparam int CREDIT_LOOP     = 10;
+  localparam int IDLE_CYCLES     = 30;
+  localparam int LOOP_WAIT       = 200;
+  localparam int LINK_COUNT_LAG  = 4;
+  localparam int ERROR_COUNT_LAG = 12;
+  localparam int LEAD_FIRST      = -16;
+  localparam int LEAD_LAST       = 8;
 
   function automatic void clear_stamps(int t);
     rd_sent_cycles[t].delete();
-    dec_row_cycles[t].delete();
   endfunction
 
-  function automatic int first_write_delay(int t);
-    if (rd_sent_cycles[t].size() == 0 || dec_row_cycles[t].size() == 0)
-      return -1;
-    return int'(dec_row_cycles[t][0] - rd_sent_cycles[t][0]);
-  endfunction
-
-  function automatic bit tile_drained(int t);
-    return rd_beats[t].size() == 0 && dec_expect[t].size() == 0 && rd_credits[t] == READ_CREDITS;
-  endfunction
-
-  function automatic void load_short_stream(int t);
+  // A last beat of padding alone on an idle tile, sent in the given half.
+  // The beat is at the port in the cycle of its falling edge, so its credit
+  // is due CREDIT_LOOP falling edges later.
+  task automatic padding_credit_case(int t, int half);
     vbc_stream stream;
+    longint    sent;
+    int        waited;
+
+    wait_quiet(1000, "before a lone padding beat");
+    wait_cycles(IDLE_CYCLES);
     stream = new();
-    append_flat(stream, 1, 0);
-    stream.flush();
+    stream.push_beat('0, 1'b1);
+    rd_forced_half = half;
     void'(load_dec_stream(t, stream));
-  endfunction
-
-  // The first block is the same flat block as in the short stream, so that
-  // both reach the bank through the same walker steps.
-  function automatic void load_fill_stream(int t);
-    vbc_stream stream;
-    stream = new();
-    append_flat(stream, 1, 0);
-    repeat (6)
-      stream.append_block(vbc_blocks::raw_block(), 1'b1);
-    stream.flush();
-    if (stream.beats.size() < READ_CREDITS + 4)
-      report_error($sformatf("fill stream has %0d beats, expected at least %0d", stream.beats.size(),
-                             READ_CREDITS + 4));
-    void'(load_dec_stream(t, stream));
-  endfunction
-
-  // A tile's last credit reaches the partner 4 cycles after the decoder
-  // releases its last beat, and a beat sent in the next cycle reaches
-  // dec_valid 3 cycles later, so a pause of n cycles leaves the decoder empty
-  // for about n + 7 cycles. The two pauses fall 3 cycles either side of the
-  // idle gap.
-  localparam int SHORT_PAUSE = 6;
-  localparam int IDLE_PAUSE  = 12;
-
-  // Each tile gets a short stream once it has drained and paused. The delay
-  // of the stream that drained is returned.
-  task automatic resume_after(int pause, output int delay [TILES]);
-    int waited [TILES];
-    int left, guard;
-    foreach (waited[t])
-      waited[t] = -1;
-    left  = TILES;
-    guard = 0;
-    while (left > 0) begin
-      @(bench_step);
-      if (++guard > 2000)
-        fail_now("priming: short streams did not drain");
-      for (int t = 0; t < TILES; t++) begin
-        if (waited[t] == -1 && tile_drained(t)) begin
-          delay[t] = first_write_delay(t);
-          clear_stamps(t);
-          waited[t] = 0;
-        end
-        if (waited[t] >= 0 && waited[t] == pause) begin
-          load_short_stream(t);
-          waited[t] = -2;
-          left--;
-        end else if (waited[t] >= 0) begin
-          waited[t]++;
-        end
-      end
+    @(bench_step);
+    rd_forced_half = -1;
+    sent = cycle;
+    if (l2_rd_valid != 2'(1 << half) || l2_rd_tile[3*half +: 3] != 3'(t)) begin
+      report_error($sformatf("tile %0d: padding beat not sent alone in half %0d (valid %02b)", t, half, l2_rd_valid));
+      return;
     end
+
+    waited = 0;
+    do begin
+      @(bench_step);
+      waited++;
+    end while (!l2_rd_credit[t] && waited < LOOP_WAIT);
+    if (!l2_rd_credit[t])
+      report_error($sformatf("tile %0d half %0d: no read credit within %0d cycles of a padding beat", t, half,
+                             LOOP_WAIT));
+    else if (cycle - sent != CREDIT_LOOP)
+      report_error($sformatf("tile %0d half %0d: read credit in cycle %0d of a padding beat on an idle tile, expected %0d",
+                             t, half, cycle - sent, CREDIT_LOOP));
   endtask
 
-  task automatic test_prime();
-    int after_reset [TILES];
-    int resumed [TILES];
-    int after_gap [TILES];
-    int filled [TILES];
+  // Register reads below start on a reg_clk falling edge. The two clocks keep
+  // a fixed phase, so the edges repeat every whole number of core cycles and
+  // a read started on one of them takes the counters at a fixed offset.
+  task automatic plan_reg_edge(int ahead, output longint edge_cycle);
+    longint first, period;
+    @(negedge reg_clk);
+    first = cycle;
+    @(negedge reg_clk);
+    period     = cycle - first;
+    edge_cycle = cycle;
+    while (edge_cycle < cycle + ahead)
+      edge_cycle += period;
+  endtask
+
+  // Read started on the planned edge. The first beat of tile t must have left
+  // lead cycles before it.
+  task automatic read_on_edge(int t, longint edge_cycle, int lead, bit [7:0] address, output bit [31:0] data);
+    do
+      @(negedge reg_clk);
+    while (cycle < edge_cycle);
+    reg_read(address, data);
+    if (reg_req_cycle != edge_cycle || rd_sent_cycles[t].size() == 0 || rd_sent_cycles[t][0] != edge_cycle - lead)
+      report_error($sformatf("timed read of %02h: request in cycle %0d and beat in cycle %0d, planned %0d and %0d",
+                             address, reg_req_cycle, rd_sent_cycles[t].size() ? rd_sent_cycles[t][0] : -1,
+                             edge_cycle, edge_cycle - lead));
+  endtask
+
+  // A same-tile pair sent lead cycles before a LINK_ERRORS read. Half 0 is a
+  // padding beat, so the tile decodes nothing.
+  task automatic timed_drop(int t, int lead, output bit seen);
+    vbc_stream stream;
+    bit [31:0] data;
+    longint    edge_cycle;
+
+    wait_quiet(1000, "before a timed same-tile pair");
+    plan_reg_edge(IDLE_CYCLES + lead + 2, edge_cycle);
+    stream = new();
+    stream.push_beat('0, 1'b1);
+    clear_stamps(t);
+    stamping        = 1;
+    rd_send_from[t] = edge_cycle - lead;
+    rd_double[t]    = 1;
+    void'(load_dec_stream(t, stream));
+    read_on_edge(t, edge_cycle, lead, ADDR_LINK_ERRORS, data);
+    stamping = 0;
+
+    seen = (data == 32'(link_errors_expected));
+    if (!seen && data != 32'(link_errors_expected - 1))
+      report_error($sformatf("LINK_ERRORS reads %0d around a timed same-tile pair, expected %0d or %0d", data,
+                             link_errors_expected - 1, link_errors_expected));
+  endtask
+
+  // LINK_ERRORS counts a drop LINK_COUNT_LAG cycles after its beat, so the
+  // smallest lead that a read sees places the read's sample point. A first
+  // beat whose error must be counted ERROR_COUNT_LAG cycles after it is then
+  // sent the difference earlier than that.
+  task automatic find_read_lead(output int lead);
+    int first_seen;
+    bit seen;
+
+    first_seen = LEAD_LAST + 1;
+    for (int l = LEAD_FIRST; l <= LEAD_LAST; l++) begin
+      timed_drop((l - LEAD_FIRST) % TILES, l, seen);
+      if (seen && first_seen > LEAD_LAST)
+        first_seen = l;
+      if (!seen && first_seen <= LEAD_LAST)
+        report_error($sformatf("LINK_ERRORS read missed a pair sent %0d cycles before it, but saw one sent %0d before",
+                               l, first_seen));
+    end
+    if (first_seen == LEAD_FIRST || first_seen > LEAD_LAST)
+      report_error($sformatf("LINK_ERRORS reads saw no drop first within leads %0d to %0d", LEAD_FIRST, LEAD_LAST));
+    lead = first_seen;
+    $display("INFO a read started on a reg_clk falling edge takes the counters %0d cycles after it",
+             LINK_COUNT_LAG - first_seen);
+  endtask
+
+  // Rule 2 opens the stream with a beat of zeros that is not last. Rule 3
+  // opens it with a header whose width field is out of range, in a beat that
+  // is last on even tiles and followed by a last beat on odd ones.
+  function automatic vbc_stream first_beat_error_stream(int t, int rule);
+    vbc_stream stream;
+    int        widths [3];
+    int        wrong;
+
+    stream = new();
+    if (rule == 2) begin
+      stream.push_beat('0, 1'b0);
+    end else begin
+      wrong         = (t / 2) % 3;
+      widths[0]     = rng_range(0, 24);
+      widths[1]     = rng_range(0, 16);
+      widths[2]     = rng_range(0, 24);
+      widths[wrong] = rng_range(wrong == 1 ? 17 : 25, 31);
+      stream.append_bits(rng_range(1, 2), 2);
+      foreach (widths[i])
+        stream.append_bits(widths[i], 5);
+      fill_bits(stream, 256 - stream.offset, 1);
+      stream.lasts[0] = (t % 2 == 0);
+      if (t % 2)
+        stream.push_beat(rng_row(), 1'b1);
+    end
+    append_flat(stream, 1, 0);
+    stream.flush();
+    return stream;
+  endfunction
+
+  task automatic first_beat_error_case(int t, int rule, int lead);
+    vbc_decode_result result;
+    bit [31:0]        data;
+    longint           edge_cycle;
+
+    wait_quiet(1000, "before an error in a first beat");
+    plan_reg_edge(IDLE_CYCLES + lead + 2, edge_cycle);
+    clear_stamps(t);
+    stamping        = 1;
+    rd_send_from[t] = edge_cycle - lead;
+    result = load_dec_stream(t, first_beat_error_stream(t, rule));
+    expect_decode(t, result, 4, 1, 1);
+    read_on_edge(t, edge_cycle, lead, ADDR_DEC_ERRORS + 8'(t), data);
+    stamping = 0;
+    if (data != 32'(dec_errors_expected[t]))
+      report_error($sformatf("tile %0d: DEC_ERRORS reads %0d %0d cycles after a first beat with a rule %0d error, expected %0d",
+                             t, data, ERROR_COUNT_LAG, rule, dec_errors_expected[t]));
+  endtask
+
+  task automatic test_idle_decoder();
+    int link_lead;
 
     full_rate();
     core_reset_pulse(0);
-    wait_quiet(400, "reset before priming");
+    wait_quiet(400, "reset before the idle decoder cases");
 
-    // short streams after reset, then after a short pause
-    for (int t = 0; t < TILES; t++) begin
-      clear_stamps(t);
-      load_short_stream(t);
-    end
-    stamping = 1;
-    resume_after(SHORT_PAUSE, after_reset);
-
-    // short streams after an idle gap
-    resume_after(IDLE_PAUSE, resumed);
-    wait_quiet(1000, "short streams after an idle gap");
+    // padding beats on tiles untouched since the reset
     for (int t = 0; t < TILES; t++)
-      after_gap[t] = first_write_delay(t);
+      padding_credit_case(t, t % 2);
 
-    // Two tiles at a time, so that each takes one beat per cycle.
-    for (int p = 0; p < FILL_PAIRS; p++) begin
-      wait_cycles(2 * IDLE_GAP);
-      foreach (filled[t])
-        if (t % FILL_PAIRS == p) begin
-          clear_stamps(t);
-          load_fill_stream(t);
-        end
-      wait_quiet(2000, "streams that fill the buffer");
-      foreach (filled[t])
-        if (t % FILL_PAIRS == p) begin
-          filled[t] = first_write_delay(t);
-          if (rd_sent_cycles[t][READ_CREDITS-1] - rd_sent_cycles[t][0] != READ_CREDITS - 1)
-            report_error($sformatf("tile %0d: the first %0d beats of the fill stream took %0d cycles to send", t,
-                                   READ_CREDITS, rd_sent_cycles[t][READ_CREDITS-1] - rd_sent_cycles[t][0] + 1));
-        end
-    end
-    stamping = 0;
-
-    // Bounds from the first write of the resumed stream, which is not primed:
-    // its header is read HEADER_LAG cycles after the L2 port, and the rest is
-    // the walker-to-bank pipeline. A primed beat is seen at most 66 cycles
-    // after its dec_valid instead of 2, and no earlier than the limit when
-    // the stream is too short to fill the buffer. A full buffer is held once
-    // the last of the 14 beats, sent 13 cycles after the first, is loaded,
-    // and priming ends in the cycle after that.
+    // errors in the first beat, then padding in the other half
+    find_read_lead(link_lead);
     for (int t = 0; t < TILES; t++) begin
-      int late, early;
-      $display("INFO tile %0d: first bank write %0d cycles after the first L2 beat after reset, %0d after a short pause, %0d after an idle gap, %0d on a full buffer",
-               t, after_reset[t], resumed[t], after_gap[t], filled[t]);
-      if (after_reset[t] < 0 || resumed[t] < 0 || after_gap[t] < 0 || filled[t] < 0) begin
-        report_error($sformatf("tile %0d: a priming case wrote no bank row", t));
-        continue;
-      end
-      late  = resumed[t] + PRIME_LIMIT;
-      early = resumed[t] + PRIME_LIMIT - 4;
-      if (t == 0)
-        $display("INFO walker-to-bank pipeline %0d cycles (resumed stream, header read %0d cycles after the L2 port)",
-                 resumed[t] - HEADER_LAG, HEADER_LAG);
-
-      if (resumed[t] >= DEC_VALID_LAG + PRIME_LIMIT)
-        report_error($sformatf("tile %0d: stream resumed after a short pause first wrote %0d cycles after its beat, primed again",
-                               t, resumed[t]));
-      if (after_reset[t] > late)
-        report_error($sformatf("tile %0d: short stream after reset first wrote %0d cycles after its beat, limit %0d", t,
-                               after_reset[t], late));
-      if (after_gap[t] > late)
-        report_error($sformatf("tile %0d: short stream after an idle gap first wrote %0d cycles after its beat, limit %0d",
-                               t, after_gap[t], late));
-      if (after_reset[t] < early || after_gap[t] < early)
-        report_error($sformatf("tile %0d: short stream on an idle decoder first wrote %0d and %0d cycles after its beat, not primed (at least %0d)",
-                               t, after_reset[t], after_gap[t], early));
-      if (filled[t] > resumed[t] + READ_CREDITS + 2)
-        report_error($sformatf("tile %0d: full buffer first wrote %0d cycles after its beat, limit %0d", t, filled[t],
-                               resumed[t] + READ_CREDITS + 2));
-      if (filled[t] < resumed[t] + READ_CREDITS - 2)
-        report_error($sformatf("tile %0d: stream first wrote %0d cycles after its beat, before the buffer was full (%0d)",
-                               t, filled[t], resumed[t] + READ_CREDITS - 2));
+      first_beat_error_case(t, 2, link_lead + ERROR_COUNT_LAG - LINK_COUNT_LAG);
+      first_beat_error_case(t, 3, link_lead + ERROR_COUNT_LAG - LINK_COUNT_LAG);
+      padding_credit_case(t, 1 - t % 2);
     end
-    check_counters("after priming");
+    check_counters("after the idle decoder cases");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2462,9 +2517,9 @@ module vbc_tb;
       "config":     test_config();
       "link": begin
         test_link();
-        test_prime();
+        test_idle_decoder();
       end
-      "prime":      test_prime();
+      "idle":       test_idle_decoder();
       "dec_errors": test_dec_errors();
       "mixed":      test_mixed();
       default:      fail_now($sformatf("unknown test %s", test_name));
