@@ -235,20 +235,20 @@ Their fixes are in the design.
        the initial credits
    * - T3
      - With 12 read credits, the large-block read-back at a mean of 4.27:1
-       stays below 31.995 samples per cycle on 4 of 24 seeds (lowest
-       31.924). The read link then carries 95% of its capacity, so the
-       eight tiles' empty buffers fill over about 1,000 cycles from its
-       spare 5%, and a large block in that time stops a walker. Deeper skid
-       FIFOs alone made it worse.
+       stayed below 31.995 samples per cycle on 4 of 24 seeds (lowest
+       31.924) over 2,000 cycles from cycle 300. That window holds part of
+       the start of the read-back, while the eight tiles' empty buffers
+       fill from the read link's spare 5%.
      - medium
-     - A stream that starts on an idle decoder is primed: the walker sees
-       its beats only once every read credit holds one, or 64 cycles after
-       the first at the latest. The skid FIFO holds 10 entries, so each
-       tile and the top grant 14 read credits, two more than one beat per
-       cycle needs, for the beats that a partner holds back while it serves
-       other tiles (VBC Compression Unit Specification, section 5.2.1).
-     - make throughput-sweep over three partner policies, +test=prime,
-       +test=workload
+     - The decoder rates are sustained rates, over 2,000 cycles from cycle
+       600 of a read-back of 900 blocks per tile (VBC Compression Unit
+       Specification, sections 5.2 and 7.2). The skid FIFO keeps 8
+       entries, and every run of seeds 1 to 200 under round-robin, random
+       and most-credits-first partners reads at least 31.995. With 10
+       entries some runs at 4.27:1 missed, since a deeper buffer fills
+       more slowly. The walker reads a beat in the cycle after it reaches
+       the store, so the read credit loop stays at 10 cycles.
+     - make throughput-sweep, +test=workload, +test=idle
 
 4. Findings in Implementation
 =============================

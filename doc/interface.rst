@@ -153,14 +153,14 @@ stream order.
 
 The credits of the two links are given below. Each receiver grants one
 credit per entry of its beat storage. On the dec link that storage is an
-10-entry skid FIFO in front of the decoder's 4-entry beat store, and a credit
+8-entry skid FIFO in front of the decoder's 4-entry beat store, and a credit
 is returned when the decoder releases a beat from the store.
 
 ====  ==========  ========  ============  =======================================
 Link  Sender      Receiver  Credits       Returned
 ====  ==========  ========  ============  =======================================
 enc   tile        top       4 per tile    one per merge FIFO entry released
-dec   top         tile      14 per tile   one per decoder store entry released
+dec   top         tile      12 per tile   one per decoder store entry released
 ====  ==========  ========  ============  =======================================
 
 Every credit counter is 0 after reset. The receiver grants its initial
@@ -204,7 +204,7 @@ tile t only while it holds a credit for t, and spends one credit per half.
 Each tile's beats must arrive in stream order, and the two valid halves of
 one L2 beat must name different tiles.
 
-The top grants 14 read credits per tile, as many as the tile's dec credits
+The top grants 12 read credits per tile, as many as the tile's dec credits
 (section 6), as pulses on l2_rd_credit[t], one per cycle, starting 16 cycles
 after its own release. After that it returns one credit for tile t
 for each decoder store entry that tile t releases.

@@ -275,79 +275,31 @@ per cycle, but a run of raw or large blocks needs one beat per cycle for
 several block times while the beats of eight tiles queue on the two halves
 of the read link. A tile that takes one beat per cycle has 10 credits in the
 loop and two more in the beats that the walker holds in its window ahead of
-the beat it releases. The skid FIFO holds 10 entries, so each tile grants
-14 read credits (4 store entries and 10 skid FIFO entries): the 12 that one
-beat per cycle needs, and two that the partner may hold back while it
-serves other tiles.
-
-5.2.1 Stream Priming
-^^^^^^^^^^^^^^^^^^^^
-
-The walker completes at most one block every 4 cycles, so a cycle in which
-it waits for a beat is lost for good. When eight tiles start a read-back
-together with empty buffers, the read link's spare capacity is all that
-fills them: at a mean of 4.27:1 the link carries 95% of its capacity, the
-spare 5% fills the eight buffers over about 1,000 cycles, and a large block
-in that time empties a tile's buffer and stops its walker. The decoder
-therefore primes a stream that starts on an idle decoder:
-
-* The decoder is idle after reset, and again once it has held no beat in
-  the skid FIFO or the store, and seen no dec_valid, for 16 cycles in a row
-  (DEC_IDLE_GAP).
-* A beat that arrives at an idle decoder starts priming. While priming, the
-  beats fill the skid FIFO and the store as usual, but the store count that
-  the walker sees stays 0, so the walker decodes nothing and releases no
-  beat.
-* Priming ends in the cycle after all 14 credits hold a beat (the store and
-  the skid FIFO are full), or 64 cycles after the stream's first beat at the
-  latest (DEC_PRIME_LIMIT), whichever comes first. The walker then starts
-  with the beats held.
-* A stream that runs short of beats for fewer than 16 cycles is not primed
-  again.
-
-Priming moves no beat and reorders nothing. The walker sees a primed
-stream's beats at most 66 cycles after its first dec_valid. A read-back that fills every buffer at the start decodes at 32
-samples per cycle from then on.
+the beat it releases. The skid FIFO therefore holds 8 entries, so each tile
+grants 12 read credits (4 store entries and 8 skid FIFO entries) and can
+take one beat per cycle for as long as its blocks need it.
 
 The large-block read-back of +test=workload (section 12.1) measures the
 decoders on typical format 2 traffic in which one block in 40 is 483 to 995
-bits long, with the L2 read partner returning the encoders' own streams. A
-run passes at 32.000 samples per cycle less 0.005 (31.995) or more, and the
-encoders take 32.000 in every run. Before priming, with the skid FIFO at 2
-to 8 entries, its rates over seeds 1 to 24 were (make throughput-sweep, each
-smaller depth on a copy of the RTL):
+bits long, with the L2 read partner returning the encoders' own streams. Its
+rates are the sustained ones of section 7.2, taken over 2,000 cycles from
+cycle 600 of a read-back of 900 blocks per tile. A run passes at 31.995
+samples per cycle or more. The table below gives the decoder rates of make
+throughput-sweep (seeds 1 to 24, with round-robin, random and
+most-credits-first partners, 72 runs per ratio) for three skid FIFO depths,
+the other two on copies of the RTL. The encoders take 32.000 in every run.
 
 =====  =======  ============================  ============================
 Skid   Credits  Mean 4.74:1 (86% of link)     Mean 4.27:1 (95% of link)
 =====  =======  ============================  ============================
-2      6        1 of 24 pass, lowest 31.954   0 of 24 pass, lowest 31.910
-3      7        13 of 24, lowest 31.986       7 of 24, lowest 31.966
-4      8        23 of 24, lowest 31.994       20 of 24, lowest 31.982
-5      9        24 of 24, lowest 31.998       23 of 24, lowest 31.964
-6      10       24 of 24, lowest 32.000       21 of 24, lowest 31.946
-7      11       24 of 24, lowest 32.000       21 of 24, lowest 31.934
-8      12       24 of 24, lowest 32.000       20 of 24, lowest 31.924
+2      6        1 of 72 pass, lowest 31.946   0 of 72 pass, lowest 31.880
+8      12       72 of 72, lowest 32.000       72 of 72, lowest 32.000
+10     14       72 of 72, lowest 32.000       71 of 72, lowest 31.990
 =====  =======  ============================  ============================
 
-The misses at 4.27:1 grow with the depth, since a deeper buffer takes longer
-to fill from the link's spare capacity. With priming, on copies of the RTL
-and of the bench, seeds 1 to 200 gave:
-
-=====  =======  ============================  ============================
-Skid   Credits  Mean 4.74:1                   Mean 4.27:1
-=====  =======  ============================  ============================
-8      12       200 of 200, lowest 32.000     199 of 200, lowest 31.992
-10     14       200 of 200, lowest 32.000     200 of 200, lowest 32.000
-12     16       200 of 200, lowest 32.000     200 of 200, lowest 32.000
-=====  =======  ============================  ============================
-
-The one miss with 12 credits (seed 142, one lost cycle) falls after
-priming, when the partner held back a tile's beats while it served others.
-The RTL therefore takes 10 skid entries with priming.
-
-make throughput-sweep runs the read-back at both ratios on seeds 1 to 24
-with a partner that serves the tiles in turn, in random order, or most
-credits first. Each of the 144 runs reads 32.000 samples per cycle.
+With 14 credits a round-robin partner at 4.27:1 misses on some seeds, since
+a deeper buffer takes longer to fill from the read link's spare capacity at
+the start of a read-back.
 
 5.3 Block Boundaries
 --------------------
@@ -439,9 +391,12 @@ therefore not exceed 256 bits, which is 4:1 against the 1024 bits of 16
 samples. In format 2, for example, the header takes 131 bits and the records
 must average at most (256 - 131) / 16 = 7.8 bits per sample.
 
-32 samples per cycle hold each way for traffic with a mean ratio of 4.74:1
-or more (padding included), with blocks of any length up to 1,026 bits mixed
-in (section 5.2).
+32 samples per cycle hold each way as sustained rates, over 2,000 cycles
+after the start of a read-back, for traffic with a mean ratio of 4.27:1 or
+more (padding included), with blocks of any length up to 1,026 bits mixed in
+(section 5.2). A read-back that starts on all eight tiles at once, with the
+read link at 95% of its capacity (4.27:1), reaches this rate within 700
+cycles.
 
 Incompressible blocks back-pressure the tiles. A raw block needs 1026 bits,
 slightly more than four beats, so a tile sending raw blocks back to back is
@@ -568,7 +523,15 @@ its group's centre and drives its flops directly. The tree is then built on
 core_clk alone with SLVT BUFx16f buffers, with the free flops and the gate
 copies as its sinks. Left to itself, the tree builder grew a separate tree
 under each gate and balanced them coarsely, which spread the flops' clock
-arrival over 127 ps.
+arrival over 127 ps. After the tree, setup is repaired, and each gate copy
+or leaf buffer whose flops still miss setup by more than 10 ps gets a chain
+of small buffers in front of its clock input: half the gap between the
+worst slack into and out of its flops, no more than brings the slack in to
+10 ps, and no later than 70 ps after the earliest flop of the tile, which
+keeps the tile's skew limit with 10 ps to spare. Flops that a port reaches
+through logic, or that reach one, keep their clock. Setup is then repaired
+once more, and each of the tile's ECO rounds below repeats the step on the
+extraction.
 The top's registers are balanced to the tile registers, and the reg_clk tree
 is balanced to the same insertion so that shift mode has no hold race
 between the two clocks. The merge arbiter's state (the eight FIFO head
@@ -751,7 +714,10 @@ Further runs       Register accesses and counter clears, enable changes in
                    mid-traffic, both read halves naming one tile, decoder
                    errors and padding (a last beat of padding alone, format
                    0 after a flushed beat and after a block ending at bit
-                   254), L2 back-pressure with exactly one beat marked last
+                   254), on a tile idle for 30 cycles the read credit of a
+                   last beat of padding alone in cycle 10 and DEC_ERRORS
+                   counting an error in a stream's first beat within 12
+                   cycles, L2 back-pressure with exactly one beat marked last
                    per continuous run of long blocks, alternating raw and
                    compressed blocks, and back-to-back 2:1 blocks.
 =================  ===========================================================

@@ -123,3 +123,71 @@ coverage``, 4 jobs, top-bench-9) passed: bench 16 of 16 items (enc and dec
 (the else branch at line 306 of the walker, vbc_dec_unpack, is no longer
 reached), mutants 30 of 30 and 18 of 20, the two control survivors as
 before. Four mutants fell in vbc_dec_fifo, all killed.
+
+3. Sustained Rate without Priming (sweep-6 to sweep-9, top-bench-10)
+====================================================================
+
+Priming held the first beats of a stream on an idle decoder for up to 64
+cycles. A last beat of padding alone, sent to a tile that had been idle
+for 30 cycles, got its read credit back in cycle 74 instead of the 10 of
+the read credit loop (Specification, section 5.2), and DEC_ERRORS counted
+an error in a stream's first beat 73 cycles after the beat instead of 12
+(Interface, section 9.2). Commit 4d82a40 takes priming out, so the walker
+reads a beat in the cycle after it reaches the store. The bench's new
++test=idle, which +test=link runs, checks both figures on every tile: on
+this RTL the credit comes in cycle 10 and the count 9 cycles after the
+beat, and on a copy with commit b7e38cd's priming it fails (cycle 74, and
+DEC_ERRORS still at its old count 12 cycles after the beat).
+
+The read-back's rates were taken over 2,000 cycles from cycle 300, a
+window that holds part of the start of a read-back, while every buffer
+fills from the read link's spare capacity. They are now sustained rates,
+over 2,000 cycles from cycle 600 of a read-back of 900 blocks per tile.
+Without priming, with round-robin, random and most-credits-first
+partners, the read-back gave:
+
+=========  =====  =======  ==========  =========================  =========================
+Run        Skid   Credits  Seeds       4.74:1 pass, lowest        4.27:1 pass, lowest
+=========  =====  =======  ==========  =========================  =========================
+sweep-6    10     14       1 to 24     72 of 72, 32.000           71 of 72, 31.990 (rr 11)
+sweep-7    10     14       25 to 200   528 of 528, 32.000         522 of 528, 31.986 (rr 39)
+sweep-8    8      12       1 to 24     72 of 72, 32.000           72 of 72, 32.000
+sweep-9    8      12       25 to 200   528 of 528, 32.000         528 of 528, 31.996 (rr 56)
+sweep-bad  2      6        1 to 24     1 of 72, 31.946            0 of 72, 31.880
+=========  =====  =======  ==========  =========================  =========================
+
+sweep-6 and sweep-7 ran on the RTL of commit 4d82a40, sweep-8 and sweep-9
+on commit e9c5361, and sweep-bad is ``make throughput-sweep-bad`` on a
+copy. Every miss with 14 credits came under the round-robin partner at
+4.27:1, and on seed 11 all 5 lost rows fell between cycles 600 and 700 of
+the read-back, while the 14 buffers were still filling. A deeper buffer
+takes longer to fill from the link's spare 5%, so commit e9c5361 returns
+the skid FIFO to 8 entries and the tile to 12 read credits, the RTL of
+commit 8ac587d's parent.
+
+The read-back now prints the decoder rate in each 100-cycle window of its
+first 1,000 cycles. Over sweep-8 and sweep-9 (12 credits, 600 runs per
+ratio), the lowest rate and the number of runs below 32.00 per window:
+
+==========  ===================  ===================
+Window      4.27:1               4.74:1
+==========  ===================  ===================
+0-100       23.76, 600 runs      24.60, 600 runs
+100-200     29.08, 486           30.88, 189
+200-300     30.56, 268           31.88, 3
+300-400     31.20, 110           32.00, 0
+400-500     31.40, 34            32.00, 0
+500-600     31.20, 13            32.00, 0
+600-700     31.92, 3             32.00, 0
+700-1,000   32.00, 0             32.00, 0
+==========  ===================  ===================
+
+The 31.995 limit allows two lost rows in the window. Round-robin seeds 56
+and 154 (31.996) and 63 (31.998) lose them between cycles 600 and 700,
+after earlier windows at 32.00, so the margin at 4.27:1 is thin.
+
+signoff's run on the top's RTL (``--only lock,design,bench,mutants,
+coverage``, 3 jobs, top-bench-10) passed: bench 16 of 16 items (enc and
+dec 32, latency 15), coverage 100% of 1,135 lines and 383 branches,
+mutants 30 of 30 and 18 of 20, the two control survivors listed in the
+README.

@@ -127,6 +127,14 @@ tile-eco-8b     43a5f51    eco2          -3.84     -0.004    met              0 
 top-cts-16t     43a5f51    cts           -57.8               -16.4                     34,394     tile tree views; 7,445 hold buffers; no ODB-0372 stop
 top-grt-9t      43a5f51    grt           -226.0    -13.7     -      0                             no repair after grt; 793 endpoints, 84 hold, 146 slew pins
 top-size-9      8ac587d    size                                                        34,394     signoff size: 37,152 in all
+tile-cts-6a     4d82a40    synth..cts    -113.3              +9.4                                14 credits, no priming; one setup repair stalled at -151 ps for 5,000 moves
+tile-cts-6b     ee5cba3    cts           -56.0               +9.4                                14 credits; second setup repair and useful skew (41 buffers); stopped for the RTL change
+sweep-6         4d82a40    sweep                                                                  14 credits, no priming, window from cycle 600: 143 of 144 (4.27:1 rr seed 11, 31.990)
+sweep-7         4d82a40    sweep                                                                  14 credits, seeds 25 to 200: 1,050 of 1,056 (lowest 31.986, rr seed 39)
+sweep-8         e9c5361    sweep                                                                  12 credits, seeds 1 to 24: 144 of 144 at 32.000
+sweep-9         e9c5361    sweep                                                                  12 credits, seeds 25 to 200: 1,056 of 1,056 (lowest 31.996, rr seed 56)
+top-bench-10    e9c5361    bench                                                                  12 credits, no priming: 16 of 16; coverage 100%/100%; mutants 30 of 30, 18 of 20
+tile-route-6    e9c5361    synth..cts    -25.5               +9.3                     75,364     useful skew 24 buffers; core 172.80 x 124.20 um; routing started
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

@@ -581,3 +581,60 @@ were still running when this record was written, so the tile of
 this RTL has no hand-off and no sign-off run yet. The layout picture of
 tile-route-5 is ``runs/vbc_tile_route5.png`` (``scripts/layout_image.py``
 on the base variant's DEF).
+
+12. Tree Stage without Priming: Second Repair and Useful Skew (tile-cts-6a, tile-cts-6b, tile-route-6)
+=======================================================================================================
+
+The RTL without priming and with 14 read credits (commit 4d82a40) was laid
+out from its synthesis. Its global placement read -202 ps and -110 ps in
+its timing-driven passes, against -95 ps and -45 ps on tile-route-5, and
+its tree stage (tile-cts-6a) ended far short::
+
+    0*   ... -275.059   -18529.1   -94056.2   1009  u_enc.u_queue.last_store[11]
+    14*  ... -151.037   -15871.8   -60725.3   1009  u_enc.u_front.summary_residual_or[69]
+    5482+ .. -111.515    -2677.0    -5474.3    164  u_enc.u_front.summary_residual_or[45]
+    worst slack max -113.34
+
+repair_timing held -151 ps for 5,000 moves. The worst paths run from the
+depth slot registers to the residual summary, about 30 levels of SLVT
+logic (930 ps at SS), from plain registers clocked at up to 269.7 ps to
+registers behind clock gate copies clocked at 212.1 ps. The tree builder
+balances the gates' clock pins with the plain registers, so the gated
+registers come one gate delay early, while the paths that leave them had
+50 to 150 ps to spare. Trials on tile-cts-6a's database, each followed by
+one more setup repair:
+
+=========================================  ===========  ========
+Step before the repair                     Setup at SS  TNS
+=========================================  ===========  ========
+none (tile-cts-6a)                         -113.3 ps    -5.62 ns
+second repair alone                        -48.5 ps     -0.94 ns
+one 20 ps buffer in front of each gate     -23.1 ps     -0.07 ns
+=========================================  ===========  ========
+
+Removing the tree builder's two latency-balancing buffers ahead of the
+plain registers' tree instead read -81.9 ps before repair but doubled the
+TNS (-10.76 ns), since many paths run from gated to plain registers.
+
+Commit ee5cba3 repairs setup twice after the tree, and between the two
+calls flow/common/useful_skew.tcl gives each clock gate copy or leaf
+buffer whose registers still miss setup by more than 10 ps a chain of
+BUFx2 in front of its clock input: half the gap between the worst slack
+into and out of its registers, no more than brings the slack in to 10 ps,
+and no register later than 70 ps after the tile's earliest, so that the
+tile keeps its 80 ps skew limit with 10 ps for the extraction. Registers
+that a port reaches through logic, or that reach one, keep their clock.
+Commit 0157331 runs the same step in each ECO round (eco_skew.tcl).
+
+With 14 credits (tile-cts-6b) the stage then read -53.8 ps after the
+second repair and -56.03 ps at its end. That run was stopped when the RTL
+went back to 12 credits (commit e9c5361, ``runs/decoder_throughput.rst``,
+section 3). On that RTL (tile-route-6) global placement read -136 ps and
+-71 ps, and the tree stage::
+
+    first setup repair   final  ...  -55.929   -319.9   -1261.9   48
+    Useful skew: register clocks 217.5 to 258.2 ps, ceiling 287.5 ps, 2925 port registers kept
+    [INFO FLW-0951] Useful skew: 24 buffers in front of 13 clock drivers.
+    second setup repair  final  ...  -23.533    -23.5     -68.8     5
+    worst slack max -25.48
+    worst slack min 9.28

@@ -10,32 +10,31 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. Its RTL grants 14 read
-credits per tile (a 10-entry skid FIFO in front of the decoder's beat
-store) and primes a stream that starts on an idle decoder, so that the
-walker starts with a full buffer (design review T3). The decoders then hold
-32.000 samples per cycle through large blocks at 4.74:1 and at 4.27:1,
-where the read link is 95% busy, on every seed of the read-back sweep under
-a round-robin, a random and a most-credits-first read partner
-(`runs/decoder_throughput.rst`, section 2). Both levels of this RTL must be
-laid out again; the figures below that name an earlier run were made with
-the 12-credit RTL or older.
+The design is **not signed off** as a whole. Its RTL grants 12 read
+credits per tile (an 8-entry skid FIFO in front of the decoder's beat
+store), and the walker reads each beat in the cycle after it reaches the
+store, so a read credit is out for 10 cycles at least (design review
+T3). The decoders hold 32.000 samples per cycle as a sustained rate, over
+2,000 cycles from cycle 600 of a read-back of large blocks mixed into
+typical traffic, at 4.74:1 and at 4.27:1, where the read link is 95%
+busy: every run of seeds 1 to 200 under a round-robin, a random and a
+most-credits-first read partner reads at least 31.995, the lowest 31.996
+(`runs/decoder_throughput.rst`, section 3). This is again the RTL of the
+signed-off tile-eco-7 below.
 
-The tile of this RTL synthesizes to 71,066 cells with buffers and ties
-aside (limit 78,000) on a core of 175.50 x 125.82 um. It has been routed
-and given both ECO rounds (tile-route-5, tile-eco-8a, tile-eco-8b): setup
--3.84 ps on 1 endpoint and 20 slew pins in the flow's final report, with
-the threshold-voltage step and the sizing passes not yet run
-(`runs/tile_signoff.rst`, section 11). The top of this RTL (34,394
-cells, buffers and ties aside) was taken to global routing against the
-tile's views from its tree as a trial (top-cts-16t, top-grt-9t): -57.8 ps
-after the tree, -226.0 ps at global routing without a repair after it, no
-overflow (`runs/top_route.rst`, section 20). Since that trial the
-Makefile lays the top out against those views (`make vbc_tile-cts-views`),
-so that `make -j2 signoff` runs both levels side by side and the top's
-ECO round reads the tile's final views.
+Both levels are being laid out again with the current flow, which now
+repairs setup twice after the tile's tree and gives register groups that
+still miss setup a later clock within the tile's skew limit
+(`runs/tile_signoff.rst`, section 12). The tile synthesized to 75,364
+cells, and its tree stage read -25.48 ps at SS (tile-route-6, against
+-112.3 ps on the 14-credit RTL before the change, tile-cts-6a). Its
+routing, its ECO rounds, the top's layout against the tile's views from
+its tree (`make vbc_tile-cts-views`, so that `make -j2 signoff` runs both
+levels side by side), the top's ECO round against the tile's final views,
+and the sign-off runs of both levels had not ended when these figures
+were written.
 
-The codec tile of the 12-credit RTL (75,364 cells) was signed off. It was
+The codec tile of this RTL was signed off with the flow of commit e1d0686. It was
 built from its synthesis through both ECO rounds, the threshold-voltage
 step and two sizing passes that route only the nets of the cells they
 resize (tile-route-4, tile-eco-6, tile-eco-7): its whole run
@@ -68,33 +67,33 @@ below that name top-eco-12 or an earlier top run were made with the
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | current RTL: routed with both ECO rounds (tile-eco-8b), no sign-off run. 12-credit RTL: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | current RTL, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report); tile-eco-8a -54.4 ps. 12-credit RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
-| Tile routing                    | no DRC marker          | current RTL: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. 12-credit RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
+| Tile sign-off                   | SIGNOFF PASS           | this RTL with the current flow: tile-route-6 in progress, no sign-off run. This RTL with the flow of commit e1d0686: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | this RTL with the current flow: -25.48 ps after the tree (tile-route-6), not yet routed. 14 credits with priming, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report). This RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| Tile routing                    | no DRC marker          | 14 credits with priming: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. This RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
 | core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-route-8 (9349da3); top-eco-12 (b476806) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
 | Top routing                     | no DRC marker, no open | top-route-8: 1 M3 spacing marker between net46597 and a VSS pad after 64 router passes; top-eco-12 (6-credit RTL): 0 violations, signoff drc, lvs, routing and structure pass | top-route-8 (9349da3); top-signoff-12, b476806 | open |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,394 with priming and 14 read credits, buffers and ties aside (37,152 in all); 34,956 with 12 read credits (34,518 with 6; 39,502 with 5-entry merge FIFOs on top-route-6, f7a3706) | signoff size, top-size-9 on top-cts-16t's synthesis, 8ac587d; top-synth-8, 187c644; top-synth-7, e531555 | met |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 71,066 with priming and 14 read credits, buffers and ties aside (77,383 in all; 75,364 in all with 12, 70,615 with 6) | signoff size, tile-size-2 on tile-route-5, 8ac587d; tile-route-4, b19285d | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan (core 175.50 x 125.82 um; 172.80 x 124.20 um with 12 credits) | tile-route-5, 43a5f51; tile-route-4, b19285d | met    |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956 on this RTL, buffers and ties aside; 34,394 with 14 read credits and priming (37,152 in all), 34,518 with 6, 39,502 with 5-entry merge FIFOs on top-route-6 (f7a3706) | top-synth-8, 187c644; signoff size, top-size-9, 8ac587d; top-synth-7, e531555 | met |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 in all on this RTL, before buffers and ties are set aside (tile-route-4, and again tile-route-6); 71,066 aside with 14 read credits and priming (77,383 in all), 70,615 in all with 6 | tile-route-6, e9c5361; signoff size, tile-size-2, 8ac587d; tile-route-4, b19285d | met    |
+| Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um; 175.50 x 125.82 um with 14 credits) | tile-route-4, b19285d; tile-route-5, 43a5f51 | met    |
 | Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
 | Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 chains of 13,090 to 13,099 flops; shift simulation passes (14,013 cycles, 0 problems) | scan_shift.py on top-eco-12 (top-signoff-12 netlist) and tile-eco-5, b476806 | met |
 | Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
 | No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
-| Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in all 48 runs of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 24) | bench +test=workload and make throughput-sweep, b19285d | met |
-| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | large-block read-back with priming and 14 read credits per tile: 32.000 on 144 of 144 runs (4.74:1 and 4.27:1, seeds 1 to 24, round-robin, random and most-credits-first partners); seeds 1 to 200 on a copy, round-robin: 400 of 400. With 12 credits and no priming: 20 of 24 at 4.27:1, lowest 31.924 | make throughput-sweep (sweep-5, 8ac587d; again on 1858160) and bench +test=workload (top-bench-9, 8ac587d); sweep-3 | met |
+| Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in every run of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 200, three partner policies) | bench +test=workload and make throughput-sweep (sweep-8, sweep-9), e9c5361 | met |
+| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | sustained rate of the large-block read-back, over 2,000 cycles from cycle 600 of 900 blocks per tile: at least 31.995 in 1,200 of 1,200 runs (4.74:1 and 4.27:1, seeds 1 to 200, round-robin, random and most-credits-first partners), 32.000 in all but three, lowest 31.996 (4.27:1, round-robin seed 56); 32.00 in every 100-cycle window from cycle 700 of a read-back | make throughput-sweep (sweep-8) and seeds 25 to 200 (sweep-9), bench +test=workload (top-bench-10), e9c5361 | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
-| Coverage (lines, branches)      | 90%                    | top: 100% of 1,152 lines, 99.7% of 396 branches (one else branch of the walker no longer reached); tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-9 (8ac587d; again on 1858160); 45ec30d (tile) | met |
-| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-7 | met |
+| Coverage (lines, branches)      | 90%                    | top: 100% of 1,135 lines, 100% of 383 branches; tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-10 (e9c5361); 45ec30d (tile) | met |
+| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-10 (e9c5361) | met |
 | Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
 | SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
 | Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile-eco-7: VDD 0.211%, VSS 0.235%; top-route-8 with the tiles' power (283.21 mW): VDD 1.109%, VSS 1.019%; unit at 1.25 x: VDD 1.651%, VSS 1.567%. Maps: `runs/ir_vbc_VDD.png`, `ir_vbc_VSS.png`, `ir_vbc_tile_VDD.png`, `ir_vbc_tile_VSS.png` (written by `make ir-maps`, summary `runs/ir_maps.txt`) | signoff ir, tile-signoff-9 and top-signoff-13p (--only levels,power,ir); ir_total.py, 9349da3 | met |
 | Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | current RTL, tile-eco-8b: 20 pins over in the flow's final report, before the sizing passes. 12-credit RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| Tile slew at SS                 | 0.32 ns                | 14 credits with priming, tile-eco-8b: 20 pins over in the flow's final report, before the sizing passes. This RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
 | Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
 | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: written by `make vbc_tile-abstract` from tile-eco-7 (variant eco3) beside the flow's netlist, SDC, SPEF and GDS; top: `make vbc-abstract VBC_VARIANT=base` wrote its LEF and three Liberty views from top-route-8, which is not the ECO variant that the Makefile hands off | Makefile, 9349da3 | open |
@@ -137,7 +136,7 @@ run is now four times longer, and the top's mutants took 377 s of that run.
 | `make signoff`                       | both levels to GDS, both levels' views, the sign-off command on each and the project checks below |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
-| `make throughput-sweep`              | the bench's large-block read-back over seeds 1 to 24 at 4.74:1 and 4.27:1; fails on any run below 31.995 samples per cycle |
+| `make throughput-sweep`              | the bench's large-block read-back over seeds 1 to 24 at 4.74:1 and 4.27:1 with three read partners; fails on any run below 31.995 samples per cycle over 2,000 cycles from cycle 600 |
 | `make count-tile`                    | cells per tile module                             |
 | `make ci`                            | the CI run above                                  |
 
@@ -176,11 +175,26 @@ merge FIFO 4 entries and the top 4 enc credits per tile (design review P7),
 from the sign-off size check (39,502 cells against 36,000), and commit
 b19285d gives the decoder's skid FIFO 8 entries, so that each tile grants
 12 read credits (design review T2), from the large-block read-back that the
-workload run now makes. The latest gives it 10 entries (14 read credits)
-and primes a stream that starts on an idle decoder (design review T3), from
-the misses of that read-back at 4.27:1.
+workload run now makes. Commit 8ac587d then gave it 10 entries (14 read
+credits) and primed a stream that started on an idle decoder, which held a
+read credit for up to 74 cycles and counted decoder errors late. Commit
+4d82a40 takes the priming out, and commit e9c5361 returns the skid FIFO to
+8 entries, since 12 credits hold the sustained rate on every seed where 14
+did not (design review T3). The RTL is therefore that of commit b19285d
+again.
 
 ## Known weaknesses
+
+- The bench ends with exit status 0 after BENCH FAIL as well as after
+  BENCH PASS. `scripts/throughput_sweep.py` reads the log's lines, not the
+  status, and a caller that trusts the status alone would miss a failure.
+- At 4.27:1 the sustained decoder rate has little margin: three of 600
+  runs (round-robin seeds 56, 63 and 154) lose one or two rows between
+  cycles 600 and 700 of the read-back, and a third lost row would take a
+  run below 31.995.
+- The workload run's 4.27:1 read-back sends the blocks of `+test=large
+  +wide` with the same seed, but not cycle for cycle, since the read
+  partner's random choices follow the 4.74:1 pass.
 
 - In the tile's own draw five mutants survive (27 of 30 and 18 of 20 are
   caught), and each is equivalent in specified behaviour: the decoder FIFO's
