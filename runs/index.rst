@@ -134,7 +134,7 @@ sweep-7         4d82a40    sweep                                                
 sweep-8         e9c5361    sweep                                                                  12 credits, seeds 1 to 24: 144 of 144 at 32.000
 sweep-9         e9c5361    sweep                                                                  12 credits, seeds 25 to 200: 1,056 of 1,056 (lowest 31.996, rr seed 56)
 top-bench-10    e9c5361    bench                                                                  12 credits, no priming: 16 of 16; coverage 100%/100%; mutants 30 of 30, 18 of 20
-tile-route-6    e9c5361    synth..cts    -25.5               +9.3                     75,364     useful skew 24 buffers; core 172.80 x 124.20 um; routing started
+tile-route-6    e9c5361    synth..final  -30.1     -1.15     met    0         0        75,364     tree -25.5 (useful skew, 24 buffers); grt -45.2; 135 endpoints, 48 slew pins
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

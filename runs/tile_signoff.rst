@@ -638,3 +638,29 @@ section 3). On that RTL (tile-route-6) global placement read -136 ps and
     second setup repair  final  ...  -23.533    -23.5     -68.8     5
     worst slack max -25.48
     worst slack min 9.28
+
+Global routing had no overflow (M2 62%), and its repair took setup from
+-83.7 ps to -45.2 ps. Detailed routing ended with no marker after 66
+minutes (28.8 GB peak), and the flow's final report read::
+
+    worst slack max -30.10
+    tns max -1148.62
+    setup violation count 135, hold violation count 0, max slew violation count 48
+
+=================  ============  ============  ============
+Figure             tile-route-4  tile-route-5  tile-route-6
+=================  ============  ============  ============
+Read credits       12            14, priming   12
+Commit             b19285d       43a5f51       e9c5361
+After the tree     -58.4 ps      -1.05 ps      -25.48 ps
+Final report       -54.5 ps      -44.9 ps      -30.10 ps
+Setup endpoints                  301           135
+Slew pins over     44            60            48
+=================  ============  ============  ============
+
+The worst path ends at u_dec.u_restore.split_record[3][42]. The layout picture is
+``runs/vbc_tile_route6.png`` (``scripts/layout_image.py`` on the base
+variant's DEF). Both ECO rounds, the threshold-voltage step, the sizing
+passes, the views and the sign-off run of this layout had not run when
+this record was written.
+

@@ -27,8 +27,10 @@ repairs setup twice after the tile's tree and gives register groups that
 still miss setup a later clock within the tile's skew limit
 (`runs/tile_signoff.rst`, section 12). The tile synthesized to 75,364
 cells, and its tree stage read -25.48 ps at SS (tile-route-6, against
--112.3 ps on the 14-credit RTL before the change, tile-cts-6a). Its
-routing, its ECO rounds, the top's layout against the tile's views from
+-112.3 ps on the 14-credit RTL before the change, tile-cts-6a). It routed
+with no marker, and the flow's final report reads -30.10 ps on 135
+endpoints with 48 pins over the slew limit and no hold endpoint (picture
+`runs/vbc_tile_route6.png`). Its ECO rounds, the top's layout against the tile's views from
 its tree (`make vbc_tile-cts-views`, so that `make -j2 signoff` runs both
 levels side by side), the top's ECO round against the tile's final views,
 and the sign-off runs of both levels had not ended when these figures
@@ -68,7 +70,7 @@ below that name top-eco-12 or an earlier top run were made with the
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
 | Tile sign-off                   | SIGNOFF PASS           | this RTL with the current flow: tile-route-6 in progress, no sign-off run. This RTL with the flow of commit e1d0686: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | this RTL with the current flow: -25.48 ps after the tree (tile-route-6), not yet routed. 14 credits with priming, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report). This RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
+| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | this RTL with the current flow, tile-route-6: -30.10 ps on 135 endpoints in the flow's final report before its ECO rounds (-25.48 ps after the tree). 14 credits with priming, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report). This RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
 | Tile routing                    | no DRC marker          | 14 credits with priming: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. This RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
 | core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
