@@ -189,6 +189,12 @@ again.
 
 ## Known weaknesses
 
+- The tile's useful skew keeps its register clocks within 70 ps of the
+  earliest on the tree stage's wire estimate, which read them 40.7 ps
+  apart on tile-route-6, while the extraction of the same layout read
+  75.6 ps against the 80 ps limit. Flat timing has not measured this
+  layout.
+
 - The bench ends with exit status 0 after BENCH FAIL as well as after
   BENCH PASS. `scripts/throughput_sweep.py` reads the log's lines, not the
   status, and a caller that trusts the status alone would miss a failure.
