@@ -663,10 +663,10 @@ The worst path ends at u_dec.u_restore.split_record[3][42]. The layout picture i
 variant's DEF).
 
 The first ECO round's session (eco1) read the register clocks on the
-extraction at 201.2 to 276.8 ps, a spread of 75.6 ps against 40.7 ps in
-the tree stage's estimate (217.5 to 258.2 ps) and the 80 ps limit, so its
-useful skew delayed no group past the latest register (24 buffers, 24
-drivers). The session then estimated +16.7 ps setup and 4.6 ps hold
+extraction at 201.2 to 276.8 ps, a spread of 75.6 ps against the 80 ps
+limit. The tree stage's estimate had read 217.5 to 258.2 ps before its
+delay chains, which could take a group to 287.5 ps. The round's useful
+skew delayed no group past the latest register (24 buffers, 24 drivers). The session then estimated +16.7 ps setup and 4.6 ps hold
 before routing, 2,052 cells changed. Both ECO rounds, the threshold-voltage step, the sizing
 passes, the views and the sign-off run of this layout had not run when
 this record was written.

@@ -190,10 +190,9 @@ again.
 ## Known weaknesses
 
 - The tile's useful skew keeps its register clocks within 70 ps of the
-  earliest on the tree stage's wire estimate, which read them 40.7 ps
-  apart on tile-route-6, while the extraction of the same layout read
-  75.6 ps against the 80 ps limit. Flat timing has not measured this
-  layout.
+  earliest on the tree stage's wire estimate. The extraction of
+  tile-route-6 read them 75.6 ps apart, delay chains included, against
+  the 80 ps limit. Flat timing has not measured this layout.
 
 - The bench ends with exit status 0 after BENCH FAIL as well as after
   BENCH PASS. `scripts/throughput_sweep.py` reads the log's lines, not the
