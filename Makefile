@@ -385,16 +385,23 @@ ci-early: ci-tile
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Both levels from their sources to GDS, the sign-off command on the tile and
-# then on the top, and the project's own checks, each run to its verdict.
+# Both levels from their sources to GDS, the sign-off command on each, and
+# then the project's own checks, which read the sign-off runs' folders. Each
+# runs to its verdict: a level whose sign-off run fails does not stop the
+# other, and the target fails if any of them failed. The memory that the
+# top's ECO round needs is checked first, so that a machine short of it stops
+# before the layout and not hours into it.
 
 -include scripts/sim.mk
 -include scripts/sta.mk
 -include scripts/throughput.mk
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
-signoff: signoff-tile signoff-top
-	$(MAKE) --no-print-directory -k signoff-checks
+signoff:
+	@$(if $(filter base,$(VBC_VARIANT)),,$(vbc_eco_memory_check) || exit 1;) status=0; \
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
 
 signoff-checks: flat-timing vt-share ir-total ir-maps power-ratio reset-four-state-tile reset-four-state-top \
                 scan-shift-tile scan-shift-top throughput-sweep

@@ -18,7 +18,12 @@ vbc_FINAL_VIEW_ARGS = VBC_TILE_VIEWS=$(VBC_TILE_VIEWS) GDS_ALLOW_EMPTY=
 
 $(eval $(call level_rules,vbc,flow/vbc/config.mk))
 
-$(vbc_WORK)/stamps/synth: $(if $(vbc_layout_early),vbc_tile-cts-views)
+# The target that writes the views the layout reads: the tile's views from
+# its tree, or its final views when the layout reads those.
+vbc_layout_views_target = $(if $(vbc_layout_early),vbc_tile-cts-views, \
+                            $(if $(filter $(VBC_TILE_VIEWS),$(VBC_LAYOUT_TILE_VIEWS)),vbc_tile-abstract))
+
+$(vbc_WORK)/stamps/synth: $(vbc_layout_views_target)
 
 VBC_TILE_LEF_USED = $(VBC_LAYOUT_TILE_VIEWS)/vbc_tile.lef
 VBC_OUTLINE       = python3 $(PROJECT)/flow/vbc/outline.py $(VBC_TILE_LEF_USED)
@@ -45,8 +50,9 @@ vbc-congestion: vbc-place
 
 .PHONY: vbc-bumps vbc-ir
 vbc-bumps: $(vbc_WORK)/bumps.toml
-# Written again when the scripts or the tile's LEF change in content.
-$(vbc_WORK)/bumps.toml: FORCE
+# Written again when the scripts or the tile's LEF change in content, after
+# the tile's views are written.
+$(vbc_WORK)/bumps.toml: FORCE $(vbc_layout_views_target)
 	@mkdir -p $(@D) $(vbc_WORK)/stamps
 	@inputs=$$(cat flow/vbc/bumps.py flow/vbc/outline.py $(VBC_TILE_LEF_USED) | sha256sum | cut -c1-64); \
 	if [ "$$inputs" = "$$(cat $(vbc_WORK)/stamps/bumps 2>/dev/null)" ] && [ -s $@ ]; then \
