@@ -45,7 +45,11 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline, tile origins and strap offsets come from the tile's size.
+# Outline, tile origins and strap offsets come from the tile's size, so the
+# settings cannot be read without the tile's LEF.
+ifeq ($(wildcard $(VBC_TILE_LEF)),)
+$(error vbc: no tile LEF at $(VBC_TILE_LEF), from which the outline is derived)
+endif
 export VBC_OUTLINE_SCRIPT = $(VBC_FLOW_DIR)/outline.py $(VBC_FLOW_DIR)/bumps.py
 VBC_OUTLINE  = python3 $(VBC_FLOW_DIR)/outline.py $(VBC_TILE_LEF)
 export DIE_AREA  := 0 0 $(shell $(VBC_OUTLINE) die_width) $(shell $(VBC_OUTLINE) die_height)

@@ -25,6 +25,10 @@ vbc_layout_views_target = $(if $(vbc_layout_early),vbc_tile-cts-views, \
 
 $(vbc_WORK)/stamps/synth: $(vbc_layout_views_target)
 
+# The top's settings derive its outline from the tile's LEF, so the dump of
+# the settings that the stage hashes read waits for the views too.
+$(vbc_WORK)/stamps/vars: $(vbc_layout_views_target)
+
 VBC_TILE_LEF_USED = $(VBC_LAYOUT_TILE_VIEWS)/vbc_tile.lef
 VBC_OUTLINE       = python3 $(PROJECT)/flow/vbc/outline.py $(VBC_TILE_LEF_USED)
 
