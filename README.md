@@ -22,19 +22,18 @@ most-credits-first read partner reads at least 31.995, the lowest 31.996
 (`runs/decoder_throughput.rst`, section 3). This is again the RTL of the
 signed-off tile-eco-7 below.
 
-Both levels are being laid out again with the current flow, which now
-repairs setup twice after the tile's tree and gives register groups that
-still miss setup a later clock within the tile's skew limit
-(`runs/tile_signoff.rst`, section 12). The tile synthesized to 75,364
-cells, and its tree stage read -25.48 ps at SS (tile-route-6, against
--112.3 ps on the 14-credit RTL before the change, tile-cts-6a). It routed
-with no marker, and the flow's final report reads -30.10 ps on 135
-endpoints with 48 pins over the slew limit and no hold endpoint (picture
-`runs/vbc_tile_route6.png`). Its ECO rounds, the top's layout against the tile's views from
-its tree (`make vbc_tile-cts-views`, so that `make -j2 signoff` runs both
-levels side by side), the top's ECO round against the tile's final views,
-and the sign-off runs of both levels had not ended when these figures
-were written.
+The current flow repairs setup twice after the tile's tree and gives
+register groups that still miss setup a later clock within the tile's
+skew limit (`runs/tile_signoff.rst`, section 12). With it, the tile
+synthesized to 75,364 cells, and its tree stage read -25.48 ps at SS
+(tile-route-6, against -112.3 ps on the 14-credit RTL before the change,
+tile-cts-6a). It routed with no marker, and the flow's final report reads
+-30.10 ps on 135 endpoints with 48 pins over the slew limit and no hold
+endpoint (picture `runs/vbc_tile_route6.png`). No run of the current
+flow has completed the tile's ECO rounds, the top's layout against the
+tile's views from its tree (`make vbc_tile-cts-views`, so that `make -j2
+signoff` runs both levels side by side), the top's ECO round against the
+tile's final views, or a sign-off run of either level.
 
 The codec tile of this RTL was signed off with the flow of commit e1d0686. It was
 built from its synthesis through both ECO rounds, the threshold-voltage
@@ -137,7 +136,7 @@ run is now four times longer, and the top's mutants took 377 s of that run.
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro, laid out against the tile's views from its tree (`VBC_LAYOUT_TILE_VIEWS`), so that the top runs beside the tile's routing and ECO (`make -j2 signoff`) |
 | `make vbc-eco`                       | one round on the routed top against its extraction and the tile's final views: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variant eco (the hand-off) |
 | `make vbc-abstract`                  | top LEF and one Liberty view a corner, from the top after its ECO (the flow variant eco, or `VBC_VARIANT`), each corner with the tile's view of that corner |
-| `make signoff`                       | both levels to GDS, both levels' views, the sign-off command on each and the project checks below |
+| `make signoff`                       | checks the memory that the top's ECO round needs (below), then takes both levels to GDS and writes both levels' views, runs the sign-off command on each level, each to its verdict, and then the project checks below, which read those runs' folders; fails if any of them failed |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
 | `make throughput-sweep`              | the bench's large-block read-back over seeds 1 to 24 at 4.74:1 and 4.27:1 with three read partners; fails on any run below 31.995 samples per cycle over 2,000 cycles from cycle 600 |
@@ -156,10 +155,13 @@ Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Veril
 module (`$PYTHON_EXE`) for the layout picture, GNU make, Tcl and Python 3.
 The top's ECO rounds need 60 GB of memory and swap together, since the
 router's stubborn-tiles pass peaked at 53 GB (top-eco-10); each round
-checks this first (`VBC_ECO_MEMORY_GB`). On a 48 GB machine a swap file
-makes up the rest, and nothing else may run beside that routing.
+checks this first (`VBC_ECO_MEMORY_GB`), and `make signoff` checks it
+before any layout. On a 48 GB machine a swap file makes up the rest, and
+nothing else may run beside that routing but the tile's sign-off run,
+which `make -j2 signoff` may start beside it.
 `make -j2 signoff` runs the top's layout beside the tile's routing and ECO
-passes. The top's detailed routing (45.9 GB on top-route-8) can then meet
+passes; the top's settings, its synthesis and its bump file wait for the
+tile's views from its tree, from which the top's outline is derived. The top's detailed routing (45.9 GB on top-route-8) can then meet
 the tile's (about 28 GB), so such a run needs about 80 GB of memory and
 swap, and `VBC_THREADS=7` keeps the two levels within 15 cores.
 
