@@ -9,12 +9,13 @@ VBC_TILE_VIEWS ?= $(abspath $(vbc_tile_WORK)/results/asap7/vbc_tile/$(TILE_VIEW_
 # from its built tree, so that the top is laid out while the tile is routed
 # and repaired. Its ECO round, its views and sign-off read the tile's final
 # views (VBC_TILE_VIEWS), and the round repairs what the tile's final clock
-# insertion moves. Those stages' GDS leaves the tile out.
+# insertion moves. The views from the tree have no GDS, so those stages'
+# GDS merges none for the tile and leaves its cell empty.
 VBC_LAYOUT_TILE_VIEWS ?= $(VBC_TILE_CTS_VIEWS)
 vbc_layout_early       = $(filter $(VBC_TILE_CTS_VIEWS),$(VBC_LAYOUT_TILE_VIEWS))
 vbc_ARGS    ?= NUM_CORES=$(VBC_THREADS) VBC_TILE_VIEWS=$(VBC_LAYOUT_TILE_VIEWS) \
-               $(if $(vbc_layout_early),GDS_ALLOW_EMPTY=vbc_tile)
-vbc_FINAL_VIEW_ARGS = VBC_TILE_VIEWS=$(VBC_TILE_VIEWS) GDS_ALLOW_EMPTY=
+               $(if $(vbc_layout_early),ADDITIONAL_GDS= GDS_ALLOW_EMPTY=vbc_tile)
+vbc_FINAL_VIEW_ARGS = VBC_TILE_VIEWS=$(VBC_TILE_VIEWS) ADDITIONAL_GDS=$(VBC_TILE_VIEWS)/6_final.gds GDS_ALLOW_EMPTY=
 
 $(eval $(call level_rules,vbc,flow/vbc/config.mk))
 
