@@ -353,8 +353,9 @@ count-tile:
 # ------------------------------------------------------------------------------
 # Function and lock at both levels, the tile through global placement with its
 # design and floorplan checks, then each level's constraints by the early run
-# (the tile on its placed database, the top on its netlist). CI builds in
-# folders of its own, so that it never overwrites the routed tile's views.
+# (the tile on its placed database, the top on its netlist), and the order of
+# the sign-off runs in make signoff. CI builds in folders of its own, so
+# that it never overwrites the routed tile's views.
 
 CI_WORK    := build/ci
 SIGNOFF_CI := $(CI_WORK)/signoff
@@ -364,9 +365,10 @@ SIGNOFF_CI := $(CI_WORK)/signoff
 ci:
 	$(MAKE) --no-print-directory -j2 vbc_tile_WORK=$(CI_WORK)/vbc_tile vbc_WORK=$(CI_WORK)/vbc \
 	  TILE_ABSTRACT_SOURCE=3_6_place_repair_timing TILE_VIEW_VARIANT=base \
-	  VBC_LAYOUT_TILE_VIEWS=$(abspath $(CI_WORK))/vbc_tile/results/asap7/vbc_tile/base ci-steps
+	  VBC_LAYOUT_TILE_VIEWS=$(abspath $(CI_WORK))/vbc_tile/results/asap7/vbc_tile/base \
+	  SIGNOFF_ORDER_WORK=$(CI_WORK)/signoff_order ci-steps
 
-ci-steps: ci-function ci-early
+ci-steps: ci-function ci-early signoff-order signoff-order-bad
 
 ci-function:
 	signoff run signoff/vbc.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
@@ -386,17 +388,20 @@ ci-early: ci-tile
 # Sign-off
 # ------------------------------------------------------------------------------
 # Both levels from their sources to GDS, the sign-off command on each, and
-# then the project's own checks, which read the sign-off runs' folders. Each
-# runs to its verdict: a level whose sign-off run fails does not stop the
-# other, and the target fails if any of them failed. The memory that the
-# top's ECO round needs is checked first, so that a machine short of it stops
-# before the layout and not hours into it.
+# then the project's own checks, which read the sign-off runs' folders. The
+# top's layout runs beside the tile's, but the top's sign-off run starts only
+# after the tile's has ended, since its levels check reads the tile's run
+# folder (build/signoff/vbc_tile), which every run of the command empties
+# first. Each runs to its verdict: a level whose sign-off run fails does not
+# stop the other, and the target fails if any of them failed. The memory that
+# the top's ECO round needs is checked first, so that a machine short of it
+# stops before the layout and not hours into it.
 
 -include scripts/sim.mk
 -include scripts/sta.mk
 -include scripts/throughput.mk
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-tile-run signoff-top signoff-checks
 signoff:
 	@$(if $(filter base,$(VBC_VARIANT)),,$(vbc_eco_memory_check) || exit 1;) status=0; \
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top || status=1; \
@@ -406,9 +411,45 @@ signoff:
 signoff-checks: flat-timing vt-share ir-total ir-maps power-ratio reset-four-state-tile reset-four-state-top \
                 scan-shift-tile scan-shift-top throughput-sweep
 
-signoff-tile: vbc_tile-eco3
-	signoff run signoff/vbc_tile.toml -j $(NUM_CORES)
+# The tile's sign-off run ends without failing, whatever its verdict, so
+# that the top's run can wait for it; its exit status is kept, and
+# signoff-tile passes it on.
+SIGNOFF_TILE_EXIT = $(vbc_tile_WORK)/stamps/signoff_exit
 
-signoff-top: vbc_tile-abstract $(if $(filter base,$(VBC_VARIANT)),vbc-final,vbc-eco) vbc-abstract vbc-bumps
+signoff-tile-run: vbc_tile-eco3
+	@mkdir -p $(dir $(SIGNOFF_TILE_EXIT)) && rm -f $(SIGNOFF_TILE_EXIT)
+	signoff run signoff/vbc_tile.toml -j $(NUM_CORES); echo $$? > $(SIGNOFF_TILE_EXIT)
+
+signoff-tile: signoff-tile-run
+	@status=$$(cat $(SIGNOFF_TILE_EXIT)); \
+	[ "$$status" = 0 ] || { echo "signoff-tile: the tile's sign-off run exited with status '$$status'"; exit 1; }
+
+signoff-top: signoff-tile-run vbc_tile-abstract $(if $(filter base,$(VBC_VARIANT)),vbc-final,vbc-eco) vbc-abstract vbc-bumps
 	signoff run signoff/vbc.toml -D tile_views=$(VBC_TILE_VIEWS) -D bumps=$(vbc_WORK)/bumps.toml -D variant=$(VBC_VARIANT) \
 	  -j $(NUM_CORES)
+
+# The top's sign-off run must start after the tile's has ended: the levels'
+# call above, with the layout targets marked done and a stand-in for the
+# sign-off command (scripts/signoff_order.py). Its twin runs a copy of this
+# Makefile whose top run does not wait for the tile's, which must fail.
+SIGNOFF_ORDER_WORK ?= build/signoff_order
+
+.PHONY: signoff-order signoff-order-bad
+signoff-order:
+	@python3 scripts/signoff_order.py --work $(SIGNOFF_ORDER_WORK)/good
+
+signoff-order-bad:
+	@mkdir -p $(SIGNOFF_ORDER_WORK)/bad
+	@sed 's/^signoff-top: signoff-tile-run /signoff-top: /' Makefile > $(SIGNOFF_ORDER_WORK)/bad/Makefile
+	@! cmp -s Makefile $(SIGNOFF_ORDER_WORK)/bad/Makefile || \
+	  { echo "signoff-order-bad: FAIL: no wait for the tile's run to take out"; exit 1; }
+	@if python3 scripts/signoff_order.py --makefile $(SIGNOFF_ORDER_WORK)/bad/Makefile \
+	    --work $(SIGNOFF_ORDER_WORK)/bad > $(SIGNOFF_ORDER_WORK)/bad/check.log; then \
+	  cat $(SIGNOFF_ORDER_WORK)/bad/check.log; echo "signoff-order-bad: FAIL: the unordered Makefile passed"; exit 1; \
+	fi; \
+	cat $(SIGNOFF_ORDER_WORK)/bad/check.log; \
+	if grep -q "^pass: the top's run started .* before the tile's run ended" $(SIGNOFF_ORDER_WORK)/bad/check.log; then \
+	  echo "signoff-order-bad: PASS: the unordered Makefile failed on the order"; \
+	else \
+	  echo "signoff-order-bad: FAIL: the unordered Makefile failed, but not on the order"; exit 1; \
+	fi
