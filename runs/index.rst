@@ -135,6 +135,7 @@ sweep-8         e9c5361    sweep                                                
 sweep-9         e9c5361    sweep                                                                  12 credits, seeds 25 to 200: 1,056 of 1,056 (lowest 31.996, rr seed 56)
 top-bench-10    e9c5361    bench                                                                  12 credits, no priming: 16 of 16; coverage 100%/100%; mutants 30 of 30, 18 of 20
 tile-route-6    e9c5361    synth..final  -30.1     -1.15     met    0         0        75,364     tree -25.5 (useful skew, 24 buffers); grt -45.2; 135 endpoints, 48 slew pins
+top-clean-1     29b0693    synth..final  -175.3    -47.8     -161   0         0                   top, make -j2 signoff from a clean clone; tile views from its tree; stopped at the GDS merge
 ==============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 
 2. Records

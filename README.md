@@ -30,10 +30,13 @@ synthesized to 75,364 cells, and its tree stage read -25.48 ps at SS
 tile-cts-6a). It routed with no marker, and the flow's final report reads
 -30.10 ps on 135 endpoints with 48 pins over the slew limit and no hold
 endpoint (picture `runs/vbc_tile_route6.png`). No run of the current
-flow has completed the tile's ECO rounds, the top's layout against the
-tile's views from its tree (`make vbc_tile-cts-views`, so that `make -j2
-signoff` runs both levels side by side), the top's ECO round against the
-tile's final views, or a sign-off run of either level.
+flow has completed the tile's ECO rounds, the top's ECO round against the
+tile's final views, or a sign-off run of either level. `make -j2 signoff`
+from a clean clone (top-clean-1, `runs/top_route.rst`, section 21) laid
+the top out against the tile's views from its tree (`make
+vbc_tile-cts-views`, so that both levels run side by side) and routed it
+with no marker; its final stage stopped in the GDS merge on the tile GDS
+that those views do not have, which commit d16cb10 mends.
 
 The codec tile of this RTL was signed off with the flow of commit e1d0686. It was
 built from its synthesis through both ECO rounds, the threshold-voltage
@@ -113,7 +116,9 @@ constraints that match nothing, macros, supplies) and the floorplan and scan
 target check (`scripts/check_floorplan.tcl`, with a wrong setting that must
 fail), then through placement repair to write the tile's timing views, which
 the top's synthesis reads, and ends with `signoff run --early` on the tile's
-placed database and the top's netlist. `.ci/run` from a clean clone of
+placed database and the top's netlist. Beside them, `make signoff-order`
+and its `-bad` twin check that `make signoff` starts the top's sign-off
+run only after the tile's has ended. `.ci/run` from a clean clone of
 commit 2e09c54 with an empty HOME ran to its end in 31.8 minutes at the
 lowest scheduling priority beside the tile's detailed routing, every
 sign-off run in it passing its checks; from 1bcdeb1 it passed in 20.4
@@ -136,7 +141,8 @@ run is now four times longer, and the top's mutants took 377 s of that run.
 | `make vbc-synth` ... `-final`        | top level stages, with the tile as a macro, laid out against the tile's views from its tree (`VBC_LAYOUT_TILE_VIEWS`), so that the top runs beside the tile's routing and ECO (`make -j2 signoff`) |
 | `make vbc-eco`                       | one round on the routed top against its extraction and the tile's final views: clock trim, slew, setup and hold repair, every net routed again (and the cells at any marker the router leaves moved and their nets routed again), in the flow variant eco (the hand-off) |
 | `make vbc-abstract`                  | top LEF and one Liberty view a corner, from the top after its ECO (the flow variant eco, or `VBC_VARIANT`), each corner with the tile's view of that corner |
-| `make signoff`                       | checks the memory that the top's ECO round needs (below), then takes both levels to GDS and writes both levels' views, runs the sign-off command on each level, each to its verdict, and then the project checks below, which read those runs' folders; fails if any of them failed |
+| `make signoff`                       | checks the memory that the top's ECO round needs (below), then takes both levels to GDS and writes both levels' views, runs the sign-off command on the tile and, once that run has ended, on the top, each to its verdict, and then the project checks below, which read those runs' folders; fails if any of them failed |
+| `make signoff-order`                 | the order check of `make signoff`: the call that runs both sign-off runs, with the layout targets marked done and a stand-in for the sign-off command, must start the top's run after the tile's has ended, whether the tile's passes or fails (`scripts/signoff_order.py`) |
 | `make flat-timing`, `vt-share`, `ir-total`, `power-ratio` | the project's cross-level checks (`scripts/sta.mk`) |
 | `make reset-four-state-tile`, `-top`, `scan-shift-tile`, `-top` | gate-level reset and scan shift simulations (`scripts/sim.mk`) |
 | `make throughput-sweep`              | the bench's large-block read-back over seeds 1 to 24 at 4.74:1 and 4.27:1 with three read partners; fails on any run below 31.995 samples per cycle over 2,000 cycles from cycle 600 |
@@ -341,8 +347,18 @@ again.
 - Counter wrap at 2^32 is not tested.
 - `make signoff` has not been run end to end from a clean checkout. Each
   level's stages, ECO rounds and sign-off runs were run one at a time on a
-  kept build folder. From a clean clone in a build folder of its own,
-  `make vbc_tile-abstract` ran the tile's stages, both ECO rounds, the
+  kept build folder. `make -j2 signoff VBC_THREADS=7` from a clean clone
+  of commit 29b0693 (top-clean-1, runs/top_route.rst, section 21) ran for
+  about 6 hours 45 minutes before the session ended: the tile's stages
+  repeated tile-route-6 and its first ECO round was routing, and the top was
+  routed with no marker but stopped in its final stage's GDS merge (mended
+  in commit d16cb10, whose settings merged that routed top's GDS). The
+  top's ECO round, the views after it, both sign-off runs and the
+  project's checks were not reached, and the order of the two sign-off
+  runs (commit 8aca301) has run only with a stand-in for the sign-off
+  command (`make signoff-order`). The tile's sign-off run may still start
+  beside the top's ECO routing (see Tools). From a clean clone in a build
+  folder of its own, `make vbc_tile-abstract` ran the tile's stages, both ECO rounds, the
   threshold-voltage step and the views (tile-clean-1, commits 126eee0 and
   e84feee). The stages to the route repeated the kept build's router
   counts (37,564 to 0 in 9 passes), but the ECO result differs from the
