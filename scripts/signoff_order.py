@@ -100,7 +100,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--makefile", default="Makefile", help="the Makefile to run, from the project's root")
     parser.add_argument("--work", default="build/signoff_order")
-    parser.add_argument("--seconds", type=int, default=2, help="length of each stand-in run")
+    parser.add_argument("--seconds", type=int, default=5, help="length of each stand-in run")
     args = parser.parse_args()
 
     work = pathlib.Path(args.work).resolve()
