@@ -125,7 +125,9 @@ sign-off run in it passing its checks; from 1bcdeb1 it passed in 20.4
 minutes with nothing else running. From commit 1858160 it passed in 39.8
 minutes at a lowered priority beside the tile's ECO routing, and from
 680c8af in 44.9 minutes at the lowest priority beside the detailed routing
-of the tile and the global routing of the top. The workload
+of the tile and the global routing of the top. From d55741d, which adds
+the order check, it passed in 59.8 minutes at the lowest priority with
+nothing else running. The workload
 run is now four times longer, and the top's mutants took 377 s of that run.
 
 ## Build
