@@ -443,13 +443,5 @@ signoff-order-bad:
 	@sed 's/^signoff-top: signoff-tile-run /signoff-top: /' Makefile > $(SIGNOFF_ORDER_WORK)/bad/Makefile
 	@! cmp -s Makefile $(SIGNOFF_ORDER_WORK)/bad/Makefile || \
 	  { echo "signoff-order-bad: FAIL: no wait for the tile's run to take out"; exit 1; }
-	@if python3 scripts/signoff_order.py --makefile $(SIGNOFF_ORDER_WORK)/bad/Makefile \
-	    --work $(SIGNOFF_ORDER_WORK)/bad > $(SIGNOFF_ORDER_WORK)/bad/check.log; then \
-	  cat $(SIGNOFF_ORDER_WORK)/bad/check.log; echo "signoff-order-bad: FAIL: the unordered Makefile passed"; exit 1; \
-	fi; \
-	cat $(SIGNOFF_ORDER_WORK)/bad/check.log; \
-	if grep -q "^pass: the top's run started .* before the tile's run ended" $(SIGNOFF_ORDER_WORK)/bad/check.log; then \
-	  echo "signoff-order-bad: PASS: the unordered Makefile failed on the order"; \
-	else \
-	  echo "signoff-order-bad: FAIL: the unordered Makefile failed, but not on the order"; exit 1; \
-	fi
+	$(call expect_failure,$@,python3 scripts/signoff_order.py --makefile $(SIGNOFF_ORDER_WORK)/bad/Makefile \
+	  --work $(SIGNOFF_ORDER_WORK)/bad,^pass: the top.s run started .* before the tile.s run ended)
