@@ -74,11 +74,11 @@ below that name top-eco-12 or an earlier top run were made with the
 | Tile sign-off                   | SIGNOFF PASS           | this RTL with the current flow: tile-route-6 in progress, no sign-off run. This RTL with the flow of commit e1d0686: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
 | core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | this RTL with the current flow, tile-route-6: -30.10 ps on 135 endpoints in the flow's final report before its ECO rounds (-25.48 ps after the tree). 14 credits with priming, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report). This RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
 | Tile routing                    | no DRC marker          | 14 credits with priming: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. This RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
-| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
+| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-clean-1 (current RTL and flow, against the tile's tree views): WNS -118.00 ps, hold -24.95 ps after 7,411 hold buffers. top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-clean-1, 29b0693; top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
 | core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-route-8 (9349da3); top-eco-12 (b476806) | open |
+| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-clean-1 (current RTL and flow, against the tile's tree views, no ECO round): WNS -175.32 ps, TNS -47.8 ns, 829 endpoints, 132 hold endpoints (worst -160.95 ps), 134 pins over the slew limit. top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-clean-1 (29b0693), top-route-8 (9349da3); top-eco-12 (b476806) | open |
 | core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
-| Top routing                     | no DRC marker, no open | top-route-8: 1 M3 spacing marker between net46597 and a VSS pad after 64 router passes; top-eco-12 (6-credit RTL): 0 violations, signoff drc, lvs, routing and structure pass | top-route-8 (9349da3); top-signoff-12, b476806 | open |
+| Top routing                     | no DRC marker, no open | top-clean-1 (current flow, before its ECO round): 0 violations after detailed routing. top-route-8: 1 M3 spacing marker between net46597 and a VSS pad after 64 router passes; top-eco-12 (6-credit RTL): 0 violations, signoff drc, lvs, routing and structure pass | top-clean-1 (29b0693); top-route-8 (9349da3); top-signoff-12, b476806 | open |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956 on this RTL, buffers and ties aside; 34,394 with 14 read credits and priming (37,152 in all), 34,518 with 6, 39,502 with 5-entry merge FIFOs on top-route-6 (f7a3706) | top-synth-8, 187c644; signoff size, top-size-9, 8ac587d; top-synth-7, e531555 | met |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 in all on this RTL, before buffers and ties are set aside (tile-route-4, and again tile-route-6); 71,066 aside with 14 read credits and priming (77,383 in all), 70,615 in all with 6 | tile-route-6, e9c5361; signoff size, tile-size-2, 8ac587d; tile-route-4, b19285d | met    |
 | Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um; 175.50 x 125.82 um with 14 credits) | tile-route-4, b19285d; tile-route-5, 43a5f51 | met    |
