@@ -551,15 +551,15 @@ read::
     tns max -3.84
     setup violation count 1, hold violation count 0, max slew violation count 20
 
-=================  ===========  ===========  ===========  ===========
-Figure             tile-route-4 tile-route-5 tile-eco-8a  tile-eco-8b
-                   (12 credits) final        eco1         eco2
-=================  ===========  ===========  ===========  ===========
-Cells (in all)     75,364       77,383
-Setup at SS        -54.5 ps     -44.9 ps     -54.4 ps     -3.84 ps
-Setup endpoints                 301          74           1
-Slew pins over                  60           4            20
-=================  ===========  ===========  ===========  ===========
+=================  ============  ============  ============  ============
+Figure             tile-route-4  tile-route-5  tile-eco-8a   tile-eco-8b
+                   (12 credits)  final         eco1          eco2
+=================  ============  ============  ============  ============
+Cells (in all)     75,364        77,383
+Setup at SS        -54.5 ps      -44.9 ps      -54.4 ps      -3.84 ps
+Setup endpoints                  301           74            1
+Slew pins over                   60            4             20
+=================  ============  ============  ============  ============
 
 On the 12-credit RTL the same two rounds ended at -52.5 ps (tile-eco-6).
 

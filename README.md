@@ -10,97 +10,60 @@ distribution, register port on `reg_clk`). It is written in SystemVerilog and
 implemented in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts and the project's own
 Tcl hooks.
 
-The design is **not signed off** as a whole. Its RTL grants 12 read
-credits per tile (an 8-entry skid FIFO in front of the decoder's beat
-store), and the walker reads each beat in the cycle after it reaches the
-store, so a read credit is out for 10 cycles at least (design review
-T3). The decoders hold 32.000 samples per cycle as a sustained rate, over
-2,000 cycles from cycle 600 of a read-back of large blocks mixed into
-typical traffic, at 4.74:1 and at 4.27:1, where the read link is 95%
-busy: every run of seeds 1 to 200 under a round-robin, a random and a
-most-credits-first read partner reads at least 31.995, the lowest 31.996
-(`runs/decoder_throughput.rst`, section 3). This is again the RTL of the
-signed-off tile-eco-7 below.
+![Routed top of top-eco-12: the spine between two rows of four tiles](runs/vbc_eco12.png)
 
-The current flow repairs setup twice after the tile's tree and gives
-register groups that still miss setup a later clock within the tile's
-skew limit (`runs/tile_signoff.rst`, section 12). With it, the tile
-synthesized to 75,364 cells, and its tree stage read -25.48 ps at SS
-(tile-route-6, against -112.3 ps on the 14-credit RTL before the change,
-tile-cts-6a). It routed with no marker, and the flow's final report reads
--30.10 ps on 135 endpoints with 48 pins over the slew limit and no hold
-endpoint (picture `runs/vbc_tile_route6.png`). No run of the current
-flow has completed the tile's ECO rounds, the top's ECO round against the
-tile's final views, or a sign-off run of either level. `make -j2 signoff`
-from a clean clone (top-clean-1, `runs/top_route.rst`, section 21) laid
-the top out against the tile's views from its tree (`make
-vbc_tile-cts-views`, so that both levels run side by side) and routed it
-with no marker; its final stage stopped in the GDS merge on the tile GDS
-that those views do not have, which commit d16cb10 mends.
+The design is **not signed off**. Its RTL grants each tile 12 read
+credits (an 8-entry skid FIFO ahead of the decoder's beat store), with
+which the decoders hold the specified 32 samples per cycle (table
+below, decoder throughput). The last finished layout of each
+level, and how far the current flow has taken this RTL, are:
 
-The codec tile of this RTL was signed off with the flow of commit e1d0686. It was
-built from its synthesis through both ECO rounds, the threshold-voltage
-step and two sizing passes that route only the nets of the cells they
-resize (tile-route-4, tile-eco-6, tile-eco-7): its whole run
-(tile-signoff-9) reads SIGNOFF PASS with setup +1.3 ps at SS, hold +2.8
-ps, clock slew 56.3 ps at TT and static IR 0.235% (`runs/tile_signoff.rst`,
-section 10).
+| Level | Last finished layout                                   | Its sign-off run                         | Current flow on this RTL |
+|-------|--------------------------------------------------------|------------------------------------------|--------------------------|
+| Tile  | tile-eco-7: this RTL, flow of commit e1d0686           | tile-signoff-9: SIGNOFF PASS (26 checks) | routed with no marker, -30.10 ps on 135 endpoints and 48 slew pins in the flow's final report before the ECO rounds (tile-route-6 at e9c5361, repeated by top-clean-1 at 29b0693); no ECO round finished, no sign-off run |
+| Top   | top-eco-12: 6 read credits, views of tile-eco-5, commit b476806 | top-signoff-12: SIGNOFF FAIL (levels fails; slack, clocks, electrical open) | routed with no marker against the tile's views from its tree, -175.32 ps on 829 endpoints and 132 hold endpoints in the flow's final report before the ECO round (top-clean-1 at 29b0693); no ECO round, no views from the hand-off variant, no sign-off run |
 
-The top of the 12-credit RTL synthesized to 34,956 cells, buffers and ties
-aside, under the limit of 36,000 (top-synth-8). It was placed, given
-its tree and routed (top-route-8, against the views of tile-eco-6, whose
-LEF tile-eco-7 shares), and it is not signed off. Without the flow's
-repair after global routing, which this OpenROAD version ran at about 800
-nets a minute, its final report reads setup -194.6 ps at SS (TNS -15.8
-ns, 819 endpoints), 82 hold endpoints, 224 pins over the slew limit and
-one M3 marker against a VSS pad (`runs/top_route.rst`, section 19). Its
-ECO round (`make vbc-eco`), which would repair them on the extraction, was
-started and stopped for lack of time, and no whole sign-off run of the
-top exists on either RTL since. A sign-off run of its power, IR and levels checks alone (top-signoff-13p,
-`--only levels,power,ir`) passes levels on tile-signoff-9, counts each
-tile with its own 29.07 mW (283.21 mW in all at the virus) and reads a
-static drop of 1.109% on VDD and 1.019% on VSS, which `make ir-total`
-sums with the tile's to 1.651% for the unit at 1.25 times the virus
-power (limit 3%); `make ir-maps` drew the four rail maps in `runs/`.
-The top's views (`make
-vbc-abstract VBC_VARIANT=base`) were written from top-route-8 with
-tile-eco-7's views. Open items are in `signoff/pending`. Figures name the
-run in `runs/index.rst` and the commit that made them. The top's figures
-below that name top-eco-12 or an earlier top run were made with the
-6-credit RTL and the views of tile-eco-5.
+No run of the current flow has reached the top's ECO round: in
+top-clean-1 (`make -j2 signoff` from a clean clone) the top's layout
+reached its final report 6 hours 45 minutes in, beside the tile's
+routing, and the round then routes every net of the top again. The project's checks across both levels (flat timing, SLVT share,
+power ratio, gate-level reset and scan shift) last ran on top-eco-12 with
+tile-eco-5. Open items are in `signoff/pending`, and every figure below
+names its run (`runs/index.rst`) and commit.
+
+The table lists each target against its latest measured figure.
 
 | Target                          | Limit                  | Measured                         | Run, commit              | State  |
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
-| Tile sign-off                   | SIGNOFF PASS           | this RTL with the current flow: tile-route-6 in progress, no sign-off run. This RTL with the flow of commit e1d0686: SIGNOFF PASS on tile-eco-7: 26 checks pass, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants; tile-eco-6 failed slack, electrical and clock slew (tile-signoff-8) | tile-signoff-9 on tile-eco-7, e1d0686 | open |
-| core_clk, tile, routed at SS | 1.0 ns (WNS >= 0) | this RTL with the current flow, tile-route-6: -30.10 ps on 135 endpoints in the flow's final report before its ECO rounds (-25.48 ps after the tree). 14 credits with priming, tile-eco-8b (both ECO rounds, before the Vt step and sizing): -3.84 ps on 1 endpoint (flow's final report). This RTL, tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off; the flow's final report reads the same setup). tile-eco-6 before the sizing passes: -9.6 ps on 9 endpoints | signoff slack, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
-| Tile routing                    | no DRC marker          | 14 credits with priming: 0 violations after the routing of tile-route-5, tile-eco-8a and tile-eco-8b, no sign-off run. This RTL, tile-eco-7: 0 violations after the second sizing pass's detailed routing; signoff drc and routing pass | tile-signoff-9, e1d0686 | open |
-| core_clk, top, after its tree  | 1.0 ns (WNS >= 0)      | top-clean-1 (current RTL and flow, against the tile's tree views): WNS -118.00 ps, hold -24.95 ps after 7,411 hold buffers. top-cts-15 (current RTL, flow's form): WNS -124.6 ps, hold -24.1 ps after 7,378 hold buffers. top-cts-13 (6-credit RTL, sign-off form, SS): WNS -48.6 ps on the output l2_wr_last[0], TNS -0.17 ns, merge path +6.7 ps; 6,767 hold buffers. top-cts-9: WNS -68.6 ps, TNS -0.48 ns, merge path -28.2 ps | top-clean-1, 29b0693; top-cts-15, 9349da3; top-cts-13, 3796afd; top-cts-9, f7a3706 | open |
-| core_clk, top, global route    | 1.0 ns (WNS >= 0)      | top-route-7: WNS -41.3 ps, TNS -0.77 ns, 69 endpoints, no hold endpoint, 15 pins over the slew limit, no overflow (flow's report); sign-off form -29.4 ps, TNS -0.34 ns (output l2_wr_last[1], merge path -28.3 ps). top-route-6: WNS -169.6 ps, TNS -27.4 ns, 910 endpoints | top-route-7, 3796afd; top-route-6, f7a3706 | open |
-| core_clk, top, routed (flow's final report, flow's SDC) | 1.0 ns (WNS >= 0) | top-clean-1 (current RTL and flow, against the tile's tree views, no ECO round): WNS -175.32 ps, TNS -47.8 ns, 829 endpoints, 132 hold endpoints (worst -160.95 ps), 134 pins over the slew limit. top-route-8 (current RTL, no ECO round, no repair after global routing): WNS -194.6 ps, TNS -15.8 ns, 819 endpoints, 82 hold endpoints, 224 pins over the slew limit. top-eco-12 (6-credit RTL, first ECO round): WNS -23.7 ps, TNS -0.09 ns | flow final report, top-clean-1 (29b0693), top-route-8 (9349da3); top-eco-12 (b476806) | open |
-| core_clk, top, routed at SS/FF | 1.0 ns (WNS >= 0)      | top-eco-12: setup -23.7 ps at SS (66 endpoints, TNS -0.32 ns; beat register to decoder data registers, bank inputs of tiles 0 and 4); hold -4.6 ps at FF on 2 endpoints in func and shift. top-eco-10 (five-entry FIFOs): setup -90.3 ps, hold passes | signoff slack, top-signoff-12 (b476806); top-signoff-10 (7cd1cd4) | open |
-| Top routing                     | no DRC marker, no open | top-clean-1 (current flow, before its ECO round): 0 violations after detailed routing. top-route-8: 1 M3 spacing marker between net46597 and a VSS pad after 64 router passes; top-eco-12 (6-credit RTL): 0 violations, signoff drc, lvs, routing and structure pass | top-clean-1 (29b0693); top-route-8 (9349da3); top-signoff-12, b476806 | open |
-| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956 on this RTL, buffers and ties aside; 34,394 with 14 read credits and priming (37,152 in all), 34,518 with 6, 39,502 with 5-entry merge FIFOs on top-route-6 (f7a3706) | top-synth-8, 187c644; signoff size, top-size-9, 8ac587d; top-synth-7, e531555 | met |
-| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 in all on this RTL, before buffers and ties are set aside (tile-route-4, and again tile-route-6); 71,066 aside with 14 read credits and priming (77,383 in all), 70,615 in all with 6 | tile-route-6, e9c5361; signoff size, tile-size-2, 8ac587d; tile-route-4, b19285d | met    |
-| Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um; 175.50 x 125.82 um with 14 credits) | tile-route-4, b19285d; tile-route-5, 43a5f51 | met    |
-| Tile aspect                     | 1.4:1                  | 1.39                             | tile-cts-3, 62291d5      | met    |
-| Scan chains (tile)              | 8                      | 8 of 1,432 to 1,433 flops; shift simulation passes (2,347 cycles, 0 problems) | scan_shift.py on tile-eco-5, f5560e9 | met |
-| Scan chains (unit)              | 8, each a top segment and chain k of every tile | 8 chains of 13,090 to 13,099 flops; shift simulation passes (14,013 cycles, 0 problems) | scan_shift.py on top-eco-12 (top-signoff-12 netlist) and tile-eco-5, b476806 | met |
-| Tile layout targets (final)     | utilization, pin sides, layers, chains | 19 of 19 met, 56.5% placed | check_floorplan.tcl on tile-final-1 | met |
-| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs); top: 0 of 307 samples (6 control outputs, 256 cycles) | reset_four_state.py on tile-eco-5 (f5560e9) and on top-eco-12 with tile-eco-5 (b476806) | met |
-| Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in every run of the large-block read-back (4.74:1 and 4.27:1, seeds 1 to 200, three partner policies) | bench +test=workload and make throughput-sweep (sweep-8, sweep-9), e9c5361 | met |
-| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | sustained rate of the large-block read-back, over 2,000 cycles from cycle 600 of 900 blocks per tile: at least 31.995 in 1,200 of 1,200 runs (4.74:1 and 4.27:1, seeds 1 to 200, round-robin, random and most-credits-first partners), 32.000 in all but three, lowest 31.996 (4.27:1, round-robin seed 56); 32.00 in every 100-cycle window from cycle 700 of a read-back | make throughput-sweep (sweep-8) and seeds 25 to 200 (sweep-9), bench +test=workload (top-bench-10), e9c5361 | met |
+| Tile sign-off                   | SIGNOFF PASS           | current flow: no sign-off run. Flow of commit e1d0686: SIGNOFF PASS on tile-eco-7, 26 checks passing, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants | tile-signoff-9, e1d0686 | open |
+| Top sign-off                    | SIGNOFF PASS           | current RTL: no sign-off run. top-eco-12 (6 read credits): levels fails, slack, clocks and electrical open, 24 checks passing | top-signoff-12, b476806 | open |
+| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | current flow, before the ECO rounds: -30.10 ps on 135 endpoints (flow's final report), -25.48 ps after the tree, no hold endpoint. tile-eco-7: setup +1.34 ps, hold +2.77 ps | tile-route-6, e9c5361; top-clean-1, 29b0693; tile-signoff-9, e1d0686 | open |
+| Tile routing                    | no DRC marker          | current flow, before the ECO rounds: 0 violations after detailed routing. tile-eco-7: signoff drc and routing pass | tile-route-6; tile-signoff-9, e1d0686 | open |
+| Tile slew at SS                 | 0.32 ns                | current flow, before the ECO rounds: 48 pins over (flow's final report). tile-eco-7: no pin over | tile-route-6; tile-signoff-9, e1d0686 | open |
+| core_clk, top, after its tree   | 1.0 ns (WNS >= 0)      | setup -118.00 ps, hold -24.95 ps after 7,411 hold buffers (against the tile's views from its tree) | top-clean-1, 29b0693 | open |
+| core_clk, top, routed (flow's final report) | 1.0 ns (WNS >= 0) | current flow, before the ECO round: -175.32 ps, TNS -47.8 ns, 829 endpoints, 132 hold endpoints (worst -160.95 ps) | top-clean-1, 29b0693 | open |
+| core_clk, top, routed at SS/FF  | 1.0 ns (WNS >= 0)      | top-eco-12 (6 read credits): setup -23.7 ps at SS on 66 endpoints (TNS -0.32 ns), hold -4.6 ps at FF on 2 endpoints | signoff slack, top-signoff-12, b476806 | open |
+| Top routing                     | no DRC marker, no open | current flow, before the ECO round: 0 violations after detailed routing. top-eco-12: signoff drc, lvs, routing and structure pass | top-clean-1, 29b0693; top-signoff-12, b476806 | open |
+| Top slew at SS                  | 0.32 ns                | current flow, before the ECO round: 134 pins over (flow's final report). top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns) | top-clean-1, 29b0693; top-signoff-12, b476806 | open |
+| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins | signoff clocks, top-signoff-12, b476806 | open |
+| Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956, buffers and ties aside   | top-synth-8, 187c644     | met    |
+| Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 in all                    | tile-route-4, b19285d; tile-route-6, e9c5361 | met |
+| Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um) | tile-route-4, b19285d | met |
+| Tile aspect                     | 1.4:1                  | 1.39 (core)                      | tile-route-4, b19285d    | met    |
+| Scan chains (tile)              | 8                      | 6 read credits: 8 of 1,432 to 1,433 flops, shift simulation passes (2,347 cycles); not run on this RTL | scan_shift.py on tile-eco-5, f5560e9 | open |
+| Scan chains (unit)              | 8, each a top segment and chain k of every tile | 6 read credits: 8 chains of 13,090 to 13,099 flops, shift simulation passes (14,013 cycles); not run on this RTL | scan_shift.py on top-eco-12 and tile-eco-5, b476806 | open |
+| No unknown control output after reset | none unknown     | 6 read credits: tile 0 of 256 samples, top 0 of 307; not run on this RTL | reset_four_state.py on tile-eco-5 (f5560e9) and top-eco-12 (b476806) | open |
+| Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in every run of the large-block read-back | bench +test=workload and make throughput-sweep (sweep-8, sweep-9), e9c5361 | met |
+| Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | at least 31.995 in 1,200 of 1,200 runs (4.74:1 and 4.27:1, seeds 1 to 200, round-robin, random and most-credits-first partners), lowest 31.996 | make throughput-sweep (sweep-8) and seeds 25 to 200 (sweep-9), e9c5361 | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
-| Coverage (lines, branches)      | 90%                    | top: 100% of 1,135 lines, 100% of 383 branches; tile: 100%, 100% (45ec30d) | signoff --only coverage, top-bench-10 (e9c5361); 45ec30d (tile) | met |
-| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20 (4-entry merge FIFOs); tile draw 27 of 30, 18 of 20 (45ec30d) | signoff mutants, top-bench-10 (e9c5361) | met |
-| Clock insertion at SS           | 595 ps                 | 751.7 ps at the latest register (595.5 ps at TT, 519.3 ps at FF): tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps; the top's registers are balanced to the tile pins plus 235 ps, while the tile views carry 147 to 209 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
-| Skew over the unit, in a tile   | 100 ps, 80 ps          | unit 193.5 ps at SS (139.0 at TT, 120.4 at FF), with the early tap about 100 ps before the rest by design; within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
-| SLVT share                      | at most 25% of cells   | tile 14.93%, top 3.18%, unit 13.72% of 685,247 | vt_share.py on top-eco-12 and tile-eco-5, b476806 | met |
-| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile-eco-7: VDD 0.211%, VSS 0.235%; top-route-8 with the tiles' power (283.21 mW): VDD 1.109%, VSS 1.019%; unit at 1.25 x: VDD 1.651%, VSS 1.567%. Maps: `runs/ir_vbc_VDD.png`, `ir_vbc_VSS.png`, `ir_vbc_tile_VDD.png`, `ir_vbc_tile_VSS.png` (written by `make ir-maps`, summary `runs/ir_maps.txt`) | signoff ir, tile-signoff-9 and top-signoff-13p (--only levels,power,ir); ir_total.py, 9349da3 | met |
-| Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW, 99.98% of registers annotated; 1.120 on top-route-6 too) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
-| Tile slew at SS                 | 0.32 ns                | 14 credits with priming, tile-eco-8b: 20 pins over in the flow's final report, before the sizing passes. This RTL, tile-eco-7: no pin over (the 4 pins of tile-eco-6 at up to 0.337 ns are driven by a BUFx24) | signoff electrical, tile-signoff-9 (e1d0686); tile-signoff-8 | open |
-| Top slew at SS                  | 0.32 ns                | top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns), no capacitance miss; top-eco-10: 4 pins over; top-route-7: 17 | signoff electrical, top-signoff-12 (b476806), top-signoff-10, top-signoff-11 | open |
-| Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins (u_read_dist.dec_valid[5]); top-eco-10: port skew 30.9 ps, clock slew 63.4 ps on 1 pin | signoff clocks, top-signoff-12 (b476806), top-signoff-10 | open |
-| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: written by `make vbc_tile-abstract` from tile-eco-7 (variant eco3) beside the flow's netlist, SDC, SPEF and GDS; top: `make vbc-abstract VBC_VARIANT=base` wrote its LEF and three Liberty views from top-route-8, which is not the ECO variant that the Makefile hands off | Makefile, 9349da3 | open |
+| Coverage (lines, branches)      | 90%                    | top 100% of 1,135 lines and 383 branches; tile 100%, 100% | signoff --only coverage, top-bench-10 (e9c5361); 45ec30d (tile) | met |
+| Mutants                         | 26 of 30, 14 of 20     | top draw 30 of 30, 18 of 20; tile draw 27 of 30, 18 of 20 | signoff mutants, top-bench-10 (e9c5361); 45ec30d (tile) | met |
+| Clock insertion at SS           | 595 ps                 | 6 read credits: 751.7 ps at the latest register (tile registers 585.5 to 661.2 ps, top registers 558.1 to 751.7 ps) | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
+| Skew over the unit, in a tile   | 100 ps, 80 ps          | 6 read credits: unit 193.5 ps at SS, within a tile at most 45.7 ps | flat_timing.tcl on top-eco-12 and tile-eco-5, b476806 | open |
+| SLVT share                      | at most 25% of cells   | 6 read credits: tile 14.93%, top 3.18%, unit 13.72%; not run on this RTL | vt_share.py on top-eco-12 and tile-eco-5, b476806 | open |
+| Static IR at the virus power    | tile 0.4%, top 2.0% (3% for the unit at 1.25 x) | tile-eco-7: VDD 0.211%, VSS 0.235%; top-route-8 with the tiles' power (283.21 mW): VDD 1.109%, VSS 1.019%; unit at 1.25 x: VDD 1.651%, VSS 1.567%. Maps: `runs/ir_vbc_VDD.png`, `ir_vbc_VSS.png`, `ir_vbc_tile_VDD.png`, `ir_vbc_tile_VSS.png` (`make ir-maps`, summary `runs/ir_maps.txt`) | signoff ir, tile-signoff-9 and top-signoff-13p (--only levels,power,ir); ir_total.py, 9349da3 | met |
+| Virus to workload power         | at least 1.3           | 1.120 (virus 432.83 mW, workload 386.33 mW) | power_ratio.py on top-eco-10 and tile-eco-5, 5d0dbc7 | open |
+| Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) | each level | tile: `make vbc_tile-abstract` from tile-eco-7 (variant eco3); top: none from the hand-off variant (eco) of this RTL | Makefile | open |
 
 ## Test
 
@@ -119,16 +82,8 @@ the top's synthesis reads, and ends with `signoff run --early` on the tile's
 placed database and the top's netlist. Beside them, `make signoff-order`
 and its `-bad` twin check that `make signoff` starts the top's sign-off
 run only after the tile's has ended. `.ci/run` from a clean clone of
-commit 2e09c54 with an empty HOME ran to its end in 31.8 minutes at the
-lowest scheduling priority beside the tile's detailed routing, every
-sign-off run in it passing its checks; from 1bcdeb1 it passed in 20.4
-minutes with nothing else running. From commit 1858160 it passed in 39.8
-minutes at a lowered priority beside the tile's ECO routing, and from
-680c8af in 44.9 minutes at the lowest priority beside the detailed routing
-of the tile and the global routing of the top. From d55741d, which adds
-the order check, it passed in 59.8 minutes at the lowest priority with
-nothing else running. The workload
-run is now four times longer, and the top's mutants took 377 s of that run.
+commit f81a680 with an empty HOME passed in 52.7 minutes at the lowest
+scheduling priority with nothing else running.
 
 ## Build
 
@@ -180,22 +135,18 @@ Run records and the run table are in `runs/`.
 
 ## RTL status
 
-The RTL is frozen at commit 88cea38, whose change only packs the credit
-counter arrays so that synthesis keeps their registers under their own
-names. The changes before it came from the top's placed timing and are
-recorded in the design review (P4 to P6). A later change needs an entry in
-the design review. Two changes have come since: commit e531555 gives each
-merge FIFO 4 entries and the top 4 enc credits per tile (design review P7),
-from the sign-off size check (39,502 cells against 36,000), and commit
-b19285d gives the decoder's skid FIFO 8 entries, so that each tile grants
-12 read credits (design review T2), from the large-block read-back that the
-workload run now makes. Commit 8ac587d then gave it 10 entries (14 read
-credits) and primed a stream that started on an idle decoder, which held a
-read credit for up to 74 cycles and counted decoder errors late. Commit
-4d82a40 takes the priming out, and commit e9c5361 returns the skid FIFO to
-8 entries, since 12 credits hold the sustained rate on every seed where 14
-did not (design review T3). The RTL is therefore that of commit b19285d
-again.
+The RTL is that of commit b19285d and is frozen. Each change after the
+first freeze (commit 88cea38) has an entry in the design review: 4-entry
+merge FIFOs and 4 encoder credits per tile (P7), and the 8-entry skid
+FIFO that grants each tile 12 read credits (T2, T3). A later change needs
+an entry there too.
+
+## Scripts outside the build
+
+`flow/vbc/net_names.tcl` renames the clock nets that share a name with
+their buffer, which the top's clock scripts of commit 8b4ef9c and earlier
+wrote, and writes the netlist again. No make target runs it, and the
+current flow does not need it.
 
 ## Known weaknesses
 
@@ -234,21 +185,13 @@ again.
   as the condition of its load (the summary registers hold the same value).
   The draw before (commit 18fa262) had a third, the merge's `credit_start`
   guard stuck at 0 (the owed count is always 0 when it pulses).
-- The tile closes setup by 1.3 ps and hold by 2.8 ps (tile-signoff-9),
-  against the 4 to 6 ps that flat timing has read worse inside a block
-  than alone. The ECO rounds repair against the parasitics of the route
-  before them and then route every net again, which gave back about 35
-  ps of each round's repair on tile-eco-6; the sizing passes that closed
-  it keep every other wire. The first sizing pass of tile-eco-7 ran the
-  script of the work tree before commit 43b9163, which differs from the
-  committed one only in its count line. Hold at the top against these
-  views has not been timed flat.
-- The top (top-route-8) was placed, given its tree and routed against
-  the views of tile-eco-6, and its views were written with tile-eco-7's.
-  The two tiles' LEFs are the same file, every data arc of their Liberty
-  views agrees within 1.8 ps and the scan_en setup arcs differ by up to
-  66 ps; the top's merged GDS still holds tile-eco-6, so the top's GDS
-  must be merged again (the flow's GDS step) before its drc and lvs.
+- The tile of tile-signoff-9 closes setup by 1.3 ps and hold by 2.8
+  ps, against the 4 to 6 ps that flat timing has read worse inside a
+  block than alone. The ECO rounds eco1 and eco2 repair against the
+  parasitics of the route before them and then route every net again,
+  which gave back about 35 ps of each round's repair on tile-eco-6; the
+  sizing passes that closed it keep every other wire. Hold at the top
+  against these views has not been timed flat.
 - The placement of the top's L2 write data and last registers is left to
   the placer, which draws them toward the merge, and the merge FIFOs toward
   the tiles that write them; on top-route-7 the output l2_wr_last[1] missed
@@ -272,11 +215,6 @@ again.
   reads the mean insertion that the tile's abstract step measures on the
   same database as the views (commit 187c644); top-route-8 was made with
   it, and its flat timing has not been run.
-- The top of the current RTL has had no ECO round: its round was
-  stopped in its routing for lack of time, and its figures are those of
-  the routed base (top-route-8) without the flow's repair after global
-  routing, which the top skips since that repair ran at about 800 nets
-  a minute (top-route-8a).
 - The worst setup path of top-eco-12 (-23.7 ps) runs from the beat
   register u_read_dist.beat_data[0][408] through six BUFx2 and BUFx3
   placement buffers at 120 to 255 ps of slew; the round's session timed it
@@ -285,8 +223,6 @@ again.
   from its port: the placement step that moves output registers beside
   their ports (VBC_OUTPUT_REGISTER_PORTS) lists only l2_wr_tile and
   l2_wr_valid.
-- power-ratio was not run on top-eco-12; its figure (1.120) is from
-  top-eco-10.
 - The flow's repair after global routing has no guard for the early
   tap's registers, which the tree stage keeps from its repair: on
   top-route-7 it put hold buffers on 6 of their 17 output nets (two in a
@@ -324,10 +260,6 @@ again.
   M3 markers against VSS pads made 34 of the base route's 52 markers after
   its fifth pass, on scan enable nets wherever they were looked up; the
   placement does not keep such pins clear of the pads.
-- top-eco-1 to top-eco-3 left 249 clock trim nets without a route, because
-  incremental routing started after the clock hook; their clock figures
-  count those nets without wire. The ECO now starts it first and fails on
-  any net without a route.
 - The ECO rounds' clock trim delays early leaves and tile pins toward the
   latest ones, and each round starts from a later latest pin, so the tree
   moves later by about 15 ps a round. It narrowed the unit's skew from
@@ -347,36 +279,12 @@ again.
 - The flush-rate check of `+test=dec_errors` counts exact cycles and passes
   at the 4-cycle bound with no slack, so any added decoder bubble trips it.
 - Counter wrap at 2^32 is not tested.
-- `make signoff` has not been run end to end from a clean checkout. Each
-  level's stages, ECO rounds and sign-off runs were run one at a time on a
-  kept build folder. `make -j2 signoff VBC_THREADS=7` from a clean clone
-  of commit 29b0693 (top-clean-1, runs/top_route.rst, section 21) ran for
-  about 6 hours 45 minutes before the session ended: the tile's stages
-  repeated tile-route-6 and its first ECO round was routing, and the top was
-  routed with no marker but stopped in its final stage's GDS merge (mended
-  in commit d16cb10, whose settings merged that routed top's GDS). The
-  top's ECO round, the views after it, both sign-off runs and the
-  project's checks were not reached, and the order of the two sign-off
-  runs (commit 8aca301) has run only with a stand-in for the sign-off
-  command (`make signoff-order`). The tile's sign-off run may still start
-  beside the top's ECO routing (see Tools). From a clean clone in a build
-  folder of its own, `make vbc_tile-abstract` ran the tile's stages, both ECO rounds, the
-  threshold-voltage step and the views (tile-clean-1, commits 126eee0 and
-  e84feee). The stages to the route repeated the kept build's router
-  counts (37,564 to 0 in 9 passes), but the ECO result differs from the
-  signed-off tile-eco-5: 76,914 cells against 76,857, and setup -7.2 ps at
-  SS on 5 endpoints in signoff's slack check (hold +3.6 ps). tile-eco-5
-  was made with the ECO scripts of commits 2f259ab and 9a0cee0, and the
-  ECO scripts changed afterwards for the top in ways that also act on the
-  tile; which change moves it was not traced (runs/tile_signoff.rst,
-  section 6). The threshold-voltage step of commits cbd5438 and 700fd10
-  closes that rebuild's setup (+6.3 ps), and its whole run then fails
-  electrical on 11 loads of one net (tile-clean-2, tile-clean-3,
-  section 7). Commit 5fec662 changed the ECO
-  session in a step that acts on the tile's rounds too (hold buffers on
-  paths that miss setup come out); a trial of the tile's first round with
-  it (tile-eco1t, stopped before routing) read +8.5 ps, where the step has
-  nothing to take out, and the tile's rounds have not run again with it.
+- `make signoff` has not run end to end. Its order of the two sign-off
+  runs has run only with a stand-in for the sign-off command (`make
+  signoff-order`), and the tile's sign-off run may start beside the top's
+  ECO routing (see Tools). No tile ECO round of the current flow, which
+  runs the useful skew again before its repair (commit 0157331), has
+  finished (runs/tile_signoff.rst, section 12).
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
