@@ -667,7 +667,46 @@ extraction at 201.2 to 276.8 ps, a spread of 75.6 ps against the 80 ps
 limit. The tree stage's estimate had read 217.5 to 258.2 ps before its
 delay chains, which could take a group to 287.5 ps. The round's useful
 skew delayed no group past the latest register (24 buffers, 24 drivers). The session then estimated +16.7 ps setup and 4.6 ps hold
-before routing, 2,052 cells changed. Both ECO rounds, the threshold-voltage step, the sizing
-passes, the views and the sign-off run of this layout had not run when
-this record was written.
+before routing, 2,052 cells changed. Its ECO rounds are in section 13.
+
+13. ECO Rounds of the Current Flow (tile-eco-9a, tile-eco-9b, tile-eco-9c)
+==========================================================================
+
+``make -j2 signoff`` from a clean clone of commit 95dc8f1 (top-clean-2,
+``runs/top_route.rst``, section 22) repeated tile-route-6 to its figures:
+tree stage -25.48 ps and 9.28 ps, detailed routing to no marker in 69
+minutes (28.9 GB peak), and a final report of -30.10 ps on 135 endpoints
+with 48 slew pins. Its ECO rounds then ran for the first time with the
+current flow, each routing every net again beside the top's routing and
+final stage. The flow's final report of each round::
+
+    tile-eco-9a  eco1  worst slack max -17.70  tns max -296.99  setup 36, hold 3 (worst -3.33 ps), max slew 22
+    tile-eco-9b  eco2  worst slack max -21.25  tns max -173.31  setup 22, hold 0, max slew 0
+
+The first round's session estimated +16.7 ps before routing and changed
+2,052 cells; its route lost 34.4 ps of that. The second estimated +14.3
+ps and 4.9 ps, changed 402 cells, and lost 35.6 ps, as the rounds of
+tile-eco-6 did (section 9), though from a better start (-52.5 ps there
+after both rounds). Each round's detailed routing took about 61 to 69
+minutes to no marker (27 to 28.5 GB peak).
+
+The threshold-voltage step (variant eco) on the second round's
+extraction then read::
+
+    [INFO FLW-0961] ECO Vt: setup -21.2 ps (TNS -173.3 ps), hold 3.2 ps before.
+    [INFO FLW-0963] ECO Vt: 50 swaps; setup 5.3 ps (TNS 0.0 ps), hold 3.2 ps after.
+    [INFO FLW-0981] ECO size: _133761__split14 ICGx4_ASAP7_75t_L to ICGx5_ASAP7_75t_L, slew 74.3 ps, setup 5.3 hold 3.2 ps.
+    [INFO FLW-0986] ECO size: 1 cells resized, 1 changed in all, 4 nets to route again.
+
+=================  ============  ============  ============  ============
+Figure             tile-route-6  tile-eco-9a   tile-eco-9b   tile-eco-9c
+                   final         eco1          eco2          Vt step
+=================  ============  ============  ============  ============
+Setup at SS        -30.10 ps     -17.70 ps     -21.25 ps     +5.3 ps
+Setup endpoints    135           36            22            0
+Hold               met           -3.33 ps      +2.74 ps      +3.2 ps
+Slew pins over     48            22            0             0
+=================  ============  ============  ============  ============
+
+The last column is the step's session estimate, before its routing.
 

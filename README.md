@@ -20,15 +20,16 @@ level, and how far the current flow has taken this RTL, are:
 
 | Level | Last finished layout                                   | Its sign-off run                         | Current flow on this RTL |
 |-------|--------------------------------------------------------|------------------------------------------|--------------------------|
-| Tile  | tile-eco-7: this RTL, flow of commit e1d0686           | tile-signoff-9: SIGNOFF PASS (26 checks) | routed with no marker, -30.10 ps on 135 endpoints and 48 slew pins in the flow's final report before the ECO rounds (tile-route-6 at e9c5361, repeated by top-clean-1 at 29b0693); no ECO round finished, no sign-off run |
-| Top   | top-eco-12: 6 read credits, views of tile-eco-5, commit b476806 | top-signoff-12: SIGNOFF FAIL (levels fails; slack, clocks, electrical open) | routed with no marker against the tile's views from its tree, -175.32 ps on 829 endpoints and 132 hold endpoints in the flow's final report before the ECO round (top-clean-1 at 29b0693); no ECO round, no views from the hand-off variant, no sign-off run |
+| Tile  | tile-eco-7: this RTL, flow of commit e1d0686           | tile-signoff-9: SIGNOFF PASS (26 checks) | both full ECO rounds routed with no marker, -21.25 ps on 22 endpoints, no hold endpoint and no slew pin in the flow's final report after the second (tile-eco-9b); the threshold-voltage step's session then read +5.3 ps and hold 3.2 ps (50 swaps); its routing, the second sizing pass, the views and the sign-off run not finished (top-clean-2 at 95dc8f1) |
+| Top   | top-eco-12: 6 read credits, views of tile-eco-5, commit b476806 | top-signoff-12: SIGNOFF FAIL (levels fails; slack, clocks, electrical open) | routed with no marker against the tile's views from its tree and merged to GDS, -177.79 ps on 826 endpoints, 145 hold endpoints and 125 slew pins in the flow's final report before the ECO round (top-clean-2 at 95dc8f1); no ECO round, no views from the hand-off variant, no sign-off run |
 
-No run of the current flow has reached the top's ECO round: in
-top-clean-1 (`make -j2 signoff` from a clean clone) the top's layout
-reached its final report 6 hours 45 minutes in, beside the tile's
-routing, and the round then routes every net of the top again. The project's checks across both levels (flat timing, SLVT share,
-power ratio, gate-level reset and scan shift) last ran on top-eco-12 with
-tile-eco-5. Open items are in `signoff/pending`, and every figure below
+No run of the current flow has reached the top's ECO round, which
+waits for the tile's views after its last sizing pass. In top-clean-2
+(`make -j2 signoff` from a clean clone, 15:27 to 21:10 of one session)
+the top reached its GDS 3 hours 16 minutes in, and the tile was routing
+its threshold-voltage step at the end. The project's checks across both
+levels (flat timing, SLVT share, power ratio, gate-level reset and scan
+shift of the unit) last ran on top-eco-12 with tile-eco-5. Open items are in `signoff/pending`, and every figure below
 names its run (`runs/index.rst`) and commit.
 
 The table lists each target against its latest measured figure.
@@ -37,22 +38,22 @@ The table lists each target against its latest measured figure.
 |---------------------------------|------------------------|----------------------------------|--------------------------|--------|
 | Tile sign-off                   | SIGNOFF PASS           | current flow: no sign-off run. Flow of commit e1d0686: SIGNOFF PASS on tile-eco-7, 26 checks passing, among them drc, lvs, routing, slack, electrical, clocks, ir and mutants | tile-signoff-9, e1d0686 | open |
 | Top sign-off                    | SIGNOFF PASS           | current RTL: no sign-off run. top-eco-12 (6 read credits): levels fails, slack, clocks and electrical open, 24 checks passing | top-signoff-12, b476806 | open |
-| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | current flow, before the ECO rounds: -30.10 ps on 135 endpoints (flow's final report), -25.48 ps after the tree, no hold endpoint. tile-eco-7: setup +1.34 ps, hold +2.77 ps | tile-route-6, e9c5361; top-clean-1, 29b0693; tile-signoff-9, e1d0686 | open |
-| Tile routing                    | no DRC marker          | current flow, before the ECO rounds: 0 violations after detailed routing. tile-eco-7: signoff drc and routing pass | tile-route-6; tile-signoff-9, e1d0686 | open |
-| Tile slew at SS                 | 0.32 ns                | current flow, before the ECO rounds: 48 pins over (flow's final report). tile-eco-7: no pin over | tile-route-6; tile-signoff-9, e1d0686 | open |
-| core_clk, top, after its tree   | 1.0 ns (WNS >= 0)      | setup -118.00 ps, hold -24.95 ps after 7,411 hold buffers (against the tile's views from its tree) | top-clean-1, 29b0693 | open |
-| core_clk, top, routed (flow's final report) | 1.0 ns (WNS >= 0) | current flow, before the ECO round: -175.32 ps, TNS -47.8 ns, 829 endpoints, 132 hold endpoints (worst -160.95 ps) | top-clean-1, 29b0693 | open |
+| core_clk, tile, routed at SS    | 1.0 ns (WNS >= 0)      | current flow: -21.25 ps on 22 endpoints, no hold endpoint, after both full ECO rounds (flow's final report; -30.10 ps on 135 before them); the threshold-voltage step's session +5.3 ps, hold 3.2 ps, before its routing. tile-eco-7: setup +1.34 ps, hold +2.77 ps (sign-off) | tile-eco-9b, top-clean-2, 95dc8f1; tile-signoff-9, e1d0686 | open |
+| Tile routing                    | no DRC marker          | current flow: 0 violations after the routing of both full ECO rounds. tile-eco-7: signoff drc and routing pass | tile-eco-9b, 95dc8f1; tile-signoff-9, e1d0686 | open |
+| Tile slew at SS                 | 0.32 ns                | current flow: no pin over after both full ECO rounds (flow's final report; 48 before them). tile-eco-7: no pin over (sign-off) | tile-eco-9b, 95dc8f1; tile-signoff-9, e1d0686 | open |
+| core_clk, top, after its tree   | 1.0 ns (WNS >= 0)      | setup -118.00 ps, hold -24.95 ps after 7,411 hold buffers (against the tile's views from its tree), the same in both runs | top-clean-1, 29b0693; top-clean-2, 95dc8f1 | open |
+| core_clk, top, routed (flow's final report) | 1.0 ns (WNS >= 0) | current flow, before the ECO round: -177.79 ps, TNS -49.1 ns, 826 endpoints, 145 hold endpoints (worst -161.46 ps) | top-clean-2, 95dc8f1 | open |
 | core_clk, top, routed at SS/FF  | 1.0 ns (WNS >= 0)      | top-eco-12 (6 read credits): setup -23.7 ps at SS on 66 endpoints (TNS -0.32 ns), hold -4.6 ps at FF on 2 endpoints | signoff slack, top-signoff-12, b476806 | open |
-| Top routing                     | no DRC marker, no open | current flow, before the ECO round: 0 violations after detailed routing. top-eco-12: signoff drc, lvs, routing and structure pass | top-clean-1, 29b0693; top-signoff-12, b476806 | open |
-| Top slew at SS                  | 0.32 ns                | current flow, before the ECO round: 134 pins over (flow's final report). top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns) | top-clean-1, 29b0693; top-signoff-12, b476806 | open |
+| Top routing                     | no DRC marker, no open | current flow, before the ECO round: 0 violations after detailed routing. top-eco-12: signoff drc, lvs, routing and structure pass | top-clean-2, 95dc8f1; top-signoff-12, b476806 | open |
+| Top slew at SS                  | 0.32 ns                | current flow, before the ECO round: 125 pins over (flow's final report). top-eco-12: 1 pin over (_52639_/Y at 0.3206 ns) | top-clean-2, 95dc8f1; top-signoff-12, b476806 | open |
 | Port-register skew, clock slew (top) | 50 ps, 60 ps at TT | top-eco-12: port skew passes, clock slew 66.0 ps at TT on 4 of 13,091 pins | signoff clocks, top-signoff-12, b476806 | open |
 | Top cells (synthesized)         | 36,000 (1.5 x 24,000)  | 34,956, buffers and ties aside   | top-synth-8, 187c644     | met    |
 | Tile cells (synthesized)        | 78,000 (1.5 x 52,000)  | 75,364 in all                    | tile-route-4, b19285d; tile-route-6, e9c5361 | met |
 | Tile utilization                | 52%                    | 51.9% at the floorplan (core 172.80 x 124.20 um) | tile-route-4, b19285d | met |
 | Tile aspect                     | 1.4:1                  | 1.39 (core)                      | tile-route-4, b19285d    | met    |
-| Scan chains (tile)              | 8                      | 6 read credits: 8 of 1,432 to 1,433 flops, shift simulation passes (2,347 cycles); not run on this RTL | scan_shift.py on tile-eco-5, f5560e9 | open |
+| Scan chains (tile)              | 8                      | 8 of 1,626 to 1,627 flops on this RTL's routed tile before its ECO rounds; shift simulation passes (2,541 cycles, 0 problems) | scan_shift.py on top-clean-2's tile (base variant), 95dc8f1 | met |
 | Scan chains (unit)              | 8, each a top segment and chain k of every tile | 6 read credits: 8 chains of 13,090 to 13,099 flops, shift simulation passes (14,013 cycles); not run on this RTL | scan_shift.py on top-eco-12 and tile-eco-5, b476806 | open |
-| No unknown control output after reset | none unknown     | 6 read credits: tile 0 of 256 samples, top 0 of 307; not run on this RTL | reset_four_state.py on tile-eco-5 (f5560e9) and top-eco-12 (b476806) | open |
+| No unknown control output after reset | none unknown     | tile: 0 of 256 samples (8 control outputs) on this RTL's routed tile before its ECO rounds. Top: not run on this RTL; 0 of 307 samples on top-eco-12 (6 read credits) | reset_four_state.py on top-clean-2's tile (base variant), 95dc8f1; on top-eco-12, b476806 | open |
 | Encoder throughput              | 32 samples per cycle   | 32.00 in the workload's streaming; 32.000 in every run of the large-block read-back | bench +test=workload and make throughput-sweep (sweep-8, sweep-9), e9c5361 | met |
 | Decoder throughput              | 32 samples per cycle (at least 31.995 over 2,000 cycles) | at least 31.995 in 1,200 of 1,200 runs (4.74:1 and 4.27:1, seeds 1 to 200, round-robin, random and most-credits-first partners), lowest 31.996 | make throughput-sweep (sweep-8) and seeds 25 to 200 (sweep-9), e9c5361 | met |
 | Encode latency                  | 18 cycles              | 15                               | bench +test=latency, 45ec30d | met |
@@ -151,9 +152,10 @@ current flow does not need it.
 ## Known weaknesses
 
 - The tile's useful skew keeps its register clocks within 70 ps of the
-  earliest on the tree stage's wire estimate. The extraction of
-  tile-route-6 read them 75.6 ps apart, delay chains included, against
-  the 80 ps limit. Flat timing has not measured this layout.
+  earliest on the tree stage's wire estimate. The extraction after the
+  first full ECO round of tile-eco-9 read them 75.9 ps apart (201.1 to
+  277.0 ps), delay chains included, against the 80 ps limit. Flat timing
+  has not measured this layout.
 
 - The bench ends with exit status 0 after BENCH FAIL as well as after
   BENCH PASS. `scripts/throughput_sweep.py` reads the log's lines, not the
@@ -282,9 +284,12 @@ current flow does not need it.
 - `make signoff` has not run end to end. Its order of the two sign-off
   runs has run only with a stand-in for the sign-off command (`make
   signoff-order`), and the tile's sign-off run may start beside the top's
-  ECO routing (see Tools). No tile ECO round of the current flow, which
-  runs the useful skew again before its repair (commit 0157331), has
-  finished (runs/tile_signoff.rst, section 12).
+  ECO routing (see Tools).
+- The tile's full ECO rounds still give back about 35 ps of their
+  session's setup repair when every net is routed again (tile-eco-9a and
+  9b, runs/tile_signoff.rst, section 13), so the tile's setup closes only
+  in the threshold-voltage step and the sizing passes, which keep the
+  other wires. Why the new route costs that much was not traced.
 - The flat timing script turns common-path pessimism removal off to stay
   within memory, so its slack is pessimistic by the derate on shared clock
   paths.
