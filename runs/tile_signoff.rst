@@ -709,4 +709,8 @@ Slew pins over     48            22            0             0
 =================  ============  ============  ============  ============
 
 The last column is the step's session estimate, before its routing.
+At 20:46, 5 hours 19 minutes into the run, that routing was at one
+marker after six passes (100, 38, 36, 3, 1, 1). The second sizing pass
+(eco3), the tile's views and its sign-off run had not started, and the
+run ended with the session.
 
