@@ -20,8 +20,8 @@ level, and how far the current flow has taken this RTL, are:
 
 | Level | Last finished layout                                   | Its sign-off run                         | Current flow on this RTL |
 |-------|--------------------------------------------------------|------------------------------------------|--------------------------|
-| Tile  | tile-eco-7: this RTL, flow of commit e1d0686           | tile-signoff-9: SIGNOFF PASS (26 checks) | both full ECO rounds routed with no marker, -21.25 ps on 22 endpoints, no hold endpoint and no slew pin in the flow's final report after the second (tile-eco-9b); the threshold-voltage step's session then read +5.3 ps and hold 3.2 ps (50 swaps); its routing, the second sizing pass, the views and the sign-off run not finished (top-clean-2 at 95dc8f1) |
-| Top   | top-eco-12: 6 read credits, views of tile-eco-5, commit b476806 | top-signoff-12: SIGNOFF FAIL (levels fails; slack, clocks, electrical open) | routed with no marker against the tile's views from its tree and merged to GDS, -177.79 ps on 826 endpoints, 145 hold endpoints and 125 slew pins in the flow's final report before the ECO round (top-clean-2 at 95dc8f1); no ECO round, no views from the hand-off variant, no sign-off run |
+| Tile  | tile-eco-7: this RTL, flow of commit e1d0686           | tile-signoff-9: SIGNOFF PASS (26 checks) | both full ECO rounds routed with no marker (tile-eco-9b, top-clean-2 at 95dc8f1); the threshold-voltage step's routing, the second sizing pass, the views and the sign-off run not finished |
+| Top   | top-eco-12: 6 read credits, views of tile-eco-5, commit b476806 | top-signoff-12: SIGNOFF FAIL (levels fails; slack, clocks, electrical open) | routed with no marker against the tile's views from its tree and merged to GDS, before the ECO round (top-clean-2 at 95dc8f1); no ECO round, no views from the hand-off variant, no sign-off run |
 
 No run of the current flow has reached the top's ECO round, which
 waits for the tile's views after its last sizing pass. In top-clean-2
@@ -154,7 +154,7 @@ current flow does not need it.
 
 - The tile's useful skew keeps its register clocks within 70 ps of the
   earliest on the tree stage's wire estimate. The extraction after the
-  first full ECO round of tile-eco-9 read them 75.9 ps apart (201.1 to
+  first full ECO round (tile-eco-9a) read them 75.9 ps apart (201.1 to
   277.0 ps), delay chains included, against the 80 ps limit. Flat timing
   has not measured this layout.
 
