@@ -138,7 +138,7 @@ tile-route-6     e9c5361    synth..final  -30.1     -1.15     met    0         0
 top-clean-1      29b0693    synth..final  -175.3    -47.8     -161   0         0                   top, make -j2 signoff from a clean clone; tile views from its tree; stopped at the GDS merge
 tile-eco-9a      95dc8f1    eco1          -17.7     -0.30     -3.3             0                   top-clean-2, current flow; session +16.7; 36 endpoints, 22 slew pins
 tile-eco-9b      95dc8f1    eco2          -21.3     -0.17     +2.7             0                   session +14.3; 22 endpoints, no slew pin
-tile-eco-9c      95dc8f1    eco (Vt)      +5.3                +3.2                                 session estimate after 50 swaps; its routing unfinished (one marker)
+tile-eco-9c      95dc8f1    eco (Vt)      +5.3                +3.2                                 session estimate after 50 swaps; routed to no marker; no final report yet
 top-clean-2      95dc8f1    synth..final  -177.8    -49.1     -161   0         0                   top, make -j2 signoff from a clean clone; tile views from its tree; GDS merged
 ===============  =========  ============  ========  ========  =====  ========  =======  =========  ===============================================
 

@@ -709,8 +709,9 @@ Slew pins over     48            22            0             0
 =================  ============  ============  ============  ============
 
 The last column is the step's session estimate, before its routing.
-At 20:46, 5 hours 19 minutes into the run, that routing was at one
-marker after six passes (100, 38, 36, 3, 1, 1). The second sizing pass
+That routing reached no marker in its seventh pass at 20:47, 5 hours 20
+minutes into the run (100, 38, 36, 3, 1, 1, 0), and its final report had
+not been written when this record was. The second sizing pass
 (eco3), the tile's views and its sign-off run had not started, and the
 run ended with the session.
 

@@ -26,9 +26,9 @@ level, and how far the current flow has taken this RTL, are:
 No run of the current flow has reached the top's ECO round, which
 waits for the tile's views after its last sizing pass. In top-clean-2
 (`make -j2 signoff` from a clean clone, ended with its session) the top
-reached its GDS 3 hours 16 minutes in, and 5 hours 19 minutes in the
-tile was routing the nets of its threshold-voltage step, at one marker
-after six passes. The project's checks across both
+reached its GDS 3 hours 16 minutes in, and 5 hours 20 minutes in the
+routing of the tile's threshold-voltage step reached no marker in its
+seventh pass, before its final report. The project's checks across both
 levels (flat timing, SLVT share, power ratio, gate-level reset and scan
 shift of the unit) last ran on top-eco-12 with tile-eco-5. Open items are in `signoff/pending`, and every figure below
 names its run (`runs/index.rst`) and commit.
